@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+faults that they could show. A second review of the plan added six cases
+(SR-1 to SR-6). Each row gives the failing case, its severity, the fix in this
+specification, and the testbench run or flow step that covers it. Testbench
+runs are named by their ``+test`` argument, as listed in the Verification
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Update N writes gain B and swaps. Update N+1 finds too few samples at node 5 and must keep B, which sits only in the live bank behind the live path's read port, so the swap would bring back gain A and wrong slopes.
+     - serious
+     - The solver keeps a register copy of the gains; every update writes all 32 nodes of each shadow bank, kept nodes from the copy.
+     - ``starved``
+   * - DR-2
+     - Equal peaking filter settings make two regressors identical; the solve then forces equal peaking gains and switches peak 2 on below its back-off.
+     - serious
+     - Regressors are the drives each branch actually applied; the solve finds a multiplicative correction with diagonal loading, from zero, so a branch with zero drive keeps zero gain.
+     - ``peaks``, model tests
+   * - DR-3
+     - In an uplink gap the sample-path gate is closed, so a configuration read of a table never clocks the table and returns stale data.
+     - serious
+     - The sample-path gate counts every slot with ``s_axis_tvalid``, configuration words included.
+     - ``config``
+   * - DR-4
+     - An envelope at or above breakpoint 31 adds to node 32, which wraps onto node 0; slope 31 has no neighbour; below-range envelopes likewise.
+     - serious
+     - No node 32: end segments add to their own node with weight 1, the live path clamps the same way, slope 31 is zero.
+     - ``range``, model tests
+   * - DR-5
+     - A handshaking glitch-free clock mux never releases its scan side while scan_clk is stopped, so the capture pulses never arrive, and its flop-driven select hides case analysis.
+     - serious
+     - A plain clock mux; the root gates make the two pulses. Its select is one falling-edge register with a fixed instance name that each mode's constraints hold by case analysis (see SR-1).
+     - controller simulation
+   * - DR-6
+     - Synchronous-reset registers behind gates closed during reset keep power-up values; after ``rst_dp_n`` alone following an odd number of captures a spurious update starts, and the first capture after reset never starts.
+     - serious
+     - Each domain's synchronized reset is ORed into its root-gate enables; clk_obs has a free branch for its synchronizers; handshake registers on both sides return to reset while either domain is in reset; each reset is held at least 20 ns.
+     - ``resets``
+   * - DR-7
+     - An all-zero capture gives zero normal equations, and an absolute-gain solve returns zero gain, cutting the drive.
+     - serious
+     - Correction form gives zero correction on zero data; a node with energy below ENERGY_FLOOR keeps its gain; an empty reference window ends the update without a swap.
+     - ``idlecap``
+   * - DR-8
+     - Insertion delay with a glitch-free mux, a pulse gate, a root gate, a trunk, an inferred gate and four or five branching levels reaches about 450 ps against 350 ps.
+     - serious
+     - One gating cell between the mux and each branch; inferred gates only at the leaf level; budget 70/170/110 ps; low-threshold trunk on M6 and M7.
+     - trial clock tree at placement; insertion script on every layout
+   * - DR-9
+     - The south band cannot hold the accumulators and the MAC logic beside observation memories at a mid-edge clk_obs.
+     - serious
+     - Reference and observation memories move west of the table column's line; the accumulator group gets at least 130 um.
+     - floorplan check script, global placement
+   * - DR-10
+     - The live path never forms the fraction *t* that the reference entry stores, and a divide per sample breaks the cycle budget.
+     - minor
+     - A reciprocal width for each segment; the fraction is a multiply in a side branch.
+     - ``update``; model comparison of captured entries
+   * - DR-11
+     - Applying the interpolation weight to both the regressor and the sums biases a flat gain by 3.5 dB.
+     - minor
+     - Each weight is applied once.
+     - model tests (flat gain recovered)
+   * - DR-12
+     - A reset with clk_dp stopped leaves the output valids at their last value.
+     - minor
+     - Output valids are forced low by the asynchronously asserted reset.
+     - ``resets``; four-state run
+   * - DR-13
+     - The flow's timer passes no rising edge through an ICG whose test enable is held at 1, so gated registers go untimed in test views and shift hold is not repaired.
+     - minor
+     - The flow times one constraint set with scan_en and test_mode free; sign-off holds them per mode.
+     - sign-off hold in shift and capture at FF
+   * - DR-14
+     - Port registers on different branches differ in latency by 50 ps, against the 30 ps port-register rule.
+     - minor
+     - Every branch has the same gate depth; port registers of a domain are balanced as one group.
+     - sign-off clocks check at SS and FF
+   * - DR-15
+     - Sizing the core from the non-scan netlist gives 54.5 to 55% after the scan swap and taps.
+     - minor
+     - The core is sized from the synthesized area plus the scan growth and taps.
+     - floorplan check script
+   * - DR-16
+     - A third MAC may sit idle because the single-port accumulators bind accumulation.
+     - minor
+     - MAC_COUNT 1 misses 12,000 cycles; the Solver section's schedule shows what a third MAC shortens.
+     - ``workload`` (update_cycles figure)
+   * - SR-1
+     - scan_en falls asynchronously while clk_dp is high. A combinational mux select and gate test enable let the mux output rise while the gate latches are still open, so a pulse shorter than 200 ps reaches flops already in functional mode, in both domains. A rise of scan_en near a clk_dp edge can spoil the capture the same way.
+     - serious
+     - The mux select and the gates' test enable are one register clocked on the falling edge of the raw fast clock, so the mux switches and the gates close or open only in the fast clock's low phase, while scan_clk is held low by the tester.
+     - controller simulation (scan_en changes at random phases, including next to edges)
+   * - SR-2
+     - With one gain copy, a host write of one shadow entry followed by a swap leaves the copy holding gains that were never applied, so the next update recomputes wrong regressors and kept nodes jump.
+     - serious
+     - One gain copy per bank; drives are recomputed from the active bank's copy; TABLE_WRITE and swaps are refused from the capture command until the update ends.
+     - ``copy``, ``config``
+   * - SR-3
+     - clk_obs is asynchronous, so the best whole-sample lag leaves up to half a sample of error, which rotates a +150 MHz carrier by 24 degrees and makes each update rotate the tables.
+     - serious
+     - A fractional lag is estimated from the lag metric around its peak, and the observation is resampled by a 4-tap interpolator before the error is formed.
+     - ``lag``, model tests
+   * - SR-4
+     - The lag search compares raw correlation magnitudes, so a window with more energy wins: a rising signal picks lag +3 over the true 0. An empty window ties every lag.
+     - serious
+     - Lags are ranked by squared correlation over the observation energy of each window; an update whose reference energy is below REF_FLOOR ends without a swap.
+     - ``lag``, ``idlecap``, model tests
+   * - SR-5
+     - The carrier's matching delay equals the filter's pipeline but not its group delay, so half-sample coefficients leave the peaking drives 1.5 samples behind the carrier instead of 0.5, and no coefficient set can lead it.
+     - serious
+     - The carrier and every valid bit are delayed one more slot, so filter tap c1 is aligned with the carrier; the solver's recomputation uses the same alignment.
+     - ``peaks``, ``workload``
+   * - SR-6
+     - With equal peaking regressors, Gauss-Seidel from zero gives nearly the whole correction to the first branch (0.093 and 0.007 after eight sweeps, against 0.050 each), so repeated updates move the Doherty split.
+     - serious
+     - Before the sweeps each pair's squared off-diagonal term is compared with the product of its diagonals, and both corrections of a nearly dependent pair are held at zero.
+     - ``peaks``, model tests

@@ -1,0 +1,381 @@
+Charleston-DSE specification
+============================
+
+Charleston-DSE is the three-way Doherty split engine of one transmit chain of a
+base-station radio SoC. It takes one baseband sample per clk_dp cycle (14-bit
+I, Q and envelope at 1.125 GS/s) and produces the three drives of a Doherty
+power amplifier: carrier, peak 1 and peak 2. Each branch applies a complex gain
+that is interpolated from a 32-node table indexed by the envelope, and the two
+peaking branches then pass a 4-tap fractional-delay filter. A least-squares
+solver adapts the three tables from a capture of 512 reference samples and 512
+observation samples, writes the shadow half of every table, and all three
+tables swap on the same sample. The SoC holds eight instances, one per
+transmit chain.
+
+The block is one flat level, ``charleston``, in ASAP7, with about 52,000 cells
+and eight SRAM macros. One level was chosen because the three branches, their
+tables and the solver's table writes form one data flow at 1.125 GHz, and a
+partition boundary would cut the table-read and table-write paths. Sign-off
+timing is therefore flat. The ports and registers are specified in the
+Interface section.
+
+Function
+--------
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - sample I and Q, drive I and Q
+     - 14-bit two's complement
+   * - envelope, breakpoints
+     - 14-bit unsigned
+   * - reciprocal width RW[k]
+     - 16-bit unsigned, Q0.16
+   * - fraction t
+     - 16-bit unsigned, Q0.16
+   * - gain g (I and Q)
+     - 16-bit two's complement, Q2.14 (16384 is 1.0)
+   * - slope s (I and Q)
+     - 16-bit two's complement, gain LSBs per envelope LSB times 2\ :sup:`8`
+   * - filter coefficient
+     - 16-bit two's complement, Q2.14
+   * - observation I and Q
+     - 16-bit two's complement
+
+In the formulas below, ``>>>`` is an arithmetic right shift (the floor of the
+division), ``sat_n`` saturates to the range of an *n*-bit two's complement
+number, and products are exact.
+
+Segment finder
+~~~~~~~~~~~~~~
+
+The envelope *e* is compared with all 32 breakpoints at once. The node index
+*k* is the highest *j* with *e* >= BP[*j*]. Below the range (*e* < BP[0]) the
+sample is clamped to node 0 with offset 0. Otherwise the offset is
+*e* - BP[*k*]. The fraction is
+
+    t = min(offset * RW[k], 65535)   for k < 31 and not below the range,
+    t = 0                            for k = 31 and below the range.
+
+The breakpoints should ascend. If they do not, *k* is still the highest *j*
+with *e* >= BP[*j*].
+
+Branch
+~~~~~~
+
+Each branch reads its own table's word at {BANK, *k*}: gain *g* and slope *s*.
+The interpolated gain is, for each of I and Q,
+
+    G = sat16(g + ((s * offset) >>> 8))
+
+and the gain is applied to the sample *x*:
+
+    p_I = G_I * x_I - G_Q * x_Q
+    p_Q = G_I * x_Q + G_Q * x_I
+    d = sat14((p + 8192) >>> 14)
+
+for each of I and Q. *d* is zero in a slot without a sample.
+
+Slopes are chosen so that *g* + *s* * offset / 256 reaches the next node's gain
+at the next breakpoint. The solver writes *s*\ :sub:`31` = 0, so the gain is
+flat above breakpoint 31. Node 32 does not exist.
+
+Fractional-delay filter and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drive of the sample in slot *m* is, for the carrier, d_car[*m*], and for a
+peaking branch with coefficients c0 to c3,
+
+    f = c0 * d[m+1] + c1 * d[m] + c2 * d[m-1] + c3 * d[m-2]
+    drive = sat14((f + 8192) >>> 14)
+
+for each of I and Q, where d[*m* + 1] is that branch's product in the next
+slot. Coefficient c1 is aligned with the carrier, so (0, 16384, 0, 0), the
+reset value, passes the branch through aligned. The common half-sample set
+(-1024, 9216, 9216, -1024) centres the peaking drive between slots *m* - 1 and
+*m*, half a sample behind the carrier, and weighting c0 and c1 instead gives a
+small advance. A plain 4-tap filter whose first tap is the newest sample would
+lag the carrier by 1.5 samples with those coefficients, and could never lead
+it. The extra slot of carrier and valid delay removes that (second review,
+case 5).
+
+Latency
+~~~~~~~
+
+A sample on ``s_axis`` in cycle *n* leaves on all three drive streams in cycle
+*n* + 18. The requirement allows 20. The Datapath section gives the stage
+table. The carrier's matching delay equals the filter's pipeline plus the one
+slot of alignment, so the latency is equal on all branches by construction.
+
+Configuration word slots and empty slots drive zero with ``tvalid`` low.
+
+Sample pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Unit
+     - Work
+   * - 1
+     - dse_ingress
+     - input register, configuration decode
+   * - 2 to 3
+     - dse_segment
+     - 32 compares, priority encode, offset, table address, fraction *t* for the capture
+   * - 4 to 5
+     - dse_branch
+     - table read, registered beside the macro
+   * - 6 to 8
+     - dse_branch
+     - interpolation *g* + *s* * offset
+   * - 9 to 11
+     - dse_branch
+     - complex gain apply
+   * - 12
+     - dse_branch
+     - round and saturate
+   * - 13 to 16
+     - dse_fd_filter or delay
+     - 4-tap filter in the peaking branches, matching delay plus one slot in the carrier
+   * - 17 to 18
+     - dse_branch
+     - spare stage and output register
+
+The Datapath section holds the exact table as built. The BANK register that
+selects the active half of every table is used at the address stage, so all
+three tables swap between two consecutive samples.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Ports and clocks
+     - Contents
+   * - ``u_car.u_table``, ``u_pk1.u_table``, ``u_pk2.u_table``
+     - fakeregfile_64x64
+     - read on clk_dp (live path and configuration reads), write on clk_dp (solver or TABLE_WRITE)
+     - word {bank, node}: {slope Q, slope I, gain Q, gain I}
+   * - ``u_obs_ram0``, ``u_obs_ram1``
+     - fakeregfile_128x64
+     - write on clk_obs, read on clk_dp
+     - observation words 0 to 127 and 128 to 255
+   * - ``u_ref_ram``
+     - fakeram_256x64
+     - single port on clk_dp
+     - reference entries 2a (bits 31:0) and 2a + 1 (bits 63:32) in word a
+   * - ``u_solver.u_acc_even``, ``u_solver.u_acc_odd``
+     - fakeram7_64x256
+     - single port on clk_dp
+     - sixteen 64-bit sums of each even or odd node, four words a node
+
+Reference entry (32 bits), for the sample of one slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - node index *k*
+   * - 11:5
+     - t7 = *t* >> 9, the interpolation weight of node *k* + 1 in units of 1/128
+   * - 21:12
+     - xI10 = sat10((x_I + 8) >>> 4)
+   * - 31:22
+     - xQ10 = sat10((x_Q + 8) >>> 4)
+
+A slot without a sample stores zero. The split follows the solver's error
+budget. Ten bits of I and Q keep the regressor's quantization noise near
+-60 dB of full scale, below the residual that an update aims at. Seven bits of
+fraction put the interpolation weights within 1/256 of their true value. Five
+bits hold the node. Together they fill 32 bits, so two slots share a word and
+512 slots fit the 256-word memory.
+
+Observation word (64 bits): sample 2c in bits 31:0 (I in 15:0, Q in 31:16) and
+sample 2c + 1 in bits 63:32. Observation sample *j* (0 to 511) is half *j* mod 2
+of word *j* / 2 mod 128 of memory *j* / 256.
+
+Accumulator node: the three real diagonal terms, the three complex
+off-diagonal terms and the three complex right-hand sides of the node's 3 x 3
+normal equations, and the node's sample count, as sixteen 64-bit sums in four
+256-bit words. The Solver section gives the order.
+
+Gain copies: because the tables' only read port serves the live path in every
+slot, the solver keeps a register copy of the 96 complex gains of each bank
+(2 x 3,072 flops). Two copies are needed, one per bank: with one copy, a host
+that writes a single shadow entry and swaps would leave the solver
+recomputing drives from gains that were never applied (second review,
+case 2). TABLE_WRITE and the solver's table writes update the copy of the
+bank they write.
+
+The platform ships Liberty for these macros at the typical corner only, so
+they carry a 10% timing derate, and figures that rest on them are estimates.
+The platform's simulation models of the fakeregfile and fakeram7 macros have
+the wrong ports or are empty, so the project has its own models of all four.
+
+Capture and update
+------------------
+
+A CAPTURE command starts both captures. The reference side records the 512
+slots after the command's slot on clk_dp. The request crosses to clk_obs as a
+toggle through a two-stage synchronizer, and OBS_DELAY, held from request to
+done, is qualified by it. The observation side waits OBS_DELAY cycles and
+writes 256 words (512 samples). It then toggles done back through a two-stage
+synchronizer. The observation memories are read on clk_dp only after the
+synchronized done, so their contents are stable when read. The capture is
+complete when both sides are done, and with AUTO set the update starts.
+
+The update runs on clk_dp and owns the shadow banks until it ends: lag search
+with a normalized metric, fractional-lag estimate and observation
+interpolation, accumulation of the normal equations of every node, reciprocals
+of the loaded diagonals, a pair-dependence test, Gauss-Seidel sweeps,
+multiplicative gain correction, slope formation, the writes of all 32 nodes of
+the three shadow banks and their copy, and the swap. The Solver section
+defines it exactly, with its schedule and cycle count for one, two and three
+MACs. MAC_COUNT is 2: one MAC misses the 12,000-cycle limit, and the
+single-port accumulators bind accumulation at eight accesses in nine cycles a
+node, so a third MAC shortens only the other steps.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - clk_dp
+     - 888.889 ps (1.125 GHz)
+     - 27 ps / 8 ps
+     - sample path, configuration, reference capture, solver, table ports, observation memory read ports
+   * - clk_obs
+     - 1777.778 ps (562.5 MHz)
+     - 53 ps / 8 ps
+     - observation capture and observation memory write ports
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - 300 ps / 8 ps
+     - every scan flop in shift mode
+
+clk_dp and clk_obs are asynchronous. The timing clocks are named after their
+ports and propagate through the clock controllers' cells, so no generated clock
+is declared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks at the registers
+   * - func
+     - 0
+     - 0
+     - clk_dp and clk_obs
+   * - shift
+     - 1
+     - 1
+     - scan_clk through both controllers; clk_dp and clk_obs reach only the controllers' own flops
+   * - capture
+     - 1
+     - 0
+     - two clk_dp or clk_obs pulses through the root gates, one domain at a time
+
+Each fast clock has its own clock controller (``u_occ_dp``, ``u_occ_obs``) at
+the root of its tree: a clock mux followed by one root gate for each branch.
+On clk_dp the branches are free, config, sample and solver, and on clk_obs
+free and capture. Exactly one gating cell stands between the mux and every
+register, which keeps the insertion delay inside 350 ps and lets the idle
+power target gate near the root. The Clocking section specifies the
+controllers, their protocol and their test.
+
+The two resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Registers behind a synchronizer use
+a synchronous reset, since no ASAP7 scan flop has an asynchronous one, and
+each domain's synchronized reset is ORed into all of its root-gate enables so
+those registers get clock edges while in reset. Datapath registers are not
+reset, but every valid bit is. The drive and status valids are also forced low
+by the asynchronously asserted reset, so nothing leaves the block while its
+clock is stopped in reset. Each reset must be held for at least 20 ns. The
+Interface section states what each reset alone does.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - capture request toggle
+     - clk_dp to clk_obs
+     - two-stage synchronizer
+   * - OBS_DELAY
+     - clk_dp to clk_obs
+     - held from request to done, qualified by the synchronized request
+   * - capture done toggle
+     - clk_obs to clk_dp
+     - two-stage synchronizer
+   * - observation memory contents
+     - written on clk_obs, read on clk_dp
+     - read only after the synchronized done
+   * - reset state of each domain
+     - both ways
+     - two-stage synchronizer
+   * - ``rst_dp_n``, ``rst_obs_n``
+     - pins
+     - reset synchronizers
+
+Test
+----
+
+Scan uses mux-D flops (SDFH), swapped in after the floorplan and stitched by
+placement into sixteen balanced chains. SDFH has only an inverting output, so
+the chains invert, and the chain description records the parity of each flop.
+A chain that passes from one clock tree to another does so through a DLLx1
+lockup latch, and no chain ends on a synchronizer's first stage. The clock
+controllers' flops and the reset synchronizers are not on chains. The flow
+times one constraint set with scan_en and test_mode free, so that shift paths
+get hold repair, and sign-off holds them by case analysis in each mode.
+
+Timing budgets
+--------------
+
+At SS with 5% OCV, the clk_dp period leaves 862 ps after uncertainty. A west
+input has 462 ps to its first register after its 400 ps budget, an east output
+412 ps from its last register, and a south input 925 ps of the clk_obs period.
+A table read spends about 240 ps in the macro with its derate, so the read data
+is registered beside the macro before the interpolation multipliers. A 16 by 14
+multiplier takes two stages. The root-gate enables are registered on the free
+branch and checked as gating paths.
+
+Insertion delay is at most 350 ps from a clock pin to any sink at SS, with the
+controller's mux and root gate inside it, and skew at most 80 ps in each
+domain. The split is 70 ps for the mux and root gate, 170 ps for the trunk and
+110 ps for the leaf level with any inferred gate. All port registers of a
+domain are balanced as one group, within 30 ps of their mean at SS and FF.
+Flops are LVT, and SLVT is used only in the clock trunk and by timing repair,
+at most 35% of cells. The Constraints section gives every exception and its
+reason, and the Floorplan section the outline, macro placement and power grid.
+
+Verification
+------------
+
+The reference model (the model folder) is an untimed, bit-exact description of
+this specification. The self-checking testbench, written from this
+specification, compares the design with it slot by slot and word by word. Its
+runs and figures are in the Verification section.
