@@ -13,7 +13,7 @@ defines every operation exactly, so that the reference model and the design
 agree bit for bit.
 
 The solver contains two or three complex multiply units (``u_cmac0``,
-``u_cmac1`` and, with MAC_COUNT 3, ``u_cmac2``), one sequential divider
+``u_cmac1`` and, with MAC_COUNT 3, ``g_third.u_cmac2``), one sequential divider
 (``u_divider``), the two accumulator memories (``u_acc_even``,
 ``u_acc_odd``), the regressor datapath and the gain copies of both banks.
 
@@ -321,10 +321,9 @@ A sample in segment k = k[n] with t7 = t7[n] adds to node *k* with weight
 w = 128 - t7 and to node *k* + 1 with weight w = t7. When t7 = 0, which covers
 segment 31 and envelopes below the range, and also for k = 31 whatever t7
 holds, it adds to node *k* alone with weight 128, and node *k* + 1 is not
-touched (there is no node 32). Each
-weight is applied once: the sample's regressors are scaled by it, and the
-sums are not weighted again. For each node that the sample touches, with its
-weight *w*:
+touched (there is no node 32). Each weight is applied once: the sample's
+regressors are scaled by it, and the sums are not weighted again. For each
+node that the sample touches, with its weight *w*:
 
     v_b = (w * u_b[n]) >>> 3
 
@@ -440,7 +439,8 @@ Diagonal loading and reciprocals:
     R_b = div(2^(z_b + 15), D_b, 17)
 
 LOADING is relative to the node's largest diagonal, which the normalization
-puts between 32768 and 65535, so the reset value 256 loads by 0.4 to 0.8%.
+puts between 32768 and 65535 unless it was smaller to begin with, so the reset
+value 256 loads a node of usual energy by 0.4 to 0.8%.
 R_b lies in (2^15, 2^16].
 
 Pair dependence
@@ -489,9 +489,9 @@ gains of both nodes:
     s_b[31] = 0
 
 with RW[j] unsigned and the latched value. The solver writes word
-{s_Q, s_I, g'_Q, g'_I} to address {B, j} of table *b* for j = 0 to 31, one
-node a cycle for all three tables together, and writes g'_b[j] into the bank B
-copy in the same cycle as the table write. Every node of the three shadow
+{s_Q, s_I, g'_Q, g'_I} to address {B, j} of table *b* for j = 0 to 31, in
+that order, all three tables in the same cycle, and writes g'_b[j] into the
+bank B copy in the same cycle as the table write. Every node of the three shadow
 tables is written, kept nodes with their bank A gains. The swap request
 follows.
 
@@ -560,21 +560,16 @@ the design's setting. MAC_COUNT 1 is derived for comparison and not built.
 Lag search
 ~~~~~~~~~~
 
-The seven observation samples of the current reference sample are held in a
-shift register, so each step reads one new observation sample and one
-reference entry. A step needs nine products: seven correlations, the energy
-|o|^2 of the newest observation sample (added to every lag whose window holds
-it) and |x|^2. One fetch step and six steps that only load the window and
-their energies take three cycles each. The 128 full steps take
-ceil(9 / MAC_COUNT) cycles each.
-
-Metrics and fraction
-~~~~~~~~~~~~~~~~~~~~
-
-P_i is formed from three products of the 15-bit high and 14-bit low parts of
-Cs_i while the divider works on the previous lag. The seven metric divisions
-take 35 cycles each including the hand-over, the fraction division 16 and the
-coefficients four products in three dependent steps.
+The lags are searched one after the other, in one pass each over the 128
+reference samples. Each cycle reads a reference entry and the observation
+sample at the lag, and two units form o conj(x) and |o|^2. The first pass also
+needs |x|^2, which the third unit forms in the same cycle, while with two
+units the first pass takes two cycles a sample. After a pass, three products
+of the 15-bit high and 14-bit low parts of Cs_i give P_i, and the metric
+division runs during the next pass. The reference energy test follows the
+first pass, so an update that is skipped ends after about 270 cycles. The
+fraction takes one division of 16 cycles and the coefficients four products
+in three dependent steps.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -603,12 +598,12 @@ Gauss-Seidel
 ~~~~~~~~~~~~
 
 The even and odd memories and their own multiply unit each run one step (one
-branch of one node) every three cycles: read the node's solve data, read its
-corrections, write back the corrections of the step issued four steps earlier.
-A step needs three products (two coupling terms and the reciprocal), which
-fill the unit's three cycles. The steps are ordered sweep, branch, node, so a
-node's next step comes 16 steps later, long after its correction has been
-written. A sweep takes 3 x 3 x 16 = 144 cycles.
+branch of one node) every four cycles: read the node's solve data, read its
+corrections, and read again and write back the corrections of the step issued
+three steps earlier, with the new one in place. A step needs three products
+(two coupling terms and the reciprocal). The steps are ordered sweep, branch,
+node, so a node's next step comes 16 steps later, long after its correction
+has been written. A sweep takes 4 x 3 x 16 = 192 cycles.
 
 Write
 ~~~~~
@@ -628,14 +623,10 @@ Totals
      - MAC_COUNT 1
      - MAC_COUNT 2
      - MAC_COUNT 3
-   * - lag search: 7 x 3 + 128 x ceil(9 / MAC_COUNT), and pipeline
-     - 1,181
-     - 669
-     - 413
-   * - metrics, fraction and coefficients
-     - 286
-     - 286
-     - 286
+   * - lag search, metrics, fraction and coefficients
+     - 2,091
+     - 1,192
+     - 1,064
    * - accumulation: 515 frames and 5 cycles
      - 9,275
      - 4,640
@@ -648,21 +639,21 @@ Totals
      - 2,017
      - 2,017
      - 2,017
-   * - Gauss-Seidel: 8 x 144 and pipeline
-     - 2,318
-     - 1,166
-     - 1,166
+   * - Gauss-Seidel: 8 x 192 and pipeline
+     - 2,320
+     - 1,550
+     - 1,550
    * - gain correction, slopes, writes and swap
      - 498
      - 498
      - 498
    * - total, from ``update_start`` to ``swap_request``
-     - 16,249
-     - 9,614
-     - 9,358
+     - 16,875
+     - 10,235
+     - 10,107
 
-MAC_COUNT 1 misses the 12,000-cycle limit. MAC_COUNT 2 meets it with 20%
-margin, and SWEEPS = 15 adds 1,008 cycles. A third unit shortens only the lag
-search, because the accumulation is bound by the memory accesses, and the
-sweeps by the three accesses of a step. Each sample that the range or the lag
-leaves out saves nine cycles, and each kept node saves 62.
+MAC_COUNT 1 misses the 12,000-cycle limit. MAC_COUNT 2 meets it with 15%
+margin, and SWEEPS = 15 adds 1,344 cycles, which still fits. A third unit
+shortens only the lag search, because the accumulation is bound by the memory
+accesses and the sweeps by the four accesses of a step. Each sample that the
+range or the lag leaves out saves nine cycles, and each kept node saves 62.
