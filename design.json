@@ -57,7 +57,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "charleston_tb",
+    "files": [
+      "model/dse_model_pkg.sv",
+      "model/dse_solver_model_pkg.sv",
+      "model/dse_stream_model_pkg.sv",
+      "model/dse_pa_model_pkg.sv",
+      "tb/charleston_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=update",
+      "+test=idle",
+      "+test=config",
+      "+test=range",
+      "+test=starved",
+      "+test=idlecap",
+      "+test=peaks",
+      "+test=copy",
+      "+test=lag",
+      "+test=resets"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/dse_model_pkg.sv",
   "macros": [

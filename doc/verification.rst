@@ -1,0 +1,258 @@
+Verification
+============
+
+The self-checking testbench ``charleston_tb`` drives the design only at its
+ports and compares every port with the reference model, slot by slot. It was
+written from the Interface, Function and Solver sections of the
+specification, and it takes its expected values from the model, never from
+the design. Each run is one ``+test=NAME`` argument, and a run passes when
+its last line is ``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the
+slot, the expected and the seen value, and raises an error. Every run has a
+watchdog at 60 us of simulated time.
+
+Set-up
+------
+
+clk_dp runs at 0.888889 ns and clk_obs at 1.777778 ns in every run, with a
+phase between the two that each run draws from its own seed. ``scan_en``,
+``test_mode``, ``test_capture_sel`` and ``scan_in`` are held at 0. Both
+resets are asserted at time zero and released together after at least 30 ns,
+unless a run says otherwise. ``$urandom`` is seeded from the run's name, so a
+run repeats exactly.
+
+A typical set-up programs 32 breakpoints from 256 to 16000 in segments of 576,
+512 and 384 envelope steps, their reciprocal widths, the half-sample set
+(-1024, 9216, 9216, -1024) on peak 1 and (-512, 12800, 4608, -512) on peak 2,
+OBS_DELAY 2 and LAG_NOMINAL 15. It then writes all 32 nodes of the three
+tables into bank 1, swaps, and writes all 32 nodes of bank 0. The tables
+describe a Doherty split: the carrier works over the whole range, peak 1
+opens above node 13 and peak 2 above node 21.
+
+The sample stream is a sum of seven tones with random frequencies and phases,
+whose envelope input is twice the magnitude of the sample, clipped to 16383.
+The observation stream comes from the model's amplifier stand-in, fed with
+the drives seen at the ports: each branch has its own complex gain, the sum is
+mildly compressed and delayed by three samples, and two samples go out in each
+clk_obs cycle.
+
+Scoreboard
+----------
+
+Every slot that the design accepts steps the stream model once. The drives of
+slot *n* are compared in cycle *n* + 18 on all three branches, and the read
+response of slot *n* in cycle *n* + 8. Every other cycle must have the valids
+low and ``tdata`` zero. A slot counts as accepted by the rule of the Resets
+section: after ``rst_dp_n`` rises ahead of edge *e*, the first slot accepted is
+the one sampled at edge *e* + 2. The data of a cycle with its valid low is not
+judged while ``rst_dp_n`` is low and for 24 cycles after it rises, because
+datapath registers are not reset.
+
+The model has no timing, so the testbench tells it when four events happen.
+Each is placed from what the ports show, and each is bounded by the
+specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Placed at
+     - Bound checked
+   * - capture complete
+     - the first STATUS read with CAPTURED set, with STATUS read in every slot from 512 slots after the CAPTURE command
+     - 512 + 2 x OBS_DELAY to 552 + 2 x OBS_DELAY cycles after the command
+   * - update end with a swap, under traffic
+     - the first slot whose carrier drive follows the new tables, all earlier slots following the old ones
+     - UPDATE_CYCLES within 3 cycles of the count seen at the ports
+   * - update end otherwise
+     - the first STATUS read with UPDATING clear
+     - none
+   * - ``rst_obs_n`` seen by clk_dp
+     - the first STATUS read that shows its outcome, with STATUS read in every slot
+     - at most 8 cycles after the assertion
+
+STATUS reads next to an event leave out the bits that the event may change a
+cycle earlier or later:
+
+- UPDATING, from one read before to three reads after CAPTURED rises with AUTO set;
+- BANK, UPDATING, SKIPPED and SWAPPED, within three reads of the end of an update;
+- all but CAPTURED, REFUSED and ABORTED, in a single read taken during an update under traffic;
+- CAPTURING, UPDATING, CAPTURED and ABORTED, in the two reads at the outcome of ``rst_obs_n``.
+
+The observation memories are read back after each capture through the OBS
+window. They must hold 256 consecutive words of the observation stream, those
+with ``obs_tvalid`` low as zero, starting within 64 words after the CAPTURE
+command. The words read back then become the model's observation memory,
+while the reference memory is the model's own. The new tables of an update
+are read back through the TABLE window and compared word by word with the
+model, which names the first node that differs together with the model's
+lag, fractional lag, interpolator taps and the node's sums, kept and held
+flags and corrections.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15
+
+   * - Run
+     - What it checks
+     - Review cases
+   * - ``workload``
+     - Table set-up of both banks, an isolated sample for the latency, then a sustained full-rate stream with a capture (AUTO set) and the whole update under traffic. Every drive before and after the swap is checked, the new bank is read back, and the three figures are measured. This is also the power workload, between ``load_start_ns`` and ``load_end_ns``.
+     - DR-10, DR-16, SR-5
+   * - ``update``
+     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit.
+     - DR-10, DR-11
+   * - ``idle``
+     - Clocks running, no samples and a few STATUS reads between ``idle_start_ns`` and ``idle_end_ns``, for the idle power.
+     -
+   * - ``config``
+     - A write in the last ignored slot after power-up and reads in the first accepted ones; the reset value of every byte from 0x0000 to 0x00FF with no samples flowing; a write and read-back of every register; writes to read-only and unmapped addresses; reads of unmapped addresses and of table 3; CTRL keeping AUTO alone; both banks of every table through the TABLE window; a read of a table word in the slot after its TABLE_WRITE; TABLE_WRITE, SWAP, UPDATE, CAPTURE and REF and OBS reads while a capture and while an update own the shadow banks (REFUSED set, nothing changed); an update on an empty capture (SKIPPED); CLEAR. Its captures use OBS_DELAY 0.
+     - DR-3, SR-2
+   * - ``range``
+     - Full-scale and below-range envelopes mixed into the stream, then a capture of end segments only, after which nodes 1 to 30 must keep their gains. The lag search ends at its first candidate.
+     - DR-4
+   * - ``starved``
+     - Two updates in a row, each with two samples near node 5 against COUNT_MIN 4. Node 5 keeps the gains applied before the first update in both new banks, and every word, the slopes of nodes 4 and 5 included, matches the model after each swap.
+     - DR-1
+   * - ``idlecap``
+     - An all-zero capture with AUTO set ends SKIPPED with no swap and both banks of every table unchanged; a capture whose first 128 slots are empty (the lag search window) ends SKIPPED as well.
+     - DR-7, SR-4
+   * - ``peaks``
+     - An impulse at node 28 among zero samples: the carrier drive is centred on its own slot and both half-sample peaking drives 0.5 slots after it (not 1.5). Then an update with equal filters and equal peaking gains from node 22 up, and peak 2 off below: peak 2 stays at zero gain below node 22, and both peaking branches keep their gains at nodes 23 to 31.
+     - DR-2, SR-5, SR-6
+   * - ``copy``
+     - An update writes bank 0 and swaps; the host writes carrier node 5 of bank 1 alone and swaps back; the next update starves node 9, which must come out with the gain of bank 1 that was applied, not the one of the update before.
+     - SR-2
+   * - ``lag``
+     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%.
+     - SR-3, SR-4
+   * - ``resets``
+     - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; and last a capture and update under traffic. The valids must be low 10 ps after every ``rst_dp_n`` assertion.
+     - DR-6, DR-12
+
+Figures
+-------
+
+The workload run prints the figures that sign-off reads. The update count is
+taken at the ports: from the slot of the first STATUS read that shows
+CAPTURED to the first slot whose drives follow the new tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - RTL
+     - Limit
+   * - ``update_cycles``
+     - clk_dp cycles from capture complete to the swap (UPDATE_CYCLES reads one less)
+     - 9,504
+     - 12,000 at most
+   * - ``drive_latency_cycles``
+     - cycles from a sample on ``s_axis`` to its drives, the same on all three branches
+     - 18
+     - 20 at most
+   * - ``drive_per_kcycle``
+     - valid drives per 1,000 cycles of the sustained stream, on the weakest branch, over 12,000 cycles that hold the update and the swap
+     - 1,000
+     - 1,000 at least
+   * - ``load_start_ns``, ``load_end_ns``
+     - the sustained window of the workload run, for full-load power
+     - 1,044 to 12,938
+     -
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - the idle window of the idle run, for idle power
+     - 1,168 to 3,893
+     -
+
+Results
+-------
+
+Every run passes on the RTL in Verilator, as sign-off builds and runs the
+testbench, and all eleven runs together take about 3 s of simulation time.
+The mutant check reads the RTL through Yosys instead, and there the runs with
+an update do not pass yet: the tables that the update writes differ from the
+model from carrier node 0 on. That miss is listed as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated time
+     - Drives checked
+     - Read responses checked
+   * - ``workload``
+     - 16 us
+     - 13,652
+     - 2,842
+   * - ``update``
+     - 15 us
+     - 815
+     - 14,452
+   * - ``idle``
+     - 4 us
+     - 0
+     - 12
+   * - ``config``
+     - 6 us
+     - 0
+     - 4,755
+   * - ``range``
+     - 14 us
+     - 11,921
+     - 2,842
+   * - ``starved``
+     - 25 us
+     - 20,636
+     - 5,683
+   * - ``idlecap``
+     - 10 us
+     - 384
+     - 8,504
+   * - ``peaks``
+     - 13 us
+     - 10,902
+     - 2,843
+   * - ``copy``
+     - 25 us
+     - 20,939
+     - 5,683
+   * - ``lag``
+     - 25 us
+     - 21,642
+     - 5,686
+   * - ``resets``
+     - 35 us
+     - 12,734
+     - 11,714
+
+Kit cell models
+~~~~~~~~~~~~~~~
+
+The RTL instantiates four kit cells (the reset synchronizer flops, the
+controllers' falling-edge select register, the root clock gates and the clock
+mux). The kit's own simulation models route clock and data through the
+delayed copies of their timing checks, and in Verilator that makes the
+two-stage reset synchronizer release one edge early. With those models the
+design takes slots before the first accepted one and the ``config`` and
+``resets`` runs fail. Sign-off simulates kit cells from their function, and a
+run by hand must do the same.
+
+Not covered here
+----------------
+
+A run from a random start state, and from all ones, is done by sign-off's
+gate-level simulation, which repeats every run above on the synthesized and
+the final netlist. The clock controllers (two pulses per capture, none
+shorter than 45% of the period), the scan shift through every chain and the
+four-state check that no control output is unknown after reset are separate
+simulations and not part of this testbench. The testbench does not watch
+``scan_out``, which the scan insertion rewires.
+
+The first observation word after ``rst_obs_n`` is not observable at the
+ports, because no capture can be running at that edge: a capture command
+issued after the release must first cross the request synchronizer. The
+testbench checks instead that the first capture after ``rst_obs_n`` holds 256
+consecutive words of the stream, written with a counting pattern.
