@@ -1,0 +1,67 @@
+export DESIGN_NAME = charleston
+export DESIGN_NICKNAME = charleston
+export PLATFORM = asap7
+
+LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
+
+# netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/charleston.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export LAYOUT_SDC = $(SDC_FILE)
+
+# libraries: LVT gives registers, taps and clock leaves; the macros have one typical view for both corners
+export ASAP7_USE_VT = LVT RVT SLVT
+MACROS = fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, and the platform file would otherwise reset this list
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export PRE_TAPCELL_TCL = $(LAYOUT_DIR)/blockages.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export TARGET_UTILIZATION = 0.52
+export CORE_MARGIN_UM = 1.08
+export MACRO_KEEPOUT_UM = 1.08
+export MACRO_CHANNEL_UM = 14
+export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT_UM)
+export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT_UM)
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# routing layers: M8 and M9 carry the grid alone
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAIN_COUNT = 16
+
+# clock tree
+export PRE_CTS_TCL = $(LAYOUT_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 35
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl
