@@ -197,6 +197,10 @@ module dse_branch #(
 
     assign drive_tvalid = drive_valid_18 & reset_async_n;
 
+    // The constraints time only the assertion of reset_async_n to the port.
+    // Its release needs no timing because the valid register is still clear.
+    valid_clear_at_release: assert property (@(posedge clock_sample) !reset_async_n |=> !drive_valid_18);
+
     function automatic logic [15:0] interpolate(input logic [15:0] gain, input logic signed [30:0] slope_product);
         logic signed [23:0] sum;
         sum = 24'($signed(gain)) + 24'(slope_product >>> 8);

@@ -393,4 +393,8 @@ module dse_ingress (
 
     assign sts_tvalid = read_valid_8 & reset_async_n;
 
+    // The constraints time only the assertion of reset_async_n to the port.
+    // Its release needs no timing because the valid register is still clear.
+    valid_clear_at_release: assert property (@(posedge clock_sample) !reset_async_n |=> !read_valid_8);
+
 endmodule
