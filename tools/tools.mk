@@ -1,0 +1,125 @@
+# commands
+SYNTH := gatesyn
+OPENROAD_EXE := /usr/local/bin/laypnr
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+EQCHECK := eqcheck
+export OPENROAD_EXE
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+TOP := charleston
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# sources, from design.json once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_FILES := $(filter-out %_tb.sv,$(wildcard rtl/*.sv))
+RTL_INCLUDES :=
+endif
+
+# slow corner Liberty, as synthesis reads it
+MEMORIES := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
+SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
+SLOW_LIBS += $(foreach memory,$(MEMORIES),$(LIB_DIR)/$(memory).lib)
+
+.PHONY: synth synth-timing eqcheck tools-always
+
+# A stamp holds the sha256 of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define content-stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+tools-always:
+
+# synthesis
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/func.sdc
+SYNTH_FLOW_SDC := constraints/flow.sdc
+SYNTH_PARAMETERS ?=
+SYNTH_SLVT ?= 0
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcard constraints/*.sdc))
+
+$(SYNTH_DIR)/inputs.sha256: tools-always
+	$(call content-stamp,$(SYNTH_INPUTS),"$(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_SLVT) $(SYNTH_PARAMETERS) $(shell $(SYNTH) --version)")
+
+$(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc &: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
+	printf '%s\n' $(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.txt $(SYNTH_SDC) $(SYNTH_FLOW_SDC) $(THREADS) $(SYNTH_SLVT) $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-046|PROOF-001' $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).sdc
+
+# worst paths of the netlist in each mode, ideal clocks and no wires
+TIMING_DIR := build/synth/timing
+MODES := func shift capture
+
+$(TIMING_DIR)/inputs.sha256: tools-always $(SYNTH_DIR)/$(TOP).v
+	$(call content-stamp,$(SYNTH_DIR)/$(TOP).v $(wildcard constraints/*.sdc) tools/timing.tcl,"$(shell $(OPENROAD_EXE) --version)")
+
+$(TIMING_DIR)/%.rpt: export TIMING_LIBS = $(SLOW_LIBS)
+$(TIMING_DIR)/%.rpt: $(TIMING_DIR)/inputs.sha256
+	TIMING_NETLIST=$(SYNTH_DIR)/$(TOP).v TIMING_SDC=constraints/$*.sdc TIMING_REPORT=$@ $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS) tools/timing.tcl > $(@:.rpt=.log) 2>&1 || { tail -n 20 $(@:.rpt=.log); exit 1; }
+
+synth-timing: $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
+
+# equivalence of the flow's last netlist with the RTL
+EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQCHECK_DIR := build/eqcheck
+EQCHECK_CLOCKS := clk_dp clk_obs scan_clk
+EQCHECK_REMOVED := scan_out
+EQCHECK_WALL_S ?= 3600
+PHYSICAL_CELLS := TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+EQCHECK_IGNORED ?= $(foreach cell,$(PHYSICAL_CELLS),$(foreach flavour,L R SL,$(cell)_ASAP7_75t_$(flavour)))
+EQCHECK_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) tools/tools.mk tools/without_port.py
+EQ_REAL = $(realpath $(EQCHECK_DIR))
+
+$(EQCHECK_DIR)/inputs.sha256: tools-always $(EQCHECK_NETLIST)
+	$(call content-stamp,$(EQCHECK_INPUTS),"$(shell $(EQCHECK) --version) $(shell $(SYNTH) --version)")
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one level below
+$(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
+	rm -f $@
+	rm -rf $(EQ_REAL)/in && mkdir -p $(EQ_REAL)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) --ignore-assertions \
+	  $(addprefix --remove-port ,$(EQCHECK_REMOVED)) --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL_FILES) \
+	  > $(EQ_REAL)/ref.log 2>&1 || { tail -n 20 $(EQ_REAL)/ref.log; exit 1; }
+	python3 tools/without_port.py $(EQCHECK_NETLIST) $(EQ_REAL)/in/net.v $(TOP) $(EQCHECK_REMOVED)
+	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages; fi
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_REAL)/in/ref.findings; then echo "golden_x: dont_care"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_CLOCKS)))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "ignored_cells: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_IGNORED)))]"; \
+	  if [ -d $(EQ_REAL)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQ_REAL)/job.yaml
+	cd $(EQ_REAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' $(EQ_REAL)/eqcheck.log; exit $$status
+	cp $(EQCHECK_DIR)/inputs.sha256 $@
+
+eqcheck: $(EQCHECK_DIR)/passed
+
