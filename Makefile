@@ -1,0 +1,58 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+
+CONFIG := signoff/charleston.toml
+SIGNOFF := signoff
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include tools/pnr.mk
+include tools/occ.mk
+include tools/checks.mk
+
+.PHONY: all ci lock-check bench bench-quick model-test early floorplan-check place route final views signoff clean
+
+all: views
+
+# function
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+
+bench-quick:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-quick
+
+model-test:
+	mkdir -p build/model
+	verilator --binary --timing -j 4 -Wno-fatal -f tests/model/dse_model_test.f \
+	  --top-module dse_model_test -Mdir build/model > build/model/build.log 2>&1 || { tail -n 20 build/model/build.log; exit 1; }
+	build/model/Vdse_model_test +verilator+quiet > build/model/run.log 2>&1; status=$$?; tail -n 3 build/model/run.log; exit $$status
+
+# constraints and taps on the placed design
+early: layout-place
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT_RESULTS)/3_place.def --out build/signoff/early
+
+floorplan-check: layout-place
+	$(MAKE) --no-print-directory layout-check
+
+place: layout-place
+
+# Each step runs even when an earlier one failed, so that one run shows every
+# miss; the last line counts them.
+CI_STEPS := bench occ-sim model-test synth layout-place floorplan-check eqcheck early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+clean:
+	rm -rf build/*
