@@ -658,8 +658,22 @@ module dse_solver_side (
 
   always_comb begin
     written_word = ram_rdata[146:0];
-    written_word[51 + 32*((carry_branch[2] == 2'd3) ? 2 : int'(carry_branch[2])) +: 16] = correction[0];
-    written_word[67 + 32*((carry_branch[2] == 2'd3) ? 2 : int'(carry_branch[2])) +: 16] = correction[1];
+    // Constant part selects only. Yosys turns a write at a variable offset into
+    // a part select that starts below bit 0, and Verilator reads that as zero.
+    case (carry_branch[2])
+      2'd0: begin
+        written_word[66:51] = correction[0];
+        written_word[82:67] = correction[1];
+      end
+      2'd1: begin
+        written_word[98:83]  = correction[0];
+        written_word[114:99] = correction[1];
+      end
+      default: begin
+        written_word[130:115] = correction[0];
+        written_word[146:131] = correction[1];
+      end
+    endcase
   end
 
   // memory port
