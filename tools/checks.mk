@@ -1,0 +1,103 @@
+# The project's own sign-off checks (doc/signoff.rst). Included by the top
+# Makefile; every path may be overridden on the command line.
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_SIM ?= poppy sim
+CHECK_OPENROAD ?= openroad -no_init -no_splash -exit
+CHECK_WORK ?= build/checks
+CHECK_TIMEOUT ?= 1800
+
+# the final layout, its parasitics and its chains
+CHECK_DEF ?= build/flow/final.def
+CHECK_SPEF_SS ?= build/signoff/charleston/parasitics/SS.spef
+CHECK_SPEF_FF ?= build/signoff/charleston/parasitics/FF.spef
+CHECK_CHAINS ?= build/layout/results/asap7/charleston/base/scan_chains.txt
+
+CHECK_CELLS := $(CHECK_WORK)/cells/cells.v
+CHECK_NETLIST := $(CHECK_WORK)/netlist/charleston.v
+CHECK_MACRO_MODELS := $(wildcard sim/macros/*.v)
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join(b.get("files") or []))')
+CHECK_BENCH_INCLUDES := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join("-I" + d for d in (b.get("inc") or [])))')
+
+# The simulator is four-state and runs netlists without specify delays.
+CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify --threads 4 --seed 1 -v $(CHECK_CELLS) $(CHECK_MACRO_MODELS)
+
+export FLOW_HOME CHECK_TIMEOUT
+
+.PHONY: checks check-clock-tree check-vt-share check-xprop check-scan check-power
+
+checks:
+	@failed=0; \
+	for target in check-clock-tree check-vt-share check-xprop check-scan check-power; do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed failed"; test $$failed -eq 0
+
+$(CHECK_CELLS): scripts/cell_models.tcl
+	mkdir -p $(@D)
+	tclsh scripts/cell_models.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+$(CHECK_NETLIST): $(CHECK_DEF) scripts/final_netlist.tcl
+	mkdir -p $(@D)
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/final_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 5 $(@D)/netlist.log; exit 1; }
+
+# insertion delay, skew and clock-path slew, each mode at SS and FF
+check-clock-tree:
+	mkdir -p $(CHECK_WORK)/clock_tree
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) \
+	  CHECK_DIR=$(abspath $(CHECK_WORK)/clock_tree) \
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(CHECK_WORK)/clock_tree/summary.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CHECK_WORK)/clock_tree/summary.log; exit $$status
+
+check-vt-share:
+	mkdir -p $(CHECK_WORK)/vt_share
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/vt_share.tcl > $(CHECK_WORK)/vt_share/vt_share.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CHECK_WORK)/vt_share/vt_share.log; exit $$status
+
+# four-state run of the RTL through each reset
+check-xprop: $(CHECK_CELLS)
+	mkdir -p $(CHECK_WORK)/xprop
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_MACRO_MODELS) -v $(CHECK_CELLS) tb/xprop_tb.sv --top xprop_tb \
+	  --threads 1 --seed 1 > $(CHECK_WORK)/xprop/xprop.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|[0-9]+ passed|ERROR|[0-9.]+ ns)' $(CHECK_WORK)/xprop/xprop.log; \
+	  tail -n 1 $(CHECK_WORK)/xprop/xprop.log | grep -q '^1 passed, 0 failed$$' && test $$status -eq 0
+
+# shift through every chain of the final netlist
+check-scan: $(CHECK_CELLS) $(CHECK_NETLIST)
+	mkdir -p $(CHECK_WORK)/scan
+	tclsh scripts/scan_shift.tcl $(CHECK_CHAINS) $(CHECK_WORK)/scan/scan_tb.sv
+	$(CHECK_SIM_NETLIST) $(CHECK_NETLIST) $(CHECK_WORK)/scan/scan_tb.sv --top scan_tb \
+	  > $(CHECK_WORK)/scan/scan.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|[0-9]+ passed|ERROR|chain )' $(CHECK_WORK)/scan/scan.log; \
+	  tail -n 1 $(CHECK_WORK)/scan/scan.log | grep -q '^1 passed, 0 failed$$' && test $$status -eq 0
+
+# Idle and workload runs of the testbench on the final netlist. The first run
+# of each gives the bench's window, the second writes the activity of that
+# window alone and is stopped at its end.
+CHECK_POWER := $(CHECK_WORK)/power
+CHECK_SIM_BENCH = $(CHECK_SIM_NETLIST) $(CHECK_BENCH_INCLUDES) $(CHECK_BENCH) $(CHECK_NETLIST) --top charleston_tb
+
+define check-activity
+$(CHECK_POWER)/$(1).log: $(CHECK_CELLS) $(CHECK_NETLIST)
+	mkdir -p $(CHECK_POWER)
+	@test -n "$(CHECK_BENCH)" || { echo "design.json names no testbench"; exit 1; }
+	$(CHECK_SIM_BENCH) +test=$(1) > $$@ 2>&1 || { tail -n 5 $$@; exit 1; }
+
+$(CHECK_POWER)/$(1).saif: $(CHECK_POWER)/$(1).log
+	start=$$$$(awk '$$$$1 == "FIGURE" && $$$$2 == "$(2)_start_ns" { print $$$$3 }' $$<); \
+	end=$$$$(awk '$$$$1 == "FIGURE" && $$$$2 == "$(2)_end_ns" { print $$$$3 }' $$<); \
+	test -n "$$$$start" -a -n "$$$$end" || { echo "no $(2) window in $$<"; exit 1; }; \
+	$(CHECK_SIM_BENCH) +test=$(1) --activity $$@ --activity-scope charleston_tb.dut \
+	  --activity-from $$$$((start * 1000)) -timeout $$$$((end * 1000)) \
+	  --status $$@.status --status-ended > $$(@:.saif=_window.log) 2>&1; \
+	  grep -q '^timeout' $$@.status || { echo "the $(1) run ended before its window"; rm -f $$@; exit 1; }
+endef
+$(eval $(call check-activity,idle,idle))
+$(eval $(call check-activity,workload,load))
+
+check-power: $(CHECK_POWER)/idle.saif $(CHECK_POWER)/workload.saif
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_POWER_DIR=$(abspath $(CHECK_POWER)) \
+	  $(CHECK_OPENROAD) scripts/power_ratio.tcl > $(CHECK_POWER)/power_ratio.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CHECK_POWER)/power_ratio.log; exit $$status
