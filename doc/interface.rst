@@ -372,6 +372,8 @@ enable, the two-stage release and the other domain's synchronizer with margin.
      - all drive and status valids go low at once, even with clk_dp stopped; ``s_axis`` is ignored; every register of the clk_dp domain returns to its reset value (registers to the map's resets, BANK to 0, STATUS to 0); a capture or update in progress is abandoned; the observation side sees the reset through its synchronizer and returns its handshake to idle, ending any observation capture
    * - ``rst_obs_n`` low
      - ``obs_tdata`` is ignored; the observation side returns to idle; the clk_dp side sees the reset through its synchronizer, ends a capture or update in progress, and sets ABORTED; CAPTURED is cleared; tables, BANK and the sample stream are unaffected
+   * - CAPTURE or UPDATE while the clk_dp side sees ``rst_obs_n`` low
+     - the command is taken and ended at once: it sets ABORTED, and CAPTURED stays clear
    * - both low
      - both of the above
 

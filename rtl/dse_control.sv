@@ -121,7 +121,9 @@ module dse_control (
     logic captured;
 
     assign capture_complete = capturing & (observation_done | done_event) & (reference_complete | reference_done);
-    assign abort = observation_reset_seen & owned;
+    // A command taken in the last cycle of the observation reset would
+    // toggle no request, so it is ended at once like one already running.
+    assign abort = observation_reset_seen & (owned | capture_accept | update_accept);
 
     always_ff @(posedge clock) begin
         if (capture_accept) begin
