@@ -41,7 +41,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -83,7 +83,8 @@
       "+test=peaks",
       "+test=copy",
       "+test=lag",
-      "+test=resets"
+      "+test=resets",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -34,7 +34,18 @@
 
   always @(negedge rst_dp_n) reset_epoch++;
 
-  always @(posedge clk_dp) begin : slot_engine
+  always @(test_change) begin
+    test_mode = test_mode_level;
+    scan_en = scan_en_level;
+    test_capture_sel = capture_select_level;
+  end
+
+  always @(clk_obs) obs_edge_time = $realtime;
+  always @(posedge clk_dp) last_dp_edge = $realtime;
+
+  // One slot for every edge that reaches the clk_dp registers: the raw
+  // clock in functional mode and the two pulses of a clk_dp capture.
+  task automatic slot_edge();
     int e;
     int r;
     slot_word_t item;
@@ -105,9 +116,9 @@
     edge_count = e + 1;
     steps.check_progress(e);
     -> slot_tick;
-  end
+  endtask
 
-  always @(posedge clk_obs) begin : obs_driver
+  task automatic obs_edge();
     complex16_t even;
     complex16_t odd;
     logic [63:0] word;
@@ -138,6 +149,12 @@
       end
       default: ;
     endcase
+    // a capture whose observation starts silent
+    if (obs_silent_words > 0 && $realtime >= trigger_time
+        && $realtime < trigger_time + real'(obs_silent_words) * obs_period_ns) begin
+      even = '0;
+      odd = '0;
+    end
     word = observation_word(even, odd);
     valid = !(obs_invalid_every > 0 && obs_word_count % obs_invalid_every == obs_invalid_every - 1);
     obs_tdata <= #(obs_period_ns / 4.0) word;
@@ -149,6 +166,65 @@
     sent_time[index] = $realtime;
     sent_cycle[index] = cycle;
     obs_word_count++;
+  endtask
+
+  // The select registers load test_mode & scan_en on the falling edge. A
+  // rising edge reaches the registers in functional mode only when the
+  // select is low and test_mode is low at the gate latch, so leaving test
+  // mode in the low phase of a clock costs that clock one edge.
+  always @(negedge clk_dp) begin
+    dp_fall_time = $realtime;
+    dp_select = test_mode & scan_en;
+    if (dp_capture_armed) begin
+      dp_capture_armed = 1'b0;
+      dp_capture_edges = 5;
+    end
+  end
+
+  always @(negedge clk_obs) begin
+    obs_fall_time = $realtime;
+    obs_select = test_mode & scan_en;
+    if (obs_capture_armed) begin
+      obs_capture_armed = 1'b0;
+      obs_capture_edges = 5;
+    end
+  end
+
+  // capture pulses on rising edges 4 and 5 after the first falling edge
+  // that follows the fall of scan_en
+  always @(posedge clk_dp)
+    if (!dp_select && !test_mode) slot_edge();
+    else if (dp_capture_edges > 0) begin
+      dp_capture_edges--;
+      if (dp_capture_edges < 2) begin
+        slot_edge();
+        dp_pulses_expected++;
+      end
+    end
+
+  always @(posedge clk_obs)
+    if (!obs_select && !test_mode) obs_edge();
+    else if (obs_capture_edges > 0) begin
+      obs_capture_edges--;
+      if (obs_capture_edges < 2) begin
+        obs_edge();
+        obs_pulses_expected++;
+      end
+    end
+
+  // scan_clk runs whole periods, low half first, and stops low
+  initial begin : scan_clock_generator
+    forever begin
+      if (!scan_running) begin
+        scan_idle = 1'b1;
+        wait (scan_running);
+        scan_idle = 1'b0;
+      end
+      #(scan_period_ns / 2.0);
+      scan_clk = 1'b1;
+      #(scan_period_ns / 2.0);
+      scan_clk = 1'b0;
+    end
   end
 
   always @(slot_tick) begin : stream_filler

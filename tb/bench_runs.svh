@@ -498,6 +498,49 @@
     release_hold();
   endtask
 
+  // The observation of this capture starts silent. LAG_NOMINAL is then set
+  // from the window read back so that the four lowest candidate lags see no
+  // observation energy, and their metrics divide by zero, which gives zero.
+  task automatic update_silent_head();
+    int trigger;
+    int done;
+    int head;
+    int readback;
+    logic [15:0] status;
+    window_t window;
+    window_t reference_words;
+    image_t after;
+    obs_silent_words = 85;
+    capture(16'h0000, 1'b1, trigger, done);
+    load_capture(done, window);
+    obs_silent_words = 0;
+    read_reference_window(reference_words);
+    release_hold();
+    head = 512;
+    for (int j = 511; j >= 0; j--)
+      if (window[j / 2][32 * (j % 2) +: 32] !== '0) head = j;
+    note($sformatf("observation silent up to sample %0d", head));
+    if (head < 131 || head > 188) fail($sformatf("silent head of %0d samples, expected 131 to 188", head));
+    drain();
+    check_hold = edge_count + 20;
+    queue_write(ADDR_LAG_NOMINAL, 16'(head - 128));
+    queue_write(ADDR_CTRL, UPDATE);
+    queue_empty(20);
+    finish_update_by_status(done);
+    wait_slots(10);
+    read_status(status);
+    readback = edge_count + queued_slots.size();
+    check_hold = readback;
+    read_table_image(status[ST_BANK], after);
+    settle(readback);
+    describe_update(-1);
+    if (model.last_update.best_index < 4)
+      fail($sformatf("lag index %0d chosen, whose window has no observation energy", model.last_update.best_index));
+    compare_image("update after a silent head", after, status[ST_BANK]);
+    release_hold();
+    write_register(ADDR_LAG_NOMINAL, 16'(lag_nominal));
+  endtask
+
   task automatic run_update();
     int done;
     image_t after;
@@ -515,6 +558,11 @@
     obs_invalid_every = 0;
     if (first_gain_change(image_a, after, 0, 0, 31) < 0)
       fail("the update changed no carrier gain although the amplifier differs from the target");
+
+    // lag windows without observation energy
+    stream_on = 1'b1;
+    wait_slots(300);
+    update_silent_head();
   endtask
 
   task automatic run_range();
@@ -552,6 +600,7 @@
   // node 5 gets two samples in each capture, under COUNT_MIN
   task automatic run_starved();
     int cycles;
+    image_t shadow;
     image_t first;
     image_t second;
     power_up();
@@ -567,6 +616,17 @@
 
     starve_allow = 2;
     adapt(image_a, first, cycles);
+
+    // Words written to the shadow bank between the updates must not reach
+    // the active bank's gain copy, from which the second update recomputes.
+    // Every gain differs from the active one, so any entry would show.
+    shadow = first;
+    for (int b = 0; b < 3; b++)
+      for (int n = 0; n < 32; n++) begin
+        shadow[b][n][15:0] = shadow[b][n][15:0] + 16'd900;
+        shadow[b][n][31:16] = shadow[b][n][31:16] - 16'd700;
+      end
+    queue_table_image(shadow);
     starve_allow = 2;
     adapt(first, second, cycles);
     for (int b = 0; b < 3; b++) begin
@@ -954,6 +1014,134 @@
     drain();
   endtask
 
+  // Release rst_obs_n in the high (late 0) or the low phase (late 1) of the
+  // clk_obs cycle before edge e, which the observation side must not tell
+  // apart. The slot queued first after the release is gap slots later;
+  // gives the slot number of edge e.
+  task automatic obs_release(bit late, int gap, logic [15:0] command, output int mark, output int base);
+    int slot;
+    realtime distance;
+    @(slot_tick);
+    #(dp_period_ns / 4.0);
+    slot = edge_count;
+    drive_reset_obs(1'b0);
+    obs_reset_at[slot + 4] = 1'b1;
+    #(21.0);
+    @(posedge clk_obs);
+    #(obs_period_ns / 4.0 + (late ? obs_period_ns / 2.0 : 0.0));
+    drive_reset_obs(1'b1);
+    queue_empty(gap);
+    queue_write(ADDR_CTRL, command);
+    mark = mark_last();
+    @(posedge clk_obs);
+    base = edge_count;
+    distance = $realtime - last_dp_edge;
+    if (distance < 0.01 || distance > dp_period_ns - 0.01)
+      fail("clk_obs edge too close to a clk_dp edge for the release test");
+  endtask
+
+  // CAPTURE gap slots after a release: its slot counted from edge e, and
+  // whether ABORTED follows
+  task automatic capture_after_release(bit late, int gap, output int offset, output bit aborted);
+    int base;
+    int mark;
+    int slot;
+    int ticket;
+    logic [7:0] status;
+    obs_release(late, gap, CAPTURE, mark, base);
+    queue_empty(14);
+    ticket = queue_read(ADDR_STATUS);
+    slot_of(mark, slot);
+    offset = slot - base;
+    for (int r = slot - 20; r < slot + 60; r++) status_mask_at[r] = 8'hd5;
+    wait_response(ticket, status);
+    aborted = status[ST_ABORTED];
+    if (!aborted && !status[ST_CAPTURING]) fail($sformatf("STATUS %h after a capture command", status));
+
+    // end whatever runs with another rst_obs_n
+    reset_pulse(1'b0, 1'b1, 20.0);
+    wait_slots(30);
+    write_register(ADDR_CTRL, CLEAR);
+  endtask
+
+  // The capture commands after a release that the clk_dp side still ends
+  // as aborted must be the same for both phases of the release. The first
+  // capture past them that runs must then take its full time.
+  task automatic release_phase_test();
+    bit aborted;
+    int first [2];
+    int offset;
+    int gap_kept;
+    int tickets [$];
+    int base;
+    int mark;
+    int trigger;
+    int done;
+    logic [7:0] status;
+    window_t window;
+    for (int late = 0; late < 2; late++) begin
+      first[late] = -100;
+      for (int gap = 0; gap < 14 && first[late] == -100; gap++) begin
+        capture_after_release(late[0], gap, offset, aborted);
+        if (gap == 0 && !aborted) fail("capture command right at the release of rst_obs_n was not aborted");
+        if (!aborted) first[late] = offset;
+        if (!aborted) gap_kept = gap;
+      end
+      if (late) note($sformatf("release in the low phase: first capture kept in slot %0d from clk_obs edge e", first[late]));
+      else note($sformatf("release in the high phase: first capture kept in slot %0d from clk_obs edge e", first[late]));
+    end
+    if (first[0] == -100 || first[0] != first[1])
+      fail($sformatf("first capture kept after rst_obs_n: slot %0d from edge e after an early release, %0d after a late one",
+                     first[0], first[1]));
+
+    // The first capture kept is taken while the clk_obs side is still held,
+    // and it was seen to stay CAPTURING. Should it complete, it must still
+    // wait for the observation side and its delay.
+    obs_delay = 20;
+    write_register(ADDR_OBS_DELAY, 16'(obs_delay));
+    obs_release(1'b1, gap_kept, CAPTURE, mark, base);
+    slot_of(mark, trigger);
+    check_hold = trigger + 20;
+    for (int r = trigger - 20; r < trigger + 700; r++) status_mask_at[r] = 8'hd5;
+    for (int n = 0; n < 620; n++) tickets.push_back(queue_read(ADDR_STATUS));
+    done = -1;
+    foreach (tickets[n]) begin
+      wait_response(tickets[n], status);
+      if (done < 0 && status[ST_CAPTURED]) done = response_slot[tickets[n]];
+    end
+    if (done >= 0) begin
+      capture_done_at[done] = 1'b1;
+      if (done - trigger < 512 + 2 * obs_delay)
+        fail($sformatf("capture in the last slot of rst_obs_n complete after %0d cycles, expected at least %0d",
+                       done - trigger, 512 + 2 * obs_delay));
+    end else note("capture in the last slot of rst_obs_n still running after 600 slots");
+    release_hold();
+    reset_pulse(1'b0, 1'b1, 20.0);
+    wait_slots(30);
+    write_register(ADDR_CTRL, CLEAR);
+
+    // one slot later the capture runs, with the full observation delay
+    obs_source = OBS_PATTERN;
+    obs_release(1'b1, gap_kept + 1, CAPTURE, mark, base);
+    queue_empty(512);
+    slot_of(mark, trigger);
+    trigger_time = $realtime;
+    capture_trigger = trigger;
+    check_hold = trigger + 500;
+    drain();
+    poll_status(ST_CAPTURED, 1'b1, 400, done, status);
+    capture_done_at[done] = 1'b1;
+    check_hold = done;
+    if (done - trigger < 512 + 2 * obs_delay)
+      fail($sformatf("capture right after rst_obs_n complete after %0d cycles, expected at least %0d",
+                     done - trigger, 512 + 2 * obs_delay));
+    load_capture(done, window);
+    release_hold();
+    obs_source = OBS_AMPLIFIER;
+    obs_delay = 2;
+    write_register(ADDR_OBS_DELAY, 16'(obs_delay));
+  endtask
+
   task automatic run_resets();
     int trigger;
     int done;
@@ -1077,6 +1265,9 @@
       reset_pulse(1'b1, 1'b0, 20.0);
       restore_setup();
     end
+
+    // the phase of the rst_obs_n release within a clk_obs cycle
+    release_phase_test();
 
     // after all that, a capture and an update under traffic
     stream_on = 1'b1;

@@ -7,6 +7,29 @@
   int unsigned run_seed = 1;
   real watchdog_ns = 60000.0;
 
+  // test modes: no slot in shift, and a slot for each expected capture
+  // pulse, as the select registers of the controllers would see the pins
+  bit dp_select = 1'b0;
+  bit obs_select = 1'b0;
+  bit scan_running = 1'b0;
+  bit scan_idle = 1'b1;
+  real scan_period_ns = 10.0;
+  bit dp_capture_armed = 1'b0;
+  bit obs_capture_armed = 1'b0;
+  int dp_capture_edges = 0;
+  int obs_capture_edges = 0;
+  int dp_pulses_expected = 0;
+  int obs_pulses_expected = 0;
+
+  event test_change;
+  logic test_mode_level = 1'b0;
+  logic scan_en_level = 1'b0;
+  logic capture_select_level = 1'b0;
+  realtime obs_edge_time = 0.0;
+  realtime last_dp_edge = 0.0;
+  realtime dp_fall_time = 0.0;
+  realtime obs_fall_time = 0.0;
+
   event clocks_start;
   event reset_change;
   logic reset_dp_level = 1'b0;
@@ -110,6 +133,7 @@
   int obs_word_count = 0;
   int obs_pattern = 0;
   int obs_invalid_every = 0;
+  int obs_silent_words = 0;
   logic [63:0] sent_word [SENT_SIZE];
   realtime sent_time [SENT_SIZE];
 

@@ -72,6 +72,7 @@ module charleston_tb;
     `include "bench_host.svh"
     `include "bench_stimulus.svh"
     `include "bench_runs.svh"
+    `include "bench_test_modes.svh"
   endclass
 
   bench_steps steps = new();
@@ -95,6 +96,7 @@ module charleston_tb;
       "copy": steps.run_copy();
       "lag": steps.run_lag();
       "resets": steps.run_resets();
+      "scan": steps.run_scan();
       default: steps.fail($sformatf("unknown run %s", test_name));
     endcase
     steps.finish_run();
