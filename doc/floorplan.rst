@@ -11,8 +11,8 @@ their pins facing east toward the multipliers.
 
 Every figure below is derived by the floorplan scripts from the synthesized
 netlist and the macro views, and the scripts find each object by its master
-and instance name. The figures are those of the netlist with 114,123 cells and
-21,001 registers.
+and instance name. The figures are those of the netlist with 96,461 cells, 21,001 registers
+and 426 leaf clock gates.
 
 Outline
 ~~~~~~~
@@ -32,24 +32,24 @@ the die is a whole number of steps of two rows (0.54 um) by fifteen sites
    * - Item
      - Value
    * - Synthesized cell area
-     - 16,156.9 um2
+     - 14,606.3 um2
    * - Scan swap, 20,985 flops
      - 1,529.8 um2
    * - Taps, estimated
-     - 222.5 um2 (about 7,630)
+     - 196.8 um2 (about 6,750)
    * - Macros, eight
      - 5,078.5 um2
    * - Die
-     - 260.820 x 173.880 um
+     - 251.910 x 167.940 um
    * - Core
-     - (1.080, 1.080) to (259.740, 172.800), 44,417 um2
+     - (1.080, 1.080) to (250.830, 166.860), 41,404 um2
    * - Utilization expected from the netlist
-     - 51.8%
+     - 51.7%
    * - Utilization at placement
-     - 52.6%
+     - 52.5%
 
 The plan's outline of about 195 x 130 um rested on 52,000 cells. The netlist
-has 2.2 times as many cells, so the outline grew with it.
+has 1.9 times as many cells, so the outline grew with it.
 
 Bands and macros
 ~~~~~~~~~~~~~~~~
@@ -59,7 +59,7 @@ table, which carries its pins once the macro is mirrored (MY), lies on that
 line. The column stands on the observation memories, and the carrier table is
 flush with the top of the core. The three tables are spaced evenly, with a gap
 g = (H - 33.6 - 3 x 28) / 3 between the observation memories and the peak 2
-table and between tables, where H is the core height (g = 18.0 um here).
+table and between tables, where H is the core height (g = 16.1 um here).
 
 West of the column line, the southern band holds the reference memory in the
 south-west corner with its pins east, a channel of 14 um, and the two
@@ -89,19 +89,19 @@ clk_obs enters.
      - fakeregfile_64x64
      - 8.36 x 28.0
      - MY
-     - (57.385, 144.816)
+     - (55.158, 138.864)
      - east
    * - u_pk1.u_table.u_macro
      - fakeregfile_64x64
      - 8.36 x 28.0
      - MY
-     - (57.385, 98.784)
+     - (55.158, 94.800)
      - east
    * - u_pk2.u_table.u_macro
      - fakeregfile_64x64
      - 8.36 x 28.0
      - MY
-     - (57.385, 52.752)
+     - (55.158, 50.784)
      - east
    * - u_ref_ram.u_macro
      - fakeram_256x64
@@ -125,18 +125,18 @@ clk_obs enters.
      - fakeram7_64x256
      - 33.25 x 46.8
      - MY
-     - (79.745, 1.104)
+     - (77.518, 1.104)
      - east
    * - u_solver.u_acc_odd.u_macro
      - fakeram7_64x256
      - 33.25 x 46.8
      - R0
-     - (226.490, 1.104)
+     - (217.580, 1.104)
      - west
 
 The macros are placed on the routing tracks, which lifts the southern row by
-0.024 um above the core edge. The accumulator group is 180.0 um wide, and the
-channel between the two accumulators is 113.5 um.
+0.024 um above the core edge. The accumulator group is 173.3 um wide, and the
+channel between the two accumulators is 106.8 um.
 
 Keep-outs
 ~~~~~~~~~
@@ -153,12 +153,24 @@ five buffers an input. For an accumulator that is 265 inputs x 5 x 0.087 um2
 = 115 um2 along a 46.8 um edge, or 2.5 um of depth at full density, well inside
 the 14 um minimum channel.
 
+A strip of 2.16 um outside the halo on the pin edge of each macro carries a
+hard placement blockage as well, and its rows are cut. The wires into the
+closely spaced pins (an accumulator has 523 pins on its 46.8 um edge, 0.076 um
+apart on M4) must turn onto M3 and M5 before they meet the placed logic.
+On the earlier netlist of 114,123 cells, global routing without the strips
+overflowed on 51 gcell edges, most of them beside the pin edge of the odd
+accumulator, and with them on 19, none of them there. A
+strip is left out where two strips would narrow a channel below 14 um, which
+leaves the reference memory and the first observation memory, facing each
+other across one channel, without a strip. Six macros have one.
+
 Pins
 ~~~~
 
 Pins on the north and south edges are on M5, those on the west and east edges
 on M4. Both clock pins
-stand exactly in the middle of their edge, and each clock controller is held in
+stand in the middle of their edge, on the nearest M5 track and inside the die
+(x = 125.964 um), and each clock controller is held in
 a region of 12 x 5.4 um beside its pin (``u_occ_obs`` starts east of the even
 accumulator's pin edge).
 
@@ -277,8 +289,9 @@ same drive, with SE on scan_en, whatever threshold the floorplan's timing
 repair had given it. The flops of the clock controllers (``u_occ_dp``,
 ``u_occ_obs``) and of the reset synchronizers (``u_rst_dp``, ``u_rst_obs``) are
 left as they are. Clock gates that synthesis inferred at the leaves get scan_en
-on SE, while the controllers' root gates keep their own test enable. The
-present netlist has no inferred gates.
+on SE, while the controllers' root gates keep their own test enable. All 426
+leaf gates of the present netlist take scan_en, some through the buffer tree
+that repair builds on it, with an even number of inversions.
 
 After a first global placement the scan flops are ordered by root clock gate,
 then along a serpentine of horizontal strips 8.1 um high, and the order is cut
@@ -314,30 +327,40 @@ Lockup latches and the buffers that repair adds do not invert. Inverter pairs
 that repair adds cancel, and the floorplan check traces each chain through the
 netlist and compares its length and output inversion with the description.
 
-Trial clock tree
-~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-The trial tree is built after placement to hold the clock structure to its
-budget at SS: 70 ps for the mux and root gate, 170 ps for the trunk and 110 ps
-for the leaf level with any inferred gate, 350 ps in all from the clock pin to
-any sink, and a skew of 80 ps in each domain.
+The tree is built after placement to hold the clock structure to its budget
+at SS: 70 ps for the mux and root gate, 170 ps for the trunk and 110 ps for the
+leaf level with any inferred gate, 350 ps in all from the clock pin to any
+sink, and a skew of 80 ps in each domain.
 
 The controllers' muxes and root gates are given their SLVT twins, which have
 the same footprint (the Clocking section derives why). The tree is built from
 SLVT buffers (BUFx12f, BUFx16f and BUFx24, with BUFx12f below each root gate)
 in clusters of at most 20 sinks within 35 um, and its wires are estimated with
-the M6 and M7 values. Every clock net above the leaves carries a rule of double
-width and spacing on M6 and M7. The macro clock pins are taken off their nets
-before the tree is built, so that no separate macro tree arises. Each pin then
-gets a buffer of its own beside it, fed from the net above the nearest leaf
-buffer of its own branch, since a macro clock pin loads 25 fF.
+the M6 and M7 values. The builder balances the branches behind the leaf clock
+gates against the ungated ones, so the leaf gates stay at the leaf level. Every
+clock net above the leaves, the nets into the leaf gates included, carries a
+rule of double width and spacing on M6 and M7.
+
+The macro clock pins are taken off their nets before the tree is built, so
+that no separate macro tree arises. Each pin then gets a buffer of its own
+beside it, since a macro clock pin loads 25 fF. The buffer is fed from a net of
+the pin's own branch that is reached through buffers alone, so that no macro
+takes a gated clock. Of these nets the one is taken whose depth in cells, with
+the new buffer, is nearest the median depth of the branch's registers, and
+then the nearest to the pin, where one stage counts as 50 um of distance.
+Behind leaf gates the ungated nets end above the leaves, and the nearest of
+them would clock the macro up to 70 ps early.
 
 The report splits each sink's insertion delay into the mux and root gate (the
 arrival at the root gate's output, less any tree buffers ahead of it), the leaf
 (from the input of the sink's last buffer, or of an inferred gate above it) and
 the trunk between them. For the scan_clk domain the fast clocks' mux inputs are
 disabled, and for the fast clocks the scan_clk inputs. The controllers' own
-flops sit ahead of the mux and are not counted.
+flops sit ahead of the mux and are not counted. The figures below are those of
+the routed layout with extracted wires at SS.
 
 .. list-table::
    :header-rows: 1
@@ -351,60 +374,212 @@ flops sit ahead of the mux and are not counted.
      - Leaf (ps)
    * - clk_dp
      - 20,904 (11)
-     - 248.7 / 259.3 / 274.9
-     - 26.2
-     - 72.6
-     - 168.3
-     - 34.7
+     - 270.5 / 291.8 / 319.5
+     - 48.9
+     - 70.9
+     - 219.1
+     - 86.2
    * - clk_obs
      - 103 (2)
-     - 145.5 / 153.0 / 162.7
-     - 17.2
-     - 74.8
-     - 56.6
-     - 31.5
+     - 157.0 / 163.3 / 177.0
+     - 20.0
+     - 72.8
+     - 78.2
+     - 68.1
    * - scan_clk
      - 21,007 (13)
-     - 258.8 / 275.2 / 290.8
-     - 32.1
-     - 75.7
-     - 184.1
-     - 34.7
+     - 283.6 / 304.8 / 332.5
+     - 49.0
+     - 71.4
+     - 233.7
+     - 86.2
 
 The parts are the worst over the sinks of a domain, each taken alone, and the
 mux and gate share includes the wire from the pin and the input slew of the
-port's driver. Every domain is within 350 ps and within 80 ps of skew. The mux
-and gate share is 2.6 to 5.7 ps over its 70 ps, as the Clocking section
-foresaw, and the leaf takes it up. The scan_clk trunk is 14.1 ps over its
-170 ps, since scan_clk enters on the north edge and also feeds the clk_obs
-controller on the south edge.
+port's driver. Every domain is within 350 ps and within 80 ps of skew. The
+leaf gates add one cell to every gated branch, and the builder balances the
+ungated branches against them with more trunk buffers, so the trunk exceeds
+its 170 ps share by up to 64 ps while the leaf stays within 110 ps. The
+scan_clk trunk is the longest, since scan_clk enters on the north edge and
+also feeds the clk_obs controller on the south edge. The largest register
+clock-pin slew that the builder reports is 28 ps at SS.
 
-Timing at placement
-~~~~~~~~~~~~~~~~~~~
+After the tree the flow sets ``clock_tree_built``, reads the flow constraints
+again, so that the port budgets count from the mean clock arrival at the port
+registers, and repairs setup and hold at the slow and the fast corner with a
+hold margin of 10 ps before detailed placement.
 
-Placement runs at 1.125 GHz with the flow constraints (scan_en and test_mode
-left free) at the slow and fast corners. Hold is judged at the fast corner.
-Before the tree, clocks are ideal, and hold is repaired only after it.
+Shift mode times the south inputs (obs_tdata, obs_tvalid) against the mean
+scan_clk arrival at all port registers. scan_clk enters on the north edge and
+reaches the observation capture registers through the clk_obs controller on
+the south edge, so at FF, where the long wire counts most, it arrives there
+up to 38 ps after that mean, while the flow constraints time these inputs
+against clk_obs alone. Sign-off found their hold 12.5 ps short in shift mode
+at FF on 64 endpoints. After the main repair the flow therefore repairs the
+hold of these inputs once more with their minimum input delay lowered by
+30 ps (``SHIFT_SOUTH_HOLD_PS``), which adds about 200 hold buffers, and then
+reads the constraints again. The inputs have over 500 ps of setup slack, so
+the delay costs nothing.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7, with M1 for pin access only, and clocks on M4 to
+M7. The clock nets above the leaves keep the trunk rule of double width and
+spacing on M6 and M7.
+
+Global routing is followed by the flow's repair of design rules and timing on
+the global-route wires, and by antenna repair. The congestion report of the
+global route lists every gcell edge whose demand exceeds its capacity, less
+the platform's reserve of 25% on M2 to M7. With the pin-edge strips, between
+10 and 26 edges exceed it by one track each, depending on the placement of a
+run (10 in the present layout), and each of them still has free tracks. Most
+lie over the tables: their
+obstruction covers M1 to M4, so a horizontal wire that crosses the table
+column at a table's height can only use M6, whose capacity there is 6 tracks
+a gcell edge (3 where a supply strap runs). The solver's regressor logic west
+of the column and its partners east of it cross there. The rest are single
+edges in the solver between the accumulators and over the second observation
+memory. Detailed routing clears all of them.
+
+Detailed routing runs up to 64 iterations. ASAP7 has no antenna rules, so the
+antenna repair finds nothing. The rows are then filled with FILLER and
+FILLERxp5 cells of each threshold flavour. Decap cells are not used after
+routing, since they can break spacing to the wires. The final report extracts
+the parasitics with the platform's rules and reads them for each corner.
+
+The flow writes these files for sign-off and the hand-off, copied from its
+results folder (``build/layout/results/asap7/charleston/base``) by ``make
+final``. A picture of the layout (``layout.png``) and one of the clock nets
+and clock cells (``layout_clock.png``) are drawn from the DEF beside them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Setup WNS / TNS at placement (ps)
-     - Hold WNS / TNS at placement (ps)
-     - After the trial tree and repair
-   * - clk_dp
-     - -0.4 / -0.7 (2 endpoints)
-     - -11.3 / -588.0
-     - met
-   * - clk_obs
-     - 0 / 0
-     - -10.4 / -426.6
-     - met
-   * - scan_clk
-     - 0 / 0
-     - -11.3 / -1,014.7
-     - met
+   * - File
+     - Contents
+   * - ``build/flow/final.def``
+     - routed and filled layout
+   * - ``build/flow/final.odb``
+     - the same as the router's database
+   * - ``build/flow/final.gds``
+     - layout merged with the cells' GDS; the fake macros stay empty
+   * - ``build/flow/final.v``
+     - netlist without the physical-only cells
+   * - ``build/flow/scan_chains.txt``
+     - chain description
+
+Results by stage
+~~~~~~~~~~~~~~~~
+
+The flow runs at 1.125 GHz with the flow constraints (scan_en and test_mode
+left free). Setup is judged at the slow corner and hold at the fast one.
+Before the tree, clocks are ideal, and hold is repaired only after it. The
+timing columns are those of clk_dp, the binding clock. clk_obs and scan_clk
+meet setup and hold from the tree on, and at placement clk_obs misses hold by
+9.7 ps and scan_clk by 12.4 ps. Wires are estimated at placement and after the
+tree, taken from the global route at global routing, and extracted after
+detailed routing. Cells count taps and exclude fill, and utilization counts
+cells, taps and macros over the core. The fill adds 599,005 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+     - Overflowing edges
+     - Router violations
+     - Cells
+     - Cell area (um2)
+     - Utilization
+   * - placement
+     - -41.2 / -66.5 (5 endpoints)
+     - -12.4 / -762.4 (84 endpoints)
+     -
+     -
+     - 106,698
+     - 16,676
+     - 52.5%
+   * - clock tree and repair
+     - +15.0 / 0
+     - +9.7 / 0
+     -
+     -
+     - 108,962
+     - 17,276
+     - 54.0%
+   * - global route and repair
+     - +12.9 / 0
+     - +10.0 / 0
+     - 10
+     -
+     - 120,478
+     - 18,201
+     - 56.2%
+   * - detailed route, fill
+     - +21.0 / 0
+     - +8.8 / 0
+     -
+     - 0
+     - 120,478
+     - 18,201
+     - 56.2%
+
+Repair after the tree added 8,981 hold buffers, the shift-mode pass on the
+south inputs 198 and the repair on the global route 2,497 more, most of them
+for shift paths and macro inputs.
+
+On eight threads the flow takes about 9 minutes from the netlist to the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min:s)
+   * - floorplan, macros, taps and grid
+     - 0:20
+   * - placement and scan stitching
+     - 1:36
+   * - clock tree and repair
+     - 3:14
+   * - global route, repair and antennas
+     - 1:03
+   * - detailed route
+     - 0:28
+   * - fill and final report
+     - 0:37
+   * - GDS merge
+     - 0:32
+
+ECO stage
+~~~~~~~~~
+
+``make eco`` runs one ECO round on the routed database and writes
+``build/flow/eco.def``, ``eco.gds`` and ``eco.v`` beside the final files. It
+is used when sign-off reports the last setup, hold or slew misses, and leaves
+the flow's own stages and databases as they are.
+
+The round reads the sign-off run's parasitics of the slow and the fast corner
+(``build/signoff/charleston/parasitics``, or the folder named by
+``ECO_SPEF_DIR``), so that it sees the paths that sign-off failed. Without
+them it extracts the wires itself. Endpoints listed one a line in
+``eco/endpoints.txt`` (pins or ports) are reported before and after the round.
+The round then removes the fillers, repairs slew, capacitance and fanout,
+then setup and hold with the flow's margins, and legalizes. Every cell that
+was added, resized or moved loses the wires of all its nets, which the
+incremental global route and the detailed route lay again, with antenna
+repair if needed. The fillers are placed again, the supplies connected, and
+the timing is reported on freshly extracted wires.
+
+On the present layout with its own extraction, the round started from setup
++21.0 ps at the slow corner and hold +8.8 ps at the fast one. Hold met, but
+the flow's margin of 10 ps did not, so the round added 1,881 hold buffers,
+routed 4,174 nets again with no router violation in the end, and closed at
+setup +21.0 ps and hold +10.2 ps. It takes about 2.5 minutes. On the layout
+before the shift-mode pass it read sign-off's parasitics and behaved alike. A
+round for a real miss may lower the hold margin to a few picoseconds, so that
+only the failing endpoints are padded.
 
 Floorplan check
 ~~~~~~~~~~~~~~~

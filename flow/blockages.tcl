@@ -57,6 +57,66 @@ foreach a $boxes {
 }
 puts "narrow gaps blocked: $::blocked"
 
+# A strip outside the halo on each macro's pin edge stays free of cells, so
+# that the wires into hundreds of closely spaced pins can turn before they
+# meet the placed logic. Without it, global routing overflowed beside the
+# accumulators' pin edges.
+set strip [expr { round($::env(MACRO_PIN_STRIP_UM) * $dbu) }]
+set strips 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { $found } {
+      set pin_x [expr { $pin_x + $x }]
+      incr pins
+    }
+  }
+  if { $pins == 0 } {
+    continue
+  }
+  set pin_x [expr { $pin_x / $pins }]
+  set west [expr { $pin_x - [$box xMin] < [$box xMax] - $pin_x }]
+  if { $west } {
+    set x1 [expr { max([$core xMin], [$box xMin] - $keepout) }]
+    set x0 [expr { max([$core xMin], $x1 - $strip) }]
+  } else {
+    set x0 [expr { min([$core xMax], [$box xMax] + $keepout) }]
+    set x1 [expr { min([$core xMax], $x0 + $strip) }]
+  }
+
+  # no strip in a channel that two strips would narrow below a channel's width
+  set gap inf
+  foreach other $boxes {
+    lassign $other name ox0 oy0 ox1 oy1
+    if { $name == [$inst getName] || $oy1 <= [$box yMin] || $oy0 >= [$box yMax] } {
+      continue
+    }
+    if { $west && $ox1 <= [$box xMin] } {
+      set gap [expr { min($gap, [$box xMin] - $ox1) }]
+    } elseif { !$west && $ox0 >= [$box xMax] } {
+      set gap [expr { min($gap, $ox0 - [$box xMax]) }]
+    }
+  }
+  if { $gap < $channel + 2 * $strip } {
+    continue
+  }
+  if { $x1 > $x0 } {
+    odb::dbBlockage_create $block $x0 [expr { max([$core yMin], [$box yMin] - $keepout) }] \
+      $x1 [expr { min([$core yMax], [$box yMax] + $keepout) }]
+    incr strips
+  }
+}
+puts "pin edge strips: $strips"
+
 # the rows under each blockage are cut, so that no tap lands there
 set boxes {}
 foreach blockage [$block getBlockages] {

@@ -153,7 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set report [open $::env(REPORTS_DIR)/clock_insertion.rpt w]
+set report [open $::env(REPORTS_DIR)/clock_insertion_$::timing_stage.rpt w]
 puts $report [format "%-9s %6s %6s %8s %8s %8s %8s %8s %8s %8s  %s" \
   domain sinks macros min_ps mean_ps max_ps skew_ps root_ps trunk_ps leaf_ps verdict]
 foreach {domain blocked} {clk_dp scan_clk clk_obs scan_clk scan_clk {clk_dp clk_obs}} {

@@ -35,6 +35,7 @@ export TARGET_UTILIZATION = 0.52
 export CORE_MARGIN_UM = 1.08
 export MACRO_KEEPOUT_UM = 1.08
 export MACRO_CHANNEL_UM = 14
+export MACRO_PIN_STRIP_UM = 2.16
 export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT_UM)
 export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT_UM)
 export PIN_LAYER_HORIZONTAL = M4
@@ -62,6 +63,17 @@ export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_size 20 -sink_clustering_max_diameter 35
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+export SHIFT_SOUTH_HOLD_PS = 30
+
+# global route: the stock flow repairs on global-route wires and mends antennas
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# fill: plain fillers only, since decap cells placed after routing can break
+# spacing to the wires, and the platform file would add its decaps
+override export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl

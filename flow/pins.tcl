@@ -20,11 +20,11 @@ proc port_names { patterns } {
   return $names
 }
 
-# clocks mid-edge
+# clocks mid-edge, on the nearest track and inside the die
 place_pin -pin_name clk_dp -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr { $die_width / 2 }] $die_height] \
-  -pin_size {0.024 0.5}
+  -pin_size {0.024 0.5} -force_to_die_boundary
 place_pin -pin_name clk_obs -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr { $die_width / 2 }] 0] \
-  -pin_size {0.024 0.5}
+  -pin_size {0.024 0.5} -force_to_die_boundary
 
 # west: sample input and status above the reference memory
 set west_low [expr { [dict get $bands reference_top] + 2 * $keepout }]

@@ -6,35 +6,47 @@ proc is_clock_buffer { inst } {
 }
 
 proc register_clock_load { iterm } {
-  set inst [$iterm getInst]
-  return [expr { [[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] == "CLK" }]
+  set master [[$iterm getInst] getMaster]
+  return [expr { [$master isSequential] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] == "CLK" }]
 }
 
-# the nets below a root net, through the builder's buffers
-proc tree_nets { root } {
-  set nets [list $root]
-  set index 0
-  while { $index < [llength $nets] } {
-    set net [lindex $nets $index]
-    incr index
+# Stages below a root net, through the builder's buffers and the leaf clock
+# gates. A net reached through buffers alone is open, and only an open net
+# can feed a macro, which must not take a gated clock.
+proc tree_stages { root } {
+  set depth [dict create $root 0]
+  set open [dict create $root 1]
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [is_clock_buffer $inst] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend nets [$output getNet]
-          }
+      set gate [string match ICG* [[$inst getMaster] getName]]
+      if { ![$iterm isInputSignal] || !([is_clock_buffer $inst] || ($gate && [[$iterm getMTerm] getName] == "CLK")) } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set below [$output getNet]
+        if { [$output isOutputSignal] && $below != "NULL" && ![dict exists $depth $below] } {
+          dict set depth $below [expr { [dict get $depth $net] + 1 }]
+          dict set open $below [expr { [dict get $open $net] && !$gate }]
+          lappend queue $below
         }
       }
     }
   }
-  return $nets
+  return [list $depth $open]
 }
 
-# Each macro clock pin gets a buffer of its own beside it, fed from the net
-# above the nearest leaf buffer of its tree: a macro clock pin loads 25 fF, too
-# much to share a leaf buffer with its registers.
+# Each macro clock pin gets a buffer of its own beside it, since a macro clock
+# pin loads 25 fF, too much to share a leaf buffer with its registers. The
+# buffer is fed from an open net of its own tree whose depth, with the new
+# buffer, matches the median depth of the tree's registers, and that lies
+# near the pin. Behind leaf gates the open nets end above the leaves, so the
+# depth and not the nearest leaf decides.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stage_um 50.0
 set macro_nets {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -46,27 +58,41 @@ dict for {key pins} $macro_nets {
   set inst [$block findInst $inst_name]
   lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
   set root [$block findNet $net_name]
-  set feed $root
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-  set best_distance inf
-  foreach net [tree_nets $root] {
-    set leaf 0
+  lassign [tree_stages $root] depth open
+
+  # median register depth
+  set register_depths {}
+  dict for {net stages} $depth {
     foreach load [$net getITerms] {
       if { [register_clock_load $load] } {
-        set leaf 1
-        break
+        lappend register_depths $stages
       }
     }
-    if { !$leaf } {
+  }
+  set register_depths [lsort -integer $register_depths]
+  set target [lindex $register_depths [expr { [llength $register_depths] / 2 }]]
+  if { $target == "" } {
+    set target 1
+  }
+
+  set feed $root
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set best_cost inf
+  dict for {net stages} $depth {
+    if { ![dict get $open $net] } {
       continue
     }
     foreach driver [$net getITerms] {
-      if { [$driver isOutputSignal] && [is_clock_buffer [$driver getInst]] } {
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $distance < $best_distance } {
-          set best_distance $distance
-          set feed [[[$driver getInst] findITerm A] getNet]
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) }]
+      set cost [expr { abs($stages + 1 - $target) * $stage_um + $distance }]
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set feed $net
+        if { [is_clock_buffer [$driver getInst]] } {
           set master [[$driver getInst] getMaster]
         }
       }
@@ -84,7 +110,7 @@ dict for {key pins} $macro_nets {
   set x [expr { min(max($pin_x, [$box xMin] - 2 * $dbu), [$box xMax] + $dbu) }]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "clock tree: $inst_name/[join $pins ,] on [$pin_net getName] from [$feed getName]"
+  puts "clock tree: $inst_name/[join $pins ,] on [$pin_net getName] from [$feed getName], [expr { [dict get $depth $feed] + 1 }] stages for a median of $target"
   incr count
 }
 global_connect
@@ -115,9 +141,22 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::timing_stage cts
 source [file join $flow_dir clock_report.tcl]
 
 repair_timing_helper
+
+# Shift mode times the south inputs against the mean scan_clk arrival at all
+# port registers. scan_clk reaches the observation capture registers through
+# the clk_obs controller on the south edge, and at FF, where the long wire
+# counts most, after that mean. The flow constraints time these inputs
+# against clk_obs alone, so their hold is repaired once more with the window
+# widened by that difference, and the constraints are then read again.
+set south [at_mean_arrival clk_obs]
+set_input_delay {*}$south -min -$::env(SHIFT_SOUTH_HOLD_PS) [get_ports obs_t*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
-set ::timing_stage cts
 source [file join $flow_dir timing_report.tcl]

@@ -1,4 +1,4 @@
-include = "signoff/charleston.limits.toml"
+include = ["signoff/charleston.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
