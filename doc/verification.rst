@@ -16,10 +16,10 @@ Set-up
 clk_dp runs at 0.888889 ns and clk_obs at 1.777778 ns in every run, with a
 phase between the two that each run draws from its own seed. ``scan_en``,
 ``test_mode``, ``test_capture_sel`` and ``scan_in`` are held at 0 except in
-the ``scan`` run, which also runs scan_clk at 10 ns. Both resets are asserted
-at time zero and released together after at least 30 ns, unless a run says
-otherwise. ``$urandom`` is seeded from the run's name, so a run repeats
-exactly.
+the ``scan`` run, which also runs scan_clk at 10 ns in functional mode. Both
+resets are asserted at time zero and released together after at least 30 ns,
+unless a run says otherwise. ``$urandom`` is seeded from the run's name, so a
+run repeats exactly.
 
 A typical set-up programs 32 breakpoints from 256 to 16000 in segments of 576,
 512 and 384 envelope steps, their reciprocal widths, the half-sample set
@@ -42,13 +42,13 @@ Scoreboard
 Every slot that the design accepts steps the stream model once. The drives of
 slot *n* are compared in cycle *n* + 18 on all three branches, and the read
 response of slot *n* in cycle *n* + 8. A slot is one edge of the clock that
-reaches the clk_dp registers: a clk_dp edge in functional mode, a scan_clk
-edge in shift mode and each of the two pulses of a clk_dp capture. Every other
-cycle must have the valids low and ``tdata`` zero. A slot counts as accepted
-by the rule of the Resets section: after ``rst_dp_n`` rises ahead of edge *e*,
-the first slot accepted is the one sampled at edge *e* + 2. The data of a
-cycle with its valid low is not judged while ``rst_dp_n`` is low and for 24
-cycles after it rises, because datapath registers are not reset.
+reaches the clk_dp registers: a clk_dp edge in functional mode and each of the
+two pulses of a clk_dp capture. Every other cycle must have the valids low and
+``tdata`` zero. A slot counts as accepted by the rule of the Resets section:
+after ``rst_dp_n`` rises ahead of edge *e*, the first slot accepted is the one
+sampled at edge *e* + 2. The data of a cycle with its valid low is not judged
+while ``rst_dp_n`` is low and for 24 cycles after it rises, because datapath
+registers are not reset.
 
 The model has no timing, so the testbench tells it when four events happen.
 Each is placed from what the ports show, and each is bounded by the
@@ -135,7 +135,7 @@ Runs
      - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; and last a capture and update under traffic. The valids must be low 10 ps after every ``rst_dp_n`` assertion.
      - DR-6, DR-12
    * - ``scan``
-     - A functional stream, then shift mode (``test_mode`` and ``scan_en`` high together in the high phase of clk_dp): samples, register writes and reads, a TABLE_WRITE read back in the next slot, two swaps and a capture, all at the scan_clk rate and checked against the model. Inside the capture a clk_dp capture gives exactly two slots (the model steps twice) and a clk_obs capture, taken while the observation side writes, gives two observation words and no slot, with the drive and status ports unchanged. The capture must complete 512 to 552 slots after its command, and after a return to functional mode the observation memories must hold 256 consecutive words of those sent at the edges that reach the clk_obs registers. The tester rules of the Clocking section are kept.
+     - Ten test sessions, each of which enters shift mode (``test_mode`` and ``scan_en`` high together), takes one capture and returns to shift and then to functional mode, with scan_clk held low throughout. A clk_dp capture gives exactly two slots (the model steps twice), and a clk_obs capture gives two observation words and no slot, with the drive and status ports unchanged. ``scan_en`` falls at a different phase of both fast clocks in each session, at least 50 ps from their edges. The first four sessions cross a sample stream with reads in flight, one with a STATUS read and one with a SWAP in the second clk_dp pulse. The other six fall inside a capture of 512 samples, after which the observation memories must hold 256 consecutive words of those sent at the edges that reach the clk_obs registers, and the reference window read back must match the model. The capture must complete within the bound of the Scoreboard section, whose upper end each clk_dp capture inside it raises by two slots and whose lower end each clk_obs capture lowers by four, because each moves one side of the crossing ahead of the other. scan_clk runs at 10 ns in functional mode, where the clock muxes must ignore it. The tester rules of the Clocking section are kept.
      -
 
 Figures
@@ -178,11 +178,12 @@ Results
 
 Every run passes on the RTL in Verilator, as sign-off builds and runs the
 testbench, and all twelve runs together take about 5 s of simulation time.
-They also pass on the RTL as the mutant check reads it through Yosys. The
-mutant check catches 28 of 30 mutants in the draw over all modules and 17 of
-20 in the draw over control logic. All runs together reach 99.5% of the
-RTL's lines (1,836 of 1,845) and 98.8% of its branches (769 of 778), with no
-exclusion.
+They also pass on the RTL as the mutant check reads it through Yosys, and in
+sign-off's gate-level simulation on the synthesized and the final netlist,
+from three random starts and from all ones each. The mutant check catches 27
+of 30 mutants in the draw over all modules and 17 of 20 in the draw over
+control logic. All runs together reach 99.5% of the RTL's lines (1,836 of
+1,845) and 98.8% of its branches (769 of 778), with no exclusion.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +237,9 @@ exclusion.
      - 12,734
      - 14,446
    * - ``scan``
-     - 12 us
-     - 940
-     - 4,124
+     - 6 us
+     - 1,005
+     - 4,127
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -254,6 +255,8 @@ Surviving mutants
      - Unobservable. The extra loads write the peak 2 gain and gain step again with the same values, because the multiplier that forms them keeps the peak 2 operands until the next node's operands arrive.
    * - divider start taken while busy
      - Unobservable. The solver raises the divider's start only while the divider is idle.
+   * - clear value of the second stage of the capture done synchronizer (``u_control.u_done_sync``) inverted
+     - Not analysed further. No run sees it, the ``resets`` run included, and the draw over all modules passes without it.
    * - start of a Gauss-Seidel pass, and bit 2 of the lag metric index
      - Not analysed further. Both are in the control draw, which passes without them.
 
@@ -274,14 +277,14 @@ Not covered here
 
 A run from a random start state, and from all ones, is done by sign-off's
 gate-level simulation, which repeats every run above on the synthesized and
-the final netlist. The ``scan`` run needs the RTL's registers, which shift
-mode clocks as in functional mode. In the final netlist shift mode moves the
-scan chains instead, so that run cannot pass there as written. The glitch
-checks of the clock controllers (none shorter than 45% of the period, none
-started by a test pin), the scan shift through every chain and the
-four-state check that no control output is unknown after reset are separate
-simulations and not part of this testbench. The testbench does not watch
-``scan_out``, which the scan insertion rewires.
+the final netlist. The ``scan`` run gives no shift edge, because in the final
+netlist a shift edge moves the scan chains rather than the function, so the
+run holds on the RTL and on both netlists. The glitch checks of the clock
+controllers (none shorter than 45% of the period, none started by a test pin),
+the scan shift through every chain and the four-state check that no control
+output is unknown after reset are separate simulations and not part of this
+testbench. The testbench does not watch ``scan_out``, which the scan insertion
+rewires.
 
 The first observation word after ``rst_obs_n`` is not observable at the
 ports, because no capture can be running at that edge: a capture command

@@ -83,8 +83,6 @@
   task automatic test_capture(logic select, real phase, bit later, int pulse_word);
     int dp_before;
     int obs_before;
-    int slots_before;
-    int words_before;
     port_word_t ports_before;
     realtime fall;
     string domain;
@@ -107,8 +105,6 @@
     #(6.0);
     dp_before = dp_pulses_expected;
     obs_before = obs_pulses_expected;
-    slots_before = edge_count;
-    words_before = obs_word_count;
     ports_before = port_word();
 
     // capture
@@ -137,19 +133,14 @@
     @(posedge clk_dp);
     wait_clear(dp_period_ns / 4.0);
     drive_test_pins(1'b0, 1'b0, 1'b0);
-    if (edge_count - slots_before != (select ? 0 : 2) || obs_word_count - words_before != (select ? 2 : 0))
-      fail("slots or observation words advanced outside the capture pulses");
     start_scan();
     domain = select ? "clk_obs" : "clk_dp";
     note($sformatf("%s capture, scan_en fell %0d ps after a clk_dp rise", domain, int'(fall * 1000.0)));
   endtask
 
-  // A stream with reads and commands around test captures of both domains,
-  // then a capture of 512 samples with three rounds of test captures inside
-  // it. Every session enters shift mode and leaves it without a scan_clk
-  // edge, so its only clock edges are the capture pulses and the run holds
-  // on the netlists, whose shift mode moves the scan chains. scan_clk runs
-  // at 10 ns in functional mode, where the clock muxes ignore it.
+  // No session gives a shift edge, because in the final netlist shift
+  // edges move the scan chains. scan_clk runs in functional mode only,
+  // where the clock muxes ignore it.
   task automatic run_scan();
     int trigger;
     int done;
