@@ -21,7 +21,7 @@ all: views
 
 # function
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 bench-quick:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench-quick
@@ -61,6 +61,27 @@ ci:
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the whole sign-off from a clean checkout: layout to GDS, then the sign-off
+# command and the project's own checks
+signoff: final
+	python3 scripts/bump_sources.py build/flow/final.def build/flow/bumps.toml
+	cmp -s build/flow/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml is stale: copy build/flow/bumps.toml"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty of each mode and corner
+VIEWS_DIR := build/views
+VIEWS_SPEF_DIR := build/signoff/charleston/parasitics
+views: final
+	mkdir -p $(VIEWS_DIR)
+	cp build/flow/final.gds build/flow/final.def $(VIEWS_DIR)/
+	cp $(VIEWS_SPEF_DIR)/*.spef $(VIEWS_DIR)/
+	for mode in func shift capture; do for corner in SS FF; do \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=build/flow/final.def \
+	  VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef openroad -no_init -no_splash -exit flow/views.tcl \
+	  > $(VIEWS_DIR)/views_$${mode}_$${corner}.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
 
 clean:
 	rm -rf build/*

@@ -379,3 +379,13 @@ The reference model (the model folder) is an untimed, bit-exact description of
 this specification. The self-checking testbench, written from this
 specification, compares the design with it slot by slot and word by word. Its
 runs and figures are in the Verification section.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5b84a8d, the last change to rtl/ (the end of a
+command taken in the last cycle of the observation reset). At that commit the
+testbench's twelve runs pass on the RTL and on both netlists, the mutant and
+coverage checks pass, and the equivalence proofs hold. A later change to rtl/
+needs a reason from a report, a review or a failing test, given in its commit
+and in runs/.

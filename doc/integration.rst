@@ -1,0 +1,63 @@
+Integration notes
+=================
+
+Charleston-DSE is handed over as one hard block, ``charleston``, to be placed
+eight times in the SoC's transmit row, once for each chain. This page says
+what the SoC must provide around it. The ports, registers and resets are in
+the Interface section, and the floorplan and grid in the Floorplan section.
+
+Views
+-----
+
+``make views`` writes the hand-off set into ``build/views``: the GDS and DEF
+of the final layout, an abstract LEF, the final netlist, the extracted SPEF of
+the slow and fast corners, the functional-mode SDC, and a Liberty model for
+each mode (func, shift, capture) at SS and FF. Each model is written in a
+session of its own, from the mode's constraints with a plain 10 ps input slew
+in place of the port drivers, because a driving cell would be counted into
+every arc. The timing of the macros in these models rests on typical-only
+views and is an estimate.
+
+Placement in the row
+--------------------
+
+The block is a rectangle of 251.9 x 167.9 um with its long side east to west.
+The sample input and status stream sit on the west edge, where the
+crest-factor reduction block abuts, and the three drive streams on the east
+edge, in band order from north to south (carrier, peak 1, peak 2), toward the
+DAC interfaces across the row. The observation input and clk_obs are on the
+south edge, and clk_dp, the resets and the test pins on the north edge, with
+clk_dp at the middle of that edge. Signals of the block use M1 to M7. The SoC
+may route over the block on M8 and M9 only where its own power grid leaves
+room.
+
+Power
+-----
+
+The block has one supply, VDD, and ground VSS. Its grid ends in an M8 and M9
+mesh of 1.6 um straps at 10.8 um pitch. The SoC feeds it from bumps above the
+block on a 50 um grid for each rail: VDD bumps at x = 25 + 50i and VSS bumps
+at x = 50 + 50i, both at y = 25 + 50j um from the block's origin, with 16 um
+pads. Sign-off feeds the grid at every M9 strap of the right net under each
+pad (``signoff/bumps.toml``, written by ``scripts/bump_sources.py`` from the
+routed DEF). The static drop limit of 3% per rail is the block's whole share;
+an SoC that adds a drop of its own above the bumps must take it from a budget
+of its own, since the drops of the levels add.
+
+For the drop analysis the macros count as 1.2 mW (each table), 1.5 mW (each
+observation memory), 2.5 mW (reference memory) and 3.5 mW (each accumulator).
+
+Clocks and test
+---------------
+
+clk_dp and clk_obs are asynchronous. Each enters its own clock controller
+beside its pin, and the controller must be fed by a clock that keeps running
+in shift mode, since its select register is clocked by it. The tester rules
+of the Clocking section (scan_clk low from the last shift edge until after
+scan_en rises again, at least eight fast cycles with scan_en low) are the
+SoC's test controller's to keep. Port registers are balanced to the mean
+clock arrival of their domain, and the port budgets of the requirements (400 ps
+west, 450 ps east, 800 ps south) count from that mean.
+
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their cells
+and inversion parity are in ``build/flow/scan_chains.txt``.

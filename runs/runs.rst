@@ -1,0 +1,109 @@
+Runs
+====
+
+Every run of the block that decided something, in order. Timing is at SS for
+setup and FF for hold, in ps; WNS and hold are the worst slack over all
+modes. Overflow counts global-route edges over capacity, DRC the router's
+violations after detailed routing. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``synth-1``
+     - first full RTL
+     - synthesis
+     - -175 (estimate)
+     - -69,633
+     -
+     -
+     -
+     - 130,585
+     - 23,465
+   * - ``synth-2``
+     - MAC_COUNT 3 trial
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 119,241
+     -
+   * - ``synth-3``
+     - MAC_COUNT 2
+     - synthesis
+     - +33.8 (ideal clocks)
+     - 0
+     -
+     -
+     -
+     - 115,371
+     - 21,233
+   * - ``place-1``
+     - synth-3 less 1,248 cells
+     - placement, trial tree
+     - -0.4
+     - -0.7
+     - -11.3
+     -
+     -
+     - 114,123
+     -
+   * - ``synth-4``
+     - leaf clock gating
+     - synthesis
+     - -123 (estimate)
+     - -22,646
+     -
+     -
+     -
+     - 96,461
+     - 19,567
+   * - ``route-1``
+     - synth-4
+     - GDS, timing sign-off
+     - +30.0
+     - 0
+     - -12.5 (shift, FF)
+     - 10
+     - 0
+     - 120,478
+     - 18,201
+   * - ``route-2``
+     - synth-4, second shift hold repair
+     - GDS, timing sign-off
+     - +30.5
+     - 0
+     - +8.5
+     - 10
+     - 0
+     - 120,478
+     - 18,201
+   * - ``signoff-1``
+     - RTL of the observation-reset fix
+     - full sign-off
+     - see record
+     -
+     -
+     - 10
+     - 0
+     - 96,436 (synthesis)
+     - 19,562 (synthesis)
+
+The records below give the cause and fix of each decision.
+
+.. toctree::
+
+   sizing
+   route
+   signoff
