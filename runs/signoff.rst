@@ -74,4 +74,5 @@ The project's own checks on the same layout (``make checks``): clock
 insertion at SS 328.6 ps (clk_dp), 178.4 ps (clk_obs), 341.3 ps (scan_clk),
 skew 57.6, 12.7 and 57.6 ps, all within 350 and 80 ps; SLVT share 8.64%;
 four-state run 3,414 checks with no unknown control output; scan shift
-through 16 chains of up to 1,312 flops with no mismatch.
+through 16 chains of up to 1,312 flops with no mismatch; idle over full-load
+standard-cell power 12.60% (3.59 mW over 28.52 mW, limit 15%).
