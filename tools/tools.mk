@@ -123,3 +123,18 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 
 eqcheck: $(EQCHECK_DIR)/passed
 
+
+# every command that the build runs, for CI to check before it starts
+.PHONY: tools-check equivalence-placed
+tools-check:
+	@for command in signoff $(SYNTH) $(OPENROAD_EXE) $(firstword $(SIM)) $(EQCHECK) openroad verilator yosys klayout; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+
+# the placed, scan-stitched netlist, proved equal to the RTL in CI
+build/layout/placed.v: build/layout/results/asap7/charleston/base/3_place.odb flow/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_netlist.tcl > build/layout/placed_netlist.log 2>&1 \
+	  || { tail -n 20 build/layout/placed_netlist.log; exit 1; }
+
+equivalence-placed: build/layout/placed.v
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=build/layout/placed.v
