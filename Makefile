@@ -15,7 +15,7 @@ include tools/pnr.mk
 include tools/occ.mk
 include tools/checks.mk
 
-.PHONY: eqcheck-placed all ci lock-check bench bench-quick model-test early floorplan-check place route final views signoff clean
+.PHONY: all ci lock-check bench bench-quick model-test early floorplan-check place route final views signoff clean
 
 all: views
 
@@ -41,17 +41,10 @@ floorplan-check: layout-place
 
 place: layout-place
 
-# the placed, scan-stitched netlist, for the equivalence proof in CI
-build/layout/placed.v: $(LAYOUT_RESULTS)/3_place.odb flow/write_netlist.tcl
-	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_netlist.tcl > build/layout/placed_netlist.log 2>&1 \
-	  || { tail -n 20 build/layout/placed_netlist.log; exit 1; }
-
-eqcheck-placed: build/layout/placed.v
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=build/layout/placed.v
 
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss; the last line counts them.
-CI_STEPS := bench occ-sim model-test synth layout-place floorplan-check eqcheck-placed early
+CI_STEPS := bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
 
 ci:
 	@passed=0; failed=0; \

@@ -25,15 +25,6 @@ def build(work, macs):
     return os.path.join(obj, 'tb')
 
 
-def poppy_runner(work, macs):
-    listing = os.path.join(work, 'poppy_%d.f' % macs)
-    with open(listing, 'w') as f:
-        f.write('+define+MACS=%d\n' % macs)
-        for name in [os.path.join(HERE, 'tb_solver.sv')] + [os.path.join(ROOT, s) for s in SOURCES]:
-            f.write(name + '\n')
-    return ['poppy', 'sim', '-f', listing, '--top', 'tb_solver', '--seed', '1']
-
-
 def cx(v):
     return v[0] & 0xFFFF | (v[1] & 0xFFFF) << 16
 
@@ -164,18 +155,14 @@ def write_files(d, p, bank, copies, ref, obs):
 
 def main():
     ap = argparse.ArgumentParser()
-    ap.add_argument('--work', default='/var/cache/charleston/solver/unit')
+    ap.add_argument('--work', default='build/solver_unit')
     ap.add_argument('--macs', type=int, default=2)
     ap.add_argument('--seeds', type=int, default=4)
     ap.add_argument('--kinds', default='plain,half,equal,mixed,idle,worst,edge,wild')
     ap.add_argument('--plusargs', default='')
-    ap.add_argument('--simulator', default='verilator', choices=['verilator', 'poppy'])
     args = ap.parse_args()
     os.makedirs(args.work, exist_ok=True)
-    if args.simulator == 'poppy':
-        command = poppy_runner(args.work, args.macs)
-    else:
-        command = [build(args.work, args.macs)]
+    command = [build(args.work, args.macs)]
     passed = failed = 0
     for kind in args.kinds.split(','):
         for seed in range(args.seeds):
