@@ -106,6 +106,9 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]"; \
 	  echo "mode: replace"; \
+	  echo "reset: {rst_dp_n: 0, rst_obs_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "clock_gates: as_enables"; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_REAL)/in/ref.findings; then echo "golden_x: dont_care"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_CLOCKS)))]"; \
