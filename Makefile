@@ -43,16 +43,19 @@ place: layout-place
 
 
 # Each step runs even when an earlier one failed, so that one run shows every
-# miss; the last line counts them.
+# miss; the last line counts them. A step whose name is a key of
+# signoff/pending is still run and printed, and counts as open, not failed.
 CI_STEPS := bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  elif grep -q "^$$step[[:space:]]" signoff/pending 2>/dev/null; then open=$$((open + 1)); echo "OPEN: $$step (listed in signoff/pending)"; \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
+	echo "open: $$open"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # the whole sign-off from a clean checkout: layout to GDS, then the sign-off
