@@ -70,3 +70,8 @@ max = 20
 [[goal]]
 figure = "bench_drive_per_kcycle"
 min = 1000
+
+# Outline of the frozen RTL at 52% utilization, 1.5:1: 251.910 x 167.940 um.
+[[goal]]
+figure = "die_area_um2"
+max = 42306
