@@ -226,7 +226,8 @@ Each mode's constraints set case analysis on the select register's output.
 Both data arcs of AO22x2 (A1 and B1 to Y) are positive unate, so both clocks
 propagate through the mux in timing and case analysis alone picks one. Note
 that OpenSTA passes no rising edge through a gate whose SE is held at 1, which
-is one reason why the flow leaves test_mode and scan_en free (Test section).
+is one reason why the flow leaves test_mode and scan_en free (Test section of
+the specification).
 
 The select leaves ``u_select`` on the falling edge of the raw clock and must
 reach the gates' SE pins and the mux select pins before the next rising edge,

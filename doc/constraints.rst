@@ -193,10 +193,10 @@ insertion delay of the tree. Every minimum delay is 0.
 Budgets
 ~~~~~~~
 
-A path between two clk_dp registers has the period less the setup
-uncertainty, 888.889 - 27 = 861.9 ps, and the 5% late derate leaves about
-821 ps of underated delay for clock-to-output, logic and setup. The port
-budgets leave the following to the logic inside the block, before derates.
+A path between two clk_dp registers has the period less the setup uncertainty,
+888.889 - 27 = 861.9 ps. With the 5% late derate this leaves about 821 ps of
+delay, counted before the derate, for clock-to-output, logic and setup. The
+port budgets leave the following to the logic inside the block, before derates.
 
 .. list-table::
    :header-rows: 1
@@ -284,4 +284,4 @@ of clock are declared physically exclusive. ``scan_en`` switches with the
 tester's clock and has the scan budget of 2000 on scan_clk. Synthesis writes
 a copy of this set with the shared files written into it, for tools that read
 a single file. Hold in shift mode is signed off by case analysis in the shift
-set, as the Test section states.
+set, as the Test section of the specification states.

@@ -299,7 +299,7 @@ Crossing handshake
    * - OBS_DELAY held
      - ``u_control``
      - ``u_obs_capture``
-     - loaded with the CAPTURE that toggles the request and held until the next one; read on clk_obs only in the cycle in which the synchronized request is taken
+     - loaded with every accepted CAPTURE and held until the next one; read on clk_obs only in the cycle in which the synchronized request is taken
    * - done toggle
      - ``u_obs_capture``
      - ``u_control``

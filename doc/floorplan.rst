@@ -11,8 +11,9 @@ their pins facing east toward the multipliers.
 
 Every figure below is derived by the floorplan scripts from the synthesized
 netlist and the macro views, and the scripts find each object by its master
-and instance name. The figures are those of the netlist with 96,461 cells, 21,001 registers
-and 426 leaf clock gates.
+and instance name. The figures are those of the netlist of run synth-4, with
+96,461 cells, 21,001 registers and 426 leaf clock gates. The outline stays
+fixed for later netlists, such as the 96,436 cells of run signoff-1.
 
 Outline
 ~~~~~~~
@@ -272,14 +273,17 @@ report.
 The grid is fed from the SoC's bumps at points on the M9 straps. Each rail has
 its bumps 50 um apart in both directions, VDD at (25 + 50i, 25 + 50j) um and
 VSS at (50 + 50i, 25 + 50j) um from the die origin, with pads of 16 um, as far
-as they lie 5 um or more inside the die (15 bumps a rail on this outline). The
-sign-off feed points of a rail are the M9 straps of that rail under each of
-its pads. With the macros at 1.2 mW (tables), 1.5 mW (observation), 2.5 mW
-(reference) and 3.5 mW (accumulators), and the logic at 1.6 W/mm2 over the
-core less the macros (62.9 mW, 79.0 mW in all at 0.63 V), the router's drop
-analysis of the design after the clock tree gives 1.29% on VDD and 1.42% on
-VSS, against the limit of 3% per rail. These figures are estimates, since the
-logic power is spread by cell area and the macros have typical views only.
+as they lie 5 um or more inside the die (15 VDD and 12 VSS bumps on this
+outline). The sign-off feed points of a rail are the M9 straps of that rail
+under each of its pads. With the macros at 1.2 mW (tables), 1.5 mW
+(observation), 2.5 mW (reference) and 3.5 mW (accumulators), and the logic at
+1.6 W/mm2 over the core less the macros (62.9 mW, 79.0 mW in all at 0.63 V),
+the router's drop analysis of the design after the clock tree gives 1.29% on
+VDD and 1.42% on VSS, against the limit of 3% per rail. These figures are
+estimates, since the logic power is spread by cell area and the macros have
+typical views only. The sign-off analysis of the routed layout (run signoff-1)
+gives 5.22% on VDD and 5.08% on VSS at the supply pins of the three table
+macros, so the drop target is still open.
 
 Scan chains
 ~~~~~~~~~~~
@@ -360,7 +364,9 @@ arrival at the root gate's output, less any tree buffers ahead of it), the leaf
 the trunk between them. For the scan_clk domain the fast clocks' mux inputs are
 disabled, and for the fast clocks the scan_clk inputs. The controllers' own
 flops sit ahead of the mux and are not counted. The figures below are those of
-the routed layout with extracted wires at SS.
+the flow's report on the routed layout (runs route-1 and route-2), with
+extracted wires at SS. The project's own clock-tree check on the sign-off run
+gives somewhat higher figures, which the README's targets table lists.
 
 .. list-table::
    :header-rows: 1

@@ -27,9 +27,14 @@ crest-factor reduction block abuts, and the three drive streams on the east
 edge, in band order from north to south (carrier, peak 1, peak 2), toward the
 DAC interfaces across the row. The observation input and clk_obs are on the
 south edge, and clk_dp, the resets and the test pins on the north edge, with
-clk_dp at the middle of that edge. Signals of the block use M1 to M7. The SoC
-may route over the block on M8 and M9 only where its own power grid leaves
-room.
+clk_dp at the middle of that edge. Pins on the north and south edges are on
+M5, those on the west and east edges on M4. Signals of the block use M1 to M7.
+M8 and M9 over the block carry the block's power mesh, so SoC wiring may cross
+the block on those layers only in the tracks that the mesh leaves free.
+
+Sign-off assumes a BUFx4_ASAP7_75t_R driver on every input and a load of
+10 fF on every output, 20 fF on the east outputs (Constraints section). The
+Liberty models take a plain input slew instead, as above.
 
 Power
 -----
@@ -38,11 +43,12 @@ The block has one supply, VDD, and ground VSS. Its grid ends in an M8 and M9
 mesh of 1.6 um straps at 10.8 um pitch. The SoC feeds it from bumps above the
 block on a 50 um grid for each rail: VDD bumps at x = 25 + 50i and VSS bumps
 at x = 50 + 50i, both at y = 25 + 50j um from the block's origin, with 16 um
-pads. Sign-off feeds the grid at every M9 strap of the right net under each
-pad (``signoff/bumps.toml``, written by ``scripts/bump_sources.py`` from the
-routed DEF). The static drop limit of 3% per rail is the block's whole share;
-an SoC that adds a drop of its own above the bumps must take it from a budget
-of its own, since the drops of the levels add.
+pads, as far as they lie 5 um or more inside the block. That gives 15 VDD and
+12 VSS bumps. Sign-off feeds the grid at every M9 strap of the right net under
+each pad (``signoff/bumps.toml``, written by ``scripts/bump_sources.py`` from
+the routed DEF). The static drop limit of 3% per rail is the block's whole
+share. An SoC that adds a drop of its own above the bumps must take it from a
+budget of its own, since the drops of the levels add.
 
 For the drop analysis the macros count as 1.2 mW (each table), 1.5 mW (each
 observation memory), 2.5 mW (reference memory) and 3.5 mW (each accumulator).
@@ -55,9 +61,17 @@ beside its pin, and the controller must be fed by a clock that keeps running
 in shift mode, since its select register is clocked by it. The tester rules
 of the Clocking section (scan_clk low from the last shift edge until after
 scan_en rises again, at least eight fast cycles with scan_en low) are the
-SoC's test controller's to keep. Port registers are balanced to the mean
-clock arrival of their domain, and the port budgets of the requirements (400 ps
-west, 450 ps east, 800 ps south) count from that mean.
+SoC's test controller's to keep. The insertion delay from each clock pin to
+any sink, controller included, is at most 350 ps at SS, to match the row
+neighbours. Port registers are balanced to the mean clock arrival of their
+domain, and the specification's port budgets (400 ps west, 450 ps east,
+800 ps south) count from that mean.
+
+Each reset must be held low for at least 20 ns while both clocks run. The
+drive and status valids fall at once, even with clk_dp stopped. Table contents
+are not reset and ``rst_dp_n`` makes bank 0 active, so the host loads the
+tables after power-up and after ``rst_dp_n`` before it relies on the drives
+(Interface section, Resets).
 
 Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their cells
 and inversion parity are in ``build/flow/scan_chains.txt``.

@@ -73,7 +73,7 @@ Ports
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``test_capture_sel``
      - in
      -
-     - test control; ``test_mode`` is low in functional operation
+     - test control; ``test_mode`` and ``scan_en`` are low in functional operation, which then ignores ``scan_clk`` and ``test_capture_sel``
    * - north
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
@@ -125,9 +125,10 @@ be back to back. ``sts_tdata`` is zero while ``sts_tvalid`` is low. A write
 gives no response. A read of an unmapped address returns zero. A write to an
 unmapped or read-only address is ignored.
 
-A write takes effect for every slot after its own: a sample in the next slot
-already sees a new breakpoint, reciprocal width or filter coefficient, and a
-read in the next slot returns the new value.
+Configuration words act in slot order. A write takes effect for every slot
+after its own: a sample in the next slot already sees a new breakpoint,
+reciprocal width or filter coefficient, a read in the next slot returns the
+new value, and a read in the slot before the write returns the old one.
 
 Register map
 ------------
@@ -154,7 +155,7 @@ Register map
      - CTRL
      - 4:0
      - 0
-     - command bits 0, 1, 3 and 4 act when written as 1 and read as 0; bit 2 is stored
+     - command bits 0, 1, 3 and 4 act when written as 1 and read as 0; bit 2 is stored, and every CTRL write loads it
    * - 0x0082
      - STATUS
      - 15:0
@@ -214,7 +215,7 @@ Register map
      - UPDATE_CYCLES
      - 15:0
      - 0
-     - read only: clk_dp cycles from capture complete to the swap of the last update that swapped
+     - read only: clk_dp cycles in which UPDATING was high during the last update that swapped, saturating at 0xFFFF
    * - 0x00A0 + 2j
      - PK1_COEF[j], j = 0..3
      - 15:0
@@ -233,8 +234,8 @@ Register map
    * - 0x00C8
      - TABLE_WRITE
      - 6:0
-     - 
-     - write only: bits 4:0 node, bits 6:5 table (0 carrier, 1 peak 1, 2 peak 2); writes the staging word into the shadow bank
+     -
+     - write only: bits 4:0 node, bits 6:5 table (0 carrier, 1 peak 1, 2 peak 2, 3 none); writes the staging word into the shadow bank
    * - 0x1000 to 0x17FF
      - TABLE window
      -
@@ -293,16 +294,16 @@ The capture memories' word layouts are in the plan's Memories section.
      - an update is in progress
    * - 3
      - CAPTURED
-     - the memories hold a complete capture; cleared by CAPTURE and by either reset
+     - the memories hold a complete capture; cleared by an accepted CAPTURE, by ``rst_dp_n`` and while the clk_dp side sees ``rst_obs_n``
    * - 4
      - REFUSED
-     - sticky: a table write, swap, update start or capture readback was refused
+     - sticky: a TABLE_WRITE, a CAPTURE, UPDATE or SWAP command, or a REF or OBS window read was refused
    * - 5
      - ABORTED
-     - sticky: a capture or update was ended by a reset of the other domain
+     - sticky: a capture or update was ended by ``rst_obs_n``
    * - 6
      - SKIPPED
-     - sticky: the last update ended without a swap (reference energy below REF_FLOOR)
+     - sticky: an update ended without a swap (reference energy below REF_FLOOR)
    * - 7
      - SWAPPED
      - sticky: an update ended with a swap
@@ -313,55 +314,151 @@ The capture memories' word layouts are in the plan's Memories section.
 Ownership and refused requests
 ------------------------------
 
-The solver owns the shadow banks from the slot of a CAPTURE command until the
-update that follows ends, or until the capture ends without an update (AUTO
-clear). While it owns them (CAPTURING or UPDATING), the following are refused:
-they have no effect except to set REFUSED.
+The solver owns the shadow banks while a capture or an update is in progress.
+Ownership starts with an accepted CAPTURE or UPDATE, so the configuration word
+in the next slot already sees it. It ends at the edge at which UPDATING falls,
+or at which CAPTURING falls when AUTO is clear. With AUTO set it also covers
+the one cycle between CAPTURED rising and UPDATING rising, in which STATUS
+shows neither CAPTURING nor UPDATING. A refused request has no effect except
+to set REFUSED.
 
-- TABLE_WRITE.
-- CTRL.SWAP.
-- CTRL.UPDATE, and CTRL.CAPTURE while a capture or update is in progress.
-- A read of the REF or OBS window, which then returns zero.
+.. list-table:: Requests and ownership
+   :header-rows: 1
 
-Reads of the TABLE window are never refused: the table's read port serves the
-configuration word in its own slot, so reads work with no samples flowing. A
-read of a shadow-bank word that the solver writes in the same cycle returns
-either the old or the new word; the order is free.
+   * - Request
+     - While the solver owns the shadow banks
+     - Otherwise
+   * - TABLE_WRITE
+     - refused
+     - the staging word goes to word {not BANK, node} of the named table and to the gain copy of that bank; table 3 writes nothing
+   * - CTRL.CAPTURE
+     - refused
+     - a capture starts and CAPTURED is cleared
+   * - CTRL.UPDATE
+     - refused
+     - an update starts on what the capture memories hold, whether or not CAPTURED is set
+   * - CTRL.SWAP
+     - refused
+     - BANK changes between this slot and the next
+   * - REF or OBS window read
+     - refused, and the byte reads zero
+     - the byte of the memory
+   * - TABLE window read
+     - the byte of the table; see below for a shadow-bank word during an update
+     - the byte of the table
+   * - register or STAGE write, CTRL.CLEAR, AUTO
+     - taken
+     - taken
 
-Register writes (breakpoints, reciprocal widths, coefficients and the solver's
-parameters) are never refused. The solver latches its parameters and the
-coefficients when the update starts, and the capture records the breakpoint
-and reciprocal-width results of each slot as the live path computed them, so
-a change during a capture or update gives an update from mixed settings. The
-host should not make one.
+A TABLE window read uses the table's read port in the configuration word's
+own slot, which carries no sample, so it never meets the live path's read and
+works with no samples flowing. It names the bank by address bit 8, so a swap
+does not change which word it reads.
 
-A TABLE_WRITE writes the shadow bank, as given by BANK in the slot of the
-command, and the gain copy of that bank, so that a read of that word in the
-next slot or later returns the new word. A swap, from CTRL.SWAP or from an
-update, changes BANK between two consecutive slots, for all three tables at
-once. A TABLE_WRITE and a swap never meet, because a swap by the solver only
-happens while TABLE_WRITE is refused, and a CTRL.SWAP is one configuration word
-in its own slot.
+Register writes are never refused. The capture latches OBS_DELAY when it
+starts, and the solver latches BANK, its parameters, the reciprocal widths and
+the filter coefficients when the update starts. The reference capture stores
+each slot's segment and fraction as the live path computed them, so a write of
+a breakpoint, reciprocal width or coefficient during a capture or an update
+gives an update from mixed settings. The host should not make one.
+
+The command bits of one CTRL word act in the order CLEAR, CAPTURE, UPDATE,
+SWAP, each seeing the ownership left by the bits before it.
+
+.. list-table:: Several commands in one CTRL word
+   :header-rows: 1
+
+   * - Bits set
+     - Outcome
+   * - CLEAR with other bits
+     - REFUSED, ABORTED, SKIPPED and SWAPPED are cleared first. A refusal by the same word, and an abort, skip or swap in the same cycle, set their bit again. UPDATES is not cleared.
+   * - CAPTURE with UPDATE or SWAP
+     - CAPTURE is taken if nothing owns the shadow banks, and the other commands are refused
+   * - UPDATE with SWAP
+     - UPDATE is taken if nothing owns the shadow banks, and SWAP is refused
+   * - any commands while the solver owns the shadow banks
+     - every command is refused
+
+Every CTRL write loads AUTO from bit 2, so a command word must carry the AUTO
+setting that the host wants.
+
+.. list-table:: Requests in consecutive slots
+   :header-rows: 1
+
+   * - Slot *n*
+     - Slot *n* + 1
+     - Outcome
+   * - TABLE_WRITE
+     - TABLE window read of the same word
+     - the new word
+   * - TABLE_WRITE
+     - STAGE write
+     - the TABLE_WRITE writes the staging word as it was before the STAGE write
+   * - TABLE_WRITE
+     - CTRL.SWAP
+     - the written word is in the bank that becomes active, and a sample in slot *n* + 2 uses it
+   * - CTRL.SWAP
+     - TABLE_WRITE
+     - the word goes to the bank that was active up to slot *n*
+   * - CTRL.SWAP
+     - sample
+     - the sample uses the new active bank, and every sample before slot *n* the old one
+   * - TABLE_WRITE
+     - CTRL.UPDATE
+     - the update starts and takes its gains from the active bank. If it ends with a swap it has rewritten all 32 nodes of every shadow table, the written word included. If it is skipped, the word stays.
+   * - accepted CTRL.CAPTURE or CTRL.UPDATE
+     - TABLE_WRITE, CTRL.SWAP, CTRL.UPDATE, CTRL.CAPTURE, REF or OBS window read
+     - refused
+
+The solver's own table writes and swap meet host requests as follows.
+
+.. list-table:: Solver and host on one table or bank
+   :header-rows: 1
+
+   * - Solver
+     - Host or live path
+     - Outcome
+   * - table write of a shadow-bank word during an update
+     - TABLE window read of that word
+     - the word before or after the write; which one depends on where the update stands, and the order is free
+   * - table writes during an update
+     - live path
+     - never meet, because the live path reads only the active bank
+   * - swap at the end of an update
+     - CTRL.SWAP or TABLE_WRITE in the same cycle
+     - refused, because the swap falls in the last cycle of ownership. The first configuration word after it is taken, and a TABLE_WRITE there writes the new shadow bank.
 
 Capture and update
 ------------------
 
 A CAPTURE command in slot *n* records slots *n* + 1 to *n* + 512 in the
-reference memory and, in parallel, 256 observation words on clk_obs. A slot
-without a sample is recorded as zero, and so is an observation word with
-``obs_tvalid`` low. When the observation side reports done through its
-synchronizer, CAPTURING falls and CAPTURED rises in the same cycle, and the
-update starts in the next cycle if AUTO is set. An update ends with a swap of
-all three tables, or without one (SKIPPED). UPDATE_CYCLES then holds the
-cycles from CAPTURED rising to the swap. The update is at most 12,000 cycles.
+reference memory and, in parallel, 256 observation words on clk_obs, the first
+of them OBS_DELAY clk_obs cycles after the request reaches the clk_obs side. A
+slot without a sample is recorded as zero, and so is an observation word with
+``obs_tvalid`` low. The capture is complete when the reference side has
+recorded its 512 slots and the clk_dp side has seen the observation side's
+done through its synchronizer, no earlier than 512 + 2 x OBS_DELAY cycles
+after the command. CAPTURING falls and CAPTURED rises at the same edge. If AUTO
+is set in the cycle of completion, UPDATING rises one cycle later.
+
+An update ends with a swap of all three tables (SWAPPED set, UPDATES counted)
+or without one (SKIPPED set), and UPDATING falls at the edge at which BANK
+changes. UPDATE_CYCLES then holds the number of cycles in which UPDATING was
+high. For an update started by AUTO this is one less than the cycles from
+CAPTURED rising to the swap. An update takes at most 12,000 cycles.
+
+A capture that a reset ends leaves the capture memories partly rewritten, and
+the number of words written is not specified. An UPDATE runs on them as they
+are.
 
 Resets
 ------
 
 ``rst_dp_n`` and ``rst_obs_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Each must be held low for
-at least 20 ns, which covers two edges of the slower clock for the root-gate
-enable, the two-stage release and the other domain's synchronizer with margin.
+at least 20 ns with both clocks running, which covers two edges of the slower
+clock for the root-gate enable, the two-stage release and the other domain's
+synchronizer with margin.
 
 .. list-table::
    :header-rows: 1
@@ -369,19 +466,54 @@ enable, the two-stage release and the other domain's synchronizer with margin.
    * - Event
      - Outcome
    * - ``rst_dp_n`` low
-     - all drive and status valids go low at once, even with clk_dp stopped; ``s_axis`` is ignored; every register of the clk_dp domain returns to its reset value (registers to the map's resets, BANK to 0, STATUS to 0); a capture or update in progress is abandoned; the observation side sees the reset through its synchronizer and returns its handshake to idle, ending any observation capture
+     - all drive and status valids go low at once, even with clk_dp stopped, and every ``tdata`` is zero from the second clk_dp edge after ``rst_dp_n`` falls; ``s_axis`` is ignored; every control register of the clk_dp domain returns to its reset value (registers to the map's resets, BANK, AUTO, STATUS and UPDATE_CYCLES to 0); reads in flight give no response; a capture or update in progress is abandoned, without ABORTED; the observation side sees the reset through its synchronizer and returns its handshake to idle, ending any observation capture
    * - ``rst_obs_n`` low
-     - ``obs_tdata`` is ignored; the observation side returns to idle; the clk_dp side sees the reset through its synchronizer, ends a capture or update in progress, and sets ABORTED; CAPTURED is cleared; tables, BANK and the sample stream are unaffected
+     - ``obs_tdata`` is ignored; the observation side returns to idle; the clk_dp side sees the reset through its synchronizer and, at the third clk_dp edge after ``rst_obs_n`` falls (the fourth if the synchronizer resolves late), ends a capture or update in progress, sets ABORTED and clears CAPTURED; tables, BANK, the registers and the sample stream are unaffected
    * - CAPTURE or UPDATE while the clk_dp side sees ``rst_obs_n`` low
-     - the command is taken and ended at once: it sets ABORTED, and CAPTURED stays clear
+     - the command is taken and ended at once: it sets ABORTED, nothing is recorded, and CAPTURED stays clear
    * - both low
-     - both of the above
+     - both of the above, with STATUS held at 0
 
-Table contents and the gain copies are not reset. After power-up the host
-writes all 32 nodes of both banks of the three tables (TABLE_WRITE, CTRL.SWAP,
-TABLE_WRITE) before it relies on the drives or starts an update.
+.. list-table:: Resets during a capture or an update
+   :header-rows: 1
+
+   * - Reset
+     - Capture in progress
+     - Update in progress
+     - Neither
+   * - ``rst_dp_n``, alone or with ``rst_obs_n``
+     - the capture ends and STATUS reads 0
+     - the update ends without a swap, STATUS reads 0 and BANK is 0, whichever bank the update was writing, so a partly written bank can become active
+     - the registers return to their resets and BANK to 0
+   * - ``rst_obs_n`` alone
+     - the capture ends: CAPTURING and CAPTURED clear, ABORTED set, reference recording stopped
+     - the update ends without a swap: UPDATING and CAPTURED clear, ABORTED set; the shadow bank of every table can be partly written, and a CTRL.SWAP would make that mix active
+     - CAPTURED is cleared, ABORTED is unchanged
+
+When ``rst_obs_n`` reaches the clk_dp side within a cycle of the observation
+side's done, either the capture ends with ABORTED, or it completes and loses
+CAPTURED as soon as the reset is seen. With AUTO set, the update that it
+started is then ended with ABORTED. Which of the two happens is free.
+
+Table contents and the gain copies are not reset, and every table word and its
+gain copy entry are written together, so they agree through any reset. After
+power-up the host writes all 32 nodes of both banks of the three tables
+(TABLE_WRITE, CTRL.SWAP, TABLE_WRITE) before it relies on the drives or starts
+an update. Because ``rst_dp_n`` makes bank 0 active, the host writes the
+tables again after it, unless bank 0 is known to hold the wanted gains. A
+TABLE_WRITE sampled in the last two cycles before ``rst_dp_n`` falls may or
+may not reach its table.
 
 If ``rst_dp_n`` rises ahead of clk_dp edge *e*, the first slot accepted is
 the one sampled at edge *e* + 2, that is, the cycle after edge *e* + 1. Earlier
-slots are ignored. The observation side likewise accepts its first word at
-clk_obs edge *e* + 2 after ``rst_obs_n`` rises ahead of clk_obs edge *e*.
+slots are ignored. A CAPTURE in that first slot runs normally, because the
+request toggle keeps its level until the observation side leaves its own view
+of the reset.
+
+If ``rst_obs_n`` rises ahead of clk_obs edge *e*, the observation side leaves
+reset at edge *e* + 1 and can record a word from edge *e* + 2. The clk_dp side
+sees the release at the second clk_dp edge after clk_obs edge *e* + 1 (the
+third if its synchronizer resolves late). A CAPTURE or UPDATE in a slot sampled
+before that edge is ended at once as above, and one sampled at it or later
+runs normally. Its request crosses to the observation side after the release,
+so every word that it records follows the release.

@@ -12,12 +12,13 @@ observation samples, writes the shadow half of every table, and all three
 tables swap on the same sample. The SoC holds eight instances, one per
 transmit chain.
 
-The block is one flat level, ``charleston``, in ASAP7, with about 52,000 cells
-and eight SRAM macros. One level was chosen because the three branches, their
-tables and the solver's table writes form one data flow at 1.125 GHz, and a
-partition boundary would cut the table-read and table-write paths. Sign-off
-timing is therefore flat. The ports and registers are specified in the
-Interface section.
+The block is one flat level, ``charleston``, in ASAP7, with eight SRAM macros.
+The requirements estimate about 52,000 cells. The full function synthesizes to
+about 96,000, and the Floorplan section sizes the outline from that netlist.
+One level was chosen because the three branches, their tables and the solver's
+table writes form one data flow at 1.125 GHz, and a partition boundary would
+cut the table-read and table-write paths. Sign-off timing is therefore flat.
+The ports and registers are specified in the Interface section.
 
 Function
 --------
@@ -59,6 +60,8 @@ The envelope *e* is compared with all 32 breakpoints at once. The node index
 sample is clamped to node 0 with offset 0. Otherwise the offset is
 *e* - BP[*k*]. The fraction is
 
+::
+
     t = min(offset * RW[k], 65535)   for k < 31 and not below the range,
     t = 0                            for k = 31 and below the range.
 
@@ -71,9 +74,13 @@ Branch
 Each branch reads its own table's word at {BANK, *k*}: gain *g* and slope *s*.
 The interpolated gain is, for each of I and Q,
 
+::
+
     G = sat16(g + ((s * offset) >>> 8))
 
 and the gain is applied to the sample *x*:
+
+::
 
     p_I = G_I * x_I - G_Q * x_Q
     p_Q = G_I * x_Q + G_Q * x_I
@@ -91,6 +98,8 @@ Fractional-delay filter and alignment
 The drive of the sample in slot *m* is, for the carrier, d_car[*m*], and for a
 peaking branch with coefficients c0 to c3,
 
+::
+
     f = c0 * d[m+1] + c1 * d[m] + c2 * d[m-1] + c3 * d[m-2]
     drive = sat14((f + 8192) >>> 14)
 
@@ -101,8 +110,8 @@ reset value, passes the branch through aligned. The common half-sample set
 *m*, half a sample behind the carrier, and weighting c0 and c1 instead gives a
 small advance. A plain 4-tap filter whose first tap is the newest sample would
 lag the carrier by 1.5 samples with those coefficients, and could never lead
-it. The extra slot of carrier and valid delay removes that (second review,
-case 5).
+it. The extra slot of carrier and valid delay removes that (design review,
+SR-5).
 
 Latency
 ~~~~~~~
@@ -128,7 +137,10 @@ Sample pipeline
      - input register, configuration decode
    * - 2 to 3
      - dse_segment
-     - 32 compares, priority encode, offset, table address, fraction *t* for the capture
+     - 32 compares, priority encode, table address {BANK, *k*}
+   * - 4 to 7
+     - dse_segment
+     - offset, then in a side branch the fraction *t* and the reference entry for the capture
    * - 4 to 5
      - dse_branch
      - table read, registered beside the macro
@@ -141,12 +153,12 @@ Sample pipeline
    * - 12
      - dse_branch
      - round and saturate
-   * - 13 to 16
+   * - 13 to 17
      - dse_fd_filter or delay
      - 4-tap filter in the peaking branches, matching delay plus one slot in the carrier
-   * - 17 to 18
+   * - 18
      - dse_branch
-     - spare stage and output register
+     - output register
 
 The Datapath section holds the exact table as built. The BANK register that
 selects the active half of every table is used at the address stage, so all
@@ -215,8 +227,8 @@ Gain copies: because the tables' only read port serves the live path in every
 slot, the solver keeps a register copy of the 96 complex gains of each bank
 (2 x 3,072 flops). Two copies are needed, one per bank: with one copy, a host
 that writes a single shadow entry and swaps would leave the solver
-recomputing drives from gains that were never applied (second review,
-case 2). TABLE_WRITE and the solver's table writes update the copy of the
+recomputing drives from gains that were never applied (design review,
+SR-2). TABLE_WRITE and the solver's table writes update the copy of the
 bank they write.
 
 The platform ships Liberty for these macros at the typical corner only, so
@@ -243,9 +255,9 @@ of the loaded diagonals, a pair-dependence test, Gauss-Seidel sweeps,
 multiplicative gain correction, slope formation, the writes of all 32 nodes of
 the three shadow banks and their copy, and the swap. The Solver section
 defines it exactly, with its schedule and cycle count for one, two and three
-MACs. MAC_COUNT is 2: one MAC misses the 12,000-cycle limit, and the
-single-port accumulators bind accumulation at eight accesses in nine cycles a
-node, so a third MAC shortens only the other steps.
+MACs. MAC_COUNT is 2. One MAC misses the 12,000-cycle limit, and the single-port
+accumulators bind accumulation at eight accesses in nine cycles a node and the
+sweeps at four accesses a step, so a third MAC shortens only the lag search.
 
 Clocks, resets and modes
 ------------------------
@@ -297,9 +309,10 @@ is declared.
 Each fast clock has its own clock controller (``u_occ_dp``, ``u_occ_obs``) at
 the root of its tree: a clock mux followed by one root gate for each branch.
 On clk_dp the branches are free, config, sample and solver, and on clk_obs
-free and capture. Exactly one gating cell stands between the mux and every
-register, which keeps the insertion delay inside 350 ps and lets the idle
-power target gate near the root. The Clocking section specifies the
+free and capture. Exactly one root gate stands between the mux and each
+branch, and synthesis adds clock gates only at the leaves. This keeps the
+insertion delay inside 350 ps and lets the idle power target gate near the
+root. The Clocking section specifies the
 controllers, their protocol and their test.
 
 The two resets are active low, asserted asynchronously and released through a
@@ -309,8 +322,8 @@ each domain's synchronized reset is ORed into all of its root-gate enables so
 those registers get clock edges while in reset. Datapath registers are not
 reset, but every valid bit is. The drive and status valids are also forced low
 by the asynchronously asserted reset, so nothing leaves the block while its
-clock is stopped in reset. Each reset must be held for at least 20 ns. The
-Interface section states what each reset alone does.
+clock is stopped in reset. Each reset must be held for at least 20 ns with
+both clocks running. The Interface section states what each reset alone does.
 
 Clock-domain crossings
 ----------------------

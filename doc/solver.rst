@@ -32,6 +32,8 @@ real and the imaginary part separately.
 The divider computes, for an unsigned numerator *N* < 2^64, an unsigned
 denominator *D* < 2^48 and a quotient width *w*,
 
+::
+
     div(N, D, w) = 0                              if D = 0
     div(N, D, w) = min(floor(N / D), 2^w - 1)     otherwise
 
@@ -112,7 +114,7 @@ Ports
    * - ``busy``
      - out
      - 1
-     - an update is in progress (UPDATING)
+     - an update is in progress; left open at the top level, where UPDATING comes from the control unit
    * - ``done``
      - out
      - 1
@@ -216,16 +218,20 @@ Lag search
 The seven candidate lags are l_i = LAG_NOMINAL + i - 3, i = 0 to 6. Over the
 first 128 reference entries the solver forms, for every *i*,
 
+::
+
     C_i = sum over n = 0..127 of o[n + l_i] * conj(x[n])
     E_i = sum over n = 0..127 of |o[n + l_i]|^2
     X   = sum over n = 0..127 of |x[n]|^2
 
-where |v|^2 = v_I^2 + v_Q^2. C_i fits in 34 bits, E_i in 39 and X in 27.
+where ``|v|^2 = v_I^2 + v_Q^2``. C_i fits in 34 bits, E_i in 39 and X in 27.
 
 If X = 0 or (X >> 10) < REF_FLOOR, the update ends without a swap (the
 reference energy test). Nothing is written to a table or a gain copy.
 
 Otherwise each lag gets the ranking metric
+
+::
 
     Cs_i = C_i >>> 4
     P_i  = Cs_i,I^2 + Cs_i,Q^2
@@ -241,6 +247,8 @@ Fractional lag and interpolation
 The fractional lag is a parabola through the metric at *i** and its two
 neighbours. With Mm = M_(i*-1), M0 = M_(i*) and Mp = M_(i*+1), for *i** = 1 to 5:
 
+::
+
     q = div(|Mp - Mm| * 16384, 2 * (2 * M0 - Mm - Mp), 14)
     F = l* * 16384 + q     if Mp >= Mm
     F = l* * 16384 - q     if Mp < Mm
@@ -255,6 +263,8 @@ The interpolator is a cubic Lagrange filter on the observation samples
 o[n + B - 1] to o[n + B + 2]. Its coefficients, Q2.14, are computed once per
 update from f:
 
+::
+
     s2 = (f * f) >> 14
     s3 = (s2 * f) >> 14
     d1 = (f * 2731) >> 14
@@ -267,6 +277,8 @@ update from f:
 All four fit in 16 bits, and f = 0 gives (0, 16384, 0, 0). The interpolated
 observation of reference sample *n* is
 
+::
+
     y[n] = sat16((h0 * o[n+B-1] + h1 * o[n+B] + h2 * o[n+B+1] + h3 * o[n+B+2] + 8192) >>> 14)
 
 Accumulation range
@@ -274,6 +286,8 @@ Accumulation range
 
 The accumulation uses exactly the reference samples whose four taps lie
 inside the observation, n = n_lo to n_hi with
+
+::
 
     n_lo = max(0, 1 - B)
     n_hi = min(511, 509 - B)
@@ -288,6 +302,8 @@ gain copy of bank A with the coefficients latched at update start. For every
 entry m = 0 to 511 and branch *b*, with g_b[k] the bank A copy of branch *b*
 at node *k* (complex, Q2.14):
 
+::
+
     G_b[m] = g_b[k] + (((g_b[k+1] - g_b[k]) * t7[m]) >>> 7)   for k = k[m] < 31
     G_b[m] = g_b[31]                                         for k[m] = 31
     d_b[m] = sat14((G_b[m] * x[m] + 512) >>> 10)
@@ -299,11 +315,15 @@ dropped. d_b[m] = 0 for m < 0 and m > 511, and an entry without a sample
 
 The regressor of sample *n* is
 
+::
+
     u_0[n] = d_0[n]
     u_b[n] = sat14((c0 * d_b[n+1] + c1 * d_b[n] + c2 * d_b[n-1] + c3 * d_b[n-2] + 8192) >>> 14)   for b = 1, 2
 
 with (c0, c1, c2, c3) = PK1_COEF for b = 1 and PK2_COEF for b = 2, the
 alignment of the live path's filter. The target and the error are
+
+::
 
     T[n] = sat16((TARGET * x[n] + 512) >>> 10)
     e[n] = sat16(T[n] - y[n])
@@ -325,6 +345,8 @@ touched (there is no node 32). Each weight is applied once: the sample's
 regressors are scaled by it, and the sums are not weighted again. For each
 node that the sample touches, with its weight *w*:
 
+::
+
     v_b = (w * u_b[n]) >>> 3
 
 v_b fits in 18 bits.
@@ -335,13 +357,15 @@ Sums
 Each node *j* has sixteen 64-bit two's complement sums, all zero at update
 start, to which every contribution of a sample adds:
 
+::
+
     A_bb += Re(conj(v_b) * u_b)          b = 0, 1, 2
     A_bc += conj(v_b) * u_c              (b, c) = (0, 1), (0, 2), (1, 2)
     r_b  += conj(v_b) * e[n]             b = 0, 1, 2
     count += 1
 
 A_bb is the real part alone (v_I u_I + v_Q u_Q, never negative). With at
-most 509 samples, |A| stays below 2^41 and |r| below 2^43, far inside 64 bits,
+most 509 samples, ``|A|`` stays below 2^41 and ``|r|`` below 2^43, far inside 64 bits,
 so no scaling is needed.
 
 Memory layout
@@ -418,12 +442,16 @@ Node step
 For each node *j* the solver reads the sums and decides whether the node
 keeps its gains:
 
+::
+
     kept = count < COUNT_MIN  or  ((A_00 + A_11 + A_22) >> 16) < ENERGY_FLOOR
 
 An idle, all-zero capture therefore changes no node as long as ENERGY_FLOOR is
 at least 1. A kept node gets all three corrections zero. For a node that is
 not kept, the sums are normalized by the shift that brings the largest
 diagonal below 2^16:
+
+::
 
     m   = max(A_00, A_11, A_22)
     sh  = the smallest s >= 0 with (m >> s) < 2^16
@@ -432,6 +460,8 @@ diagonal below 2^16:
     ř_b = sat22(r_b >>> sh)
 
 Diagonal loading and reciprocals:
+
+::
 
     L   = max(LOADING, 1)
     D_b = a_b + L
@@ -447,6 +477,8 @@ Pair dependence
 ~~~~~~~~~~~~~~~
 
 Before the sweeps each pair (b, c) = (0, 1), (0, 2), (1, 2) is tested:
+
+::
 
     P_bc = a_b * a_c
     Q_bc = (Re Â_bc)^2 + (Im Â_bc)^2
@@ -466,6 +498,8 @@ The corrections δ_b are complex, 16-bit per part, Q2.14 (16384 is a relative
 correction of 1.0). They start at zero. Each of the SWEEPS sweeps updates
 b = 0, 1, 2 in that order, each from the latest values of the other two:
 
+::
+
     ρ_b  = ř_b * 16384 - sum over c != b of Ã_bc * δ_c
     ρs_b = sat16(ρ_b >>> z_b)
     δ_b  = sat16((ρs_b * R_b) >>> 15)
@@ -480,10 +514,14 @@ Gain correction, slopes and table writes
 
 For every node *j* and branch *b*, with g the bank A copy:
 
+::
+
     g'_b[j] = sat16(g_b[j] + ((δ_b * g_b[j] + 8192) >>> 14))
 
 A kept node or a held branch has δ_b = 0, so g' = g. The slopes use the new
 gains of both nodes:
+
+::
 
     s_b[j] = sat16(((g'_b[j+1] - g'_b[j]) * RW[j]) >>> 8)    for j < 31
     s_b[31] = 0
@@ -522,9 +560,10 @@ low in that cycle.
 ``update_cycles`` counts the cycles from the ``update_start`` cycle to the
 ``swap_request`` cycle, both included, saturating at 65535. It is loaded when
 ``swap_request`` is high and otherwise holds, so it gives the length of the
-last update that swapped. Because the control logic raises ``update_start``
-in the cycle after CAPTURED rises, this is also the count from CAPTURED
-rising to the swap. It is zero after reset.
+last update that swapped. This equals the number of cycles in which UPDATING
+is high. The control logic raises ``update_start`` in the cycle after CAPTURED
+rises, so for an update started by AUTO the count is one less than the cycles
+from CAPTURED rising to the swap. It is zero after reset.
 
 Reset and abort
 ---------------
@@ -562,8 +601,8 @@ Lag search
 
 The lags are searched one after the other, in one pass each over the 128
 reference samples. Each cycle reads a reference entry and the observation
-sample at the lag, and two units form o conj(x) and |o|^2. The first pass also
-needs |x|^2, which the third unit forms in the same cycle, while with two
+sample at the lag, and two units form o conj(x) and ``|o|^2``. The first pass also
+needs ``|x|^2``, which the third unit forms in the same cycle, while with two
 units the first pass takes two cycles a sample. After a pass, three products
 of the 15-bit high and 14-bit low parts of Cs_i give P_i, and the metric
 division runs during the next pass. The reference energy test follows the
