@@ -37,3 +37,55 @@ occ-sim-verilator:
 		$(OCC_SOURCES) $(OCC_VERILATOR_CELLS) > $(OCC_BUILD)/occ_verilator_build.log 2>&1
 	$(OCC_BUILD)/verilator/occ_tb +seed=$(OCC_SEED) > $(OCC_BUILD)/occ_verilator.log 2>&1; \
 	status=$$?; tail -n 12 $(OCC_BUILD)/occ_verilator.log; exit $$status
+
+# routed controllers with the delays of the final layout (make occ-sim-routed)
+OCC_DEF ?= build/flow/final.def
+OCC_SPEF_SS ?= build/signoff/charleston/parasitics/SS.spef
+OCC_SPEF_FF ?= build/signoff/charleston/parasitics/FF.spef
+OCC_ROUTED ?= $(OCC_BUILD)/routed
+OCC_CORNERS := SS FF
+
+# SS takes the late and FF the early value of every delay
+OCC_MTM_SS := MAXIMUM
+OCC_MTM_FF := MINIMUM
+
+# occ-routed-corner CORNER CUT_FOLDER CUT_OPTIONS: delays, cut and run of one
+# corner. Entries of the delay file that the simulator could not place leave
+# those cells at zero delay, so any of them fails the run.
+define occ-routed-corner
+	mkdir -p $(OCC_ROUTED)/$(1)
+	OCC_CORNER=$(1) OCC_DEF=$(OCC_DEF) OCC_SPEF=$(OCC_SPEF_$(1)) OCC_NETLIST=$(OCC_ROUTED)/$(1)/final.v \
+	  OCC_SDF=$(OCC_ROUTED)/$(1)/final.sdf $(OPENROAD_EXE) -no_splash -threads 4 -exit scripts/occ_sdf.tcl \
+	  > $(OCC_ROUTED)/$(1)/sdf.log 2>&1 || { tail -n 5 $(OCC_ROUTED)/$(1)/sdf.log; exit 1; }
+	python3 scripts/occ_cut.py $(OCC_ROUTED)/$(1)/final.v $(OCC_ROUTED)/$(1)/final.sdf $(OCC_CELLS) \
+	  $(OCC_ROUTED)/$(1)/$(2) $(3)
+	poppy sim tb/occ_routed_tb.sv $(OCC_ROUTED)/$(1)/$(2)/occ_netlist.v -v $(OCC_ROUTED)/$(1)/$(2)/occ_cells.v \
+	  +incdir+$(OCC_ROUTED)/$(1)/$(2) --top occ_routed_tb --timescale-override 1ns/1fs --threads 1 --build-threads 4 \
+	  --seed $(OCC_SEED) +seed=$(OCC_SEED) +sdf=$(OCC_ROUTED)/$(1)/$(2)/occ_netlist.sdf +sdf_mtm=$(OCC_MTM_$(1)) \
+	  > $(OCC_ROUTED)/$(1)/$(2)/sim.log 2>&1; \
+	status=$$?; grep -m 5 '^FAIL' $(OCC_ROUTED)/$(1)/$(2)/sim.log; \
+	sed -n '/^shortest high and low/,$$p' $(OCC_ROUTED)/$(1)/$(2)/sim.log | grep -v -e '^FAIL' -e 'warning' -e '^ *Time:'; \
+	if grep -q 'were not applied' $(OCC_ROUTED)/$(1)/$(2)/sim.log; then echo "$(1): delay file not fully applied"; status=1; fi; \
+	echo "$(1) $(2): exit $$status" > $(OCC_ROUTED)/$(1)/$(2)/status
+endef
+
+.PHONY: occ-sim-routed occ-sim-routed-fault
+
+occ-sim-routed:
+	$(call occ-routed-corner,SS,cut,)
+	$(call occ-routed-corner,FF,cut,)
+	@failed=0; for corner in $(OCC_CORNERS); do cat $(OCC_ROUTED)/$$corner/cut/status; \
+	  grep -q 'exit 0$$' $(OCC_ROUTED)/$$corner/cut/status || failed=1; done; exit $$failed
+
+# The same run on a copy whose select registers are bypassed, so that mux and
+# gates follow test_mode & scan_en at once. It must fail on its checks at both
+# corners, with every delay placed, and this target passes only then.
+occ-sim-routed-fault:
+	$(call occ-routed-corner,SS,fault,--fault select-bypass)
+	$(call occ-routed-corner,FF,fault,--fault select-bypass)
+	@failed=0; for corner in $(OCC_CORNERS); do cat $(OCC_ROUTED)/$$corner/fault/status; \
+	  log=$(OCC_ROUTED)/$$corner/fault/sim.log; \
+	  if grep -q 'exit 0$$' $(OCC_ROUTED)/$$corner/fault/status || grep -q 'were not applied' $$log \
+	    || ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
+	    echo "$$corner: the faulty copy was not caught"; failed=1; \
+	  else echo "$$corner: the faulty copy fails, as it must"; fi; done; exit $$failed
