@@ -85,7 +85,10 @@ The observation memories are read back after each capture through the OBS
 window. They must hold 256 consecutive words of the observation stream, those
 with ``obs_tvalid`` low as zero, starting within 64 words after the CAPTURE
 command. The words read back then become the model's observation memory,
-while the reference memory is the model's own. The new tables of an update
+while the reference memory is the model's own. After a capture that
+``rst_dp_n`` ends, the model likewise takes the memories from a read back,
+and every later read back before the next capture must match it, because
+only a capture writes them. The new tables of an update
 are read back through the TABLE window and compared word by word with the
 model, which names the first node that differs together with the model's
 lag, fractional lag, interpolator taps and the node's sums, kept and held
@@ -105,7 +108,7 @@ Runs
      - Table set-up of both banks, an isolated sample for the latency, then a sustained full-rate stream with a capture (AUTO set) and the whole update under traffic. Every drive before and after the swap is checked, the new bank is read back, and the three figures are measured. This is also the power workload, between ``load_start_ns`` and ``load_end_ns``.
      - DR-10, DR-16, SR-5
    * - ``update``
-     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit. Then a capture whose observation is silent for its first 131 to 188 samples, after which LAG_NOMINAL is set from the window read back so that the four lowest candidate lags see no observation energy: their metrics divide by zero, which gives zero, and a lag with energy must win.
+     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit. Then a capture whose observation is silent for its first 131 to 188 samples, after which LAG_NOMINAL is set from the window read back so that the four lowest candidate lags see no observation energy: their metrics divide by zero, which gives zero, and a lag with energy must win. Last, an update with SWEEPS 1 on a stream whose envelope steps through 512 levels spread evenly over the range, so that every node up to 30 is solved (node 30 of peak 2 must be). With a single Gauss-Seidel sweep, a step lost at either end of the sweep reaches the tables, where later sweeps would make it good.
      - DR-10, DR-11
    * - ``idle``
      - Clocks running, no samples and a few STATUS reads between ``idle_start_ns`` and ``idle_end_ns``, for the idle power.
@@ -132,7 +135,7 @@ Runs
      - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%.
      - SR-3, SR-4
    * - ``resets``
-     - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; and last a capture and update under traffic. The valids must be low 10 ps after every ``rst_dp_n`` assertion.
+     - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; a capture and update under traffic; and last ``rst_dp_n`` for 24 ns, 100 cycles into a capture, with clk_obs stopped after 21 ns and started again after the release, where the restart must change no word of the memories. The valids must be low 10 ps after every ``rst_dp_n`` assertion.
      - DR-6, DR-12
    * - ``scan``
      - Ten test sessions, each of which enters shift mode (``test_mode`` and ``scan_en`` high together), takes one capture and returns to shift and then to functional mode, with scan_clk held low throughout. A clk_dp capture gives exactly two slots (the model steps twice), and a clk_obs capture gives two observation words and no slot, with the drive and status ports unchanged. ``scan_en`` falls at a different phase of both fast clocks in each session, at least 50 ps from their edges. The first four sessions cross a sample stream with reads in flight, one with a STATUS read and one with a SWAP in the second clk_dp pulse. The other six fall inside a capture of 512 samples, after which the observation memories must hold 256 consecutive words of those sent at the edges that reach the clk_obs registers, and the reference window read back must match the model. The capture must complete within the bound of the Scoreboard section, whose upper end each clk_dp capture inside it raises by two slots and whose lower end each clk_obs capture lowers by four, because each moves one side of the crossing ahead of the other. scan_clk runs at 10 ns in functional mode, where the clock muxes must ignore it. The tester rules of the Clocking section are kept.
@@ -178,12 +181,16 @@ Results
 
 Every run passes on the RTL in Verilator, as sign-off builds and runs the
 testbench, and all twelve runs together take about 5 s of simulation time.
-They also pass on the RTL as the mutant check reads it through Yosys, and in
-sign-off's gate-level simulation on the synthesized and the final netlist,
-from three random starts and from all ones each. The mutant check catches 27
-of 30 mutants in the draw over all modules and 17 of 20 in the draw over
-control logic. All runs together reach 99.5% of the RTL's lines (1,836 of
-1,845) and 98.8% of its branches (769 of 778), with no exclusion.
+They also pass on the RTL as the mutant check reads it through Yosys. The
+mutant check catches 28 of 30 mutants in the draw over all modules and 18 of
+20 in the draw over control logic. All runs together reach 99.5% of the
+RTL's lines (1,836 of 1,845) and 98.8% of its branches (769 of 778), with no
+exclusion.
+
+Sign-off's gate-level simulation, on the synthesized and the final netlist
+from three random starts and from all ones each, passed every run before the
+single-sweep update of the ``update`` run and the stopped clk_obs of the
+``resets`` run were added. It has not been repeated since.
 
 .. list-table::
    :header-rows: 1
@@ -197,9 +204,9 @@ control logic. All runs together reach 99.5% of the RTL's lines (1,836 of
      - 13,652
      - 2,842
    * - ``update``
-     - 28 us
-     - 1,630
-     - 28,576
+     - 41 us
+     - 2,445
+     - 42,252
    * - ``idle``
      - 4 us
      - 0
@@ -233,9 +240,9 @@ control logic. All runs together reach 99.5% of the RTL's lines (1,836 of
      - 21,642
      - 5,686
    * - ``resets``
-     - 39 us
+     - 43 us
      - 12,734
-     - 14,446
+     - 18,545
    * - ``scan``
      - 6 us
      - 1,005
@@ -244,21 +251,43 @@ control logic. All runs together reach 99.5% of the RTL's lines (1,836 of
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
+Four mutants of the draw survive, and none of them can be seen at the ports.
+With each one in place, all twelve runs pass in the mutant check's own build.
+The numbers are those of the draw in the mutant report.
+
 .. list-table::
    :header-rows: 1
+   :widths: 8 30 62
 
-   * - Mutant
+   * - Number
+     - Mutant
      - Why no run catches it
-   * - capture enable of the observation side, write enable of memory 0 inverted while it sees ``rst_dp_n``
-     - The last observation word of a capture that ``rst_dp_n`` ends is then written at the first edge of the next capture rather than at once, and that capture rewrites the word anyway. Only a read of the OBS window between the two could tell, and the Interface section does not say how many words an aborted capture leaves.
-   * - a constant of the write step's gain register (loaded in node steps 6 to 12 rather than 6 to 8)
-     - Unobservable. The extra loads write the peak 2 gain and gain step again with the same values, because the multiplier that forms them keeps the peak 2 operands until the next node's operands arrive.
-   * - divider start taken while busy
-     - Unobservable. The solver raises the divider's start only while the divider is idle.
-   * - clear value of the second stage of the capture done synchronizer (``u_control.u_done_sync``) inverted
-     - Not analysed further. No run sees it, the ``resets`` run included, and the draw over all modules passes without it.
-   * - start of a Gauss-Seidel pass, and bit 2 of the lag metric index
-     - Not analysed further. Both are in the control draw, which passes without them.
+   * - 11
+     - second stage of the capture done synchronizer (``u_control.u_done_sync``) loads the inverse of stage 1, and 1 while cleared
+     - The edge detector behind the synchronizer sees the same changes of the done toggle, plus one extra pulse in the first cycle after the clear ends. No capture can be running in that cycle, because ``rst_dp_n`` clears CAPTURING and a capture that is running or taken while the clk_dp side sees ``rst_obs_n`` ends at once as ABORTED. The ``resets`` run takes a CAPTURE in that very cycle, and it completes normally.
+   * - 26
+     - write step's gain register loaded in node steps 6 to 12 rather than 6 to 8
+     - Steps 9 to 12 load the peak 2 gain and gain step again with the values of step 8. The products behind them come from the peak 2 operands, which the multiplier keeps from step 4 until the next node's operands are loaded in its step 1.
+   * - 108
+     - bit 2 of the lag metric index (``u_solver.u_lag.divide_index``) inverted at its register output
+     - The bit then flips in every cycle between divisions, and the index reads correctly in every cycle an odd number of cycles after the lag search leaves idle. Every metric division ends in such a cycle, because the passes, drains and power steps have fixed lengths and a division that ends early (zero denominator or saturated quotient) ends exactly 32 cycles early. A trace of the ``update``, ``lag``, ``range`` and ``workload`` runs on the RTL showed the seven metric divisions of every search ending in odd cycles (307 to 1,171, or from 275 where the divisions ended early).
+   * - 109
+     - divider operands reloaded on a start while the divider is busy
+     - Every start comes while the divider is idle. The lag search and the reciprocal step wait for it, and the fraction division follows the last of the seven metric divisions. After an update is aborted, the next start comes at least 128 cycles later at the end of a lag pass, and a division takes at most 34.
+
+Two mutants of the draw are caught only by the last case of the ``resets``
+run and the last update of the ``update`` run. Number 19 inverts the write enable of memory 0 in the capture enable
+of the observation side while it sees ``rst_dp_n``. The last word written
+before the reset then stays pending until the observation side stops seeing
+the reset, and the ``resets`` run sees it appear when clk_obs restarts (the
+capture wrote 47 words, of which the mutant leaves 46 until the restart).
+Number 95 inverts the load enable of the second stage of the step pipeline on
+the even side of the solver. The last Gauss-Seidel step of an update (node 30
+of peak 2) is then lost, and a spurious step is added at the start. In
+every earlier update node 30 either got too few samples to be solved or had
+no peak 2 drive, so its correction was zero either way. The single-sweep
+update of the ``update`` run solves node 30, and the slope of peak 2 at node
+29 then differs from the model.
 
 Kit cell models
 ~~~~~~~~~~~~~~~
@@ -294,9 +323,123 @@ slot for a release early and late in the clk_obs cycle, and that the first
 capture after ``rst_obs_n`` holds 256 consecutive words of the stream,
 written with a counting pattern.
 
-A CAPTURE in the last slot in which the clk_dp side still sees ``rst_obs_n``
-is neither aborted nor completed: STATUS stays at CAPTURING until the next
-reset. The Interface section does not allow that outcome, and the testbench
-only notes it and ends the capture with ``rst_obs_n``. It still fails such a
-capture if it completes before the observation side can have written its
-window.
+The first CAPTURE that is not aborted after a release of ``rst_obs_n``
+completes after 562 cycles with OBS_DELAY 20 in the ``resets`` run. The
+testbench fails it if it completes before the observation side can have
+written its window, but only notes it if it is still running after 600
+slots, an outcome that the Interface section does not allow.
+
+Clock controllers on the routed netlist
+---------------------------------------
+
+Both clock controllers are also simulated on the final layout, with the cell
+and wire delays of the sign-off parasitics, once at SS and once at FF
+(``make occ-sim-routed``). The testbench ``occ_routed_tb`` repeats the glitch
+checks of the controller testbench in the Clocking section at the root gate
+outputs and at register clock pins, and it keeps the tester rules of that
+section. The layout is read from ``build/flow/final.def`` and the parasitics
+from the sign-off SPEF files, unless ``OCC_DEF``, ``OCC_SPEF_SS`` or
+``OCC_SPEF_FF`` name others.
+
+Netlist and delays
+~~~~~~~~~~~~~~~~~~
+
+The router's timer reads the final DEF, the Liberty of the corner and the
+SPEF of that corner, and writes the delays of the whole design as an SDF 3.0
+file (IEEE 1497). The file holds an IOPATH delay for every cell arc, the limits
+of every timing check and an INTERCONNECT delay from every driver pin to each
+of its load pins, in ps, each as a (min::max) pair. No clock is declared, so
+the clock nets are timed with their real slews. A driven net without
+parasitics stops the run, because it would otherwise get no wire delay. SS
+takes the maximum of every pair and FF the minimum.
+
+``scripts/occ_cut.py`` then writes a netlist of the part under test with the
+matching entries of the SDF file. The part contains:
+
+* both controllers and both reset synchronizers, with the logic between them and the pins
+* every cell of the clk_dp, clk_obs and scan_clk trees and of the six branch trees below the root gates
+* one register on every leaf net of a branch tree, with its clock pin alone connected
+
+The four functional branch enables come from registers outside the part and
+are driven by the testbench. The delays were computed on the whole layout, so
+the loads that the cut leaves out are still counted in them. On the last
+layout the part has 1,173 cells, 460 of them sampled registers, and 1,233
+wires. The cells are simulated with the kit's Verilog models and their specify
+blocks, in each threshold flavour. The testbench reads the delays with
+``$sdf_annotate``, and the run fails if the simulator leaves any entry of the
+file unapplied.
+
+The cut takes about a minute per corner, 12 s of it in simulation. The same
+testbench on the whole final netlist took 7 minutes per corner, and the cells
+that it adds are registers whose data the testbench does not use.
+
+Timing checks stay on in the root gates and in the controllers' pulse and
+synchronizer registers, where a violation fails the run. They are removed from
+the select registers (``u_select``) and the reset synchronizer stages, which
+sample a pin or another clock by design, and from the sampled registers,
+whose data pins are left open.
+
+Stimulus and checks
+~~~~~~~~~~~~~~~~~~~
+
+After 200 ns in functional mode, three test sessions of 40 captures each are
+run, with test_capture_sel alternating, and each session returns to
+functional mode for 200 ns. scan_en changes at times drawn uniformly over
+windows of 8 ns and 15 ns, and so at random phases of both fast clocks. Each
+shift sends one to five scan edges. The first comes 4 ns to 7 ns after scan_en
+rises, because at SS scan_en reaches the select registers 0.75 ns (clk_dp) and
+0.83 ns (clk_obs) after the pin. test_capture_sel changes at that first edge,
+as a tester sets it with the scan data. The functional enables take random
+values, which are held through each functional period.
+
+Each root gate output and each sampled register clock pin must show:
+
+* exactly two pulses in each capture of its domain, one period apart within 1%, and none in a capture of the other domain
+* exactly one pulse for every scan edge sent in shift
+* no high or low phase shorter than 45% of the period of its clock, where a low phase next to a fast pulse is held to the fast clock
+* in functional mode, one pulse in every cycle, or none at all where the branch enable is low, and always pulses on the free branches
+* no unknown value, and no failed timing check in the controllers
+* a delay of at least 20 ps from its clock pin, which shows that the delays were applied
+
+The time from a change of test_mode until the first scan edge, or until 20 ns
+later when leaving test mode, is not judged, because test_mode reaches the
+gate enables without a register (Clocking section). The summary counts the
+unknown values, short phases and failed timing checks seen there.
+
+Results
+~~~~~~~
+
+Both corners pass with seeds 1 to 5. With seed 1 each corner gave 60 captures
+of each domain and 360 scan edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest phase, fast clocks
+     - Shortest phase, scan_clk
+     - Clock pin to sampled registers, clk_dp / clk_obs
+     - Checks
+   * - SS, maximum delays
+     - 430 ps, 48.4% (clk_dp, low)
+     - 4,977 ps, 49.8%
+     - 256 to 280 ps / 153 to 160 ps
+     - 857,133 passed, 0 failed
+   * - FF, minimum delays
+     - 439 ps, 49.4% (clk_dp, low)
+     - 4,992 ps, 49.9%
+     - 153 to 176 ps / 90 to 95 ps
+     - 857,150 passed, 0 failed
+
+``make occ-sim-routed-fault`` runs a copy of the part in which the select
+registers are bypassed, so that the muxes and the gates' test enables follow
+``test_mode & scan_enable`` at once. The target passes only if the testbench
+fails at both corners with every delay applied. The copy failed 2,760 checks
+at SS and 4,854 at FF, with pulses as short as 32 ps (SS) and 17 ps (FF) on
+the clk_dp branches and failed timing checks in the root gates. A copy whose
+select registers load on the rising edge of the raw clock passed at both
+corners, so this testbench does not catch that fault on the last layout, and
+it is not used.
+
+The routed run is not part of CI, because it needs the final layout and its
+parasitics.

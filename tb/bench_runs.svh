@@ -563,6 +563,19 @@
     stream_on = 1'b1;
     wait_slots(300);
     update_silent_head();
+
+    // With eight sweeps the corrections settle, so a step lost at the start
+    // or end of a sweep is made good by the next sweep. One sweep shows it,
+    // given samples in every node up to 30, which is stepped last.
+    write_register(ADDR_SWEEPS, 16'd1);
+    stream_shape = SHAPE_LEVELS;
+    stream_on = 1'b1;
+    wait_slots(300);
+    update_on_request(done, after);
+    if (model.last_update.kept[30] || model.last_update.held[30][2])
+      fail("node 30 of peak 2 was not solved in the update with one sweep");
+    stream_shape = SHAPE_TONES;
+    write_register(ADDR_SWEEPS, 16'd8);
   endtask
 
   task automatic run_range();
@@ -882,7 +895,7 @@
   // design sees the release ahead of edge e, ignores the slot it samples at
   // e + 1 and takes the one at e + 2: a write goes in the first and a read
   // of the same register in the second.
-  task automatic reset_pulse(bit dp, bit obs, real hold_ns);
+  task automatic reset_pulse(bit dp, bit obs, real hold_ns, real obs_stop_ns = 0.0);
     bit was_streaming;
     int slot;
     was_streaming = stream_on;
@@ -891,6 +904,13 @@
     slot = edge_count;
     if (dp) drive_reset_dp(1'b0);
     if (obs) drive_reset_obs(1'b0);
+    if (obs_stop_ns > 0.0)
+      fork
+        begin
+          #(obs_stop_ns);
+          obs_running = 1'b0;
+        end
+      join_none
     #0.01;
     if (dp && (drv_car_tvalid || drv_pk1_tvalid || drv_pk2_tvalid || sts_tvalid))
       fail("a valid stayed high with rst_dp_n asserted");
@@ -1142,6 +1162,64 @@
     write_register(ADDR_OBS_DELAY, 16'(obs_delay));
   endtask
 
+  // longest run of consecutive stream words, sent after a time, that a
+  // window holds from its word 0
+  function automatic int captured_prefix(window_t window, realtime after, int span);
+    int first;
+    int length;
+    int longest;
+    first = obs_word_count - 1;
+    while (first > 0 && first > obs_word_count - SENT_SIZE + 300 && sent_time[(first - 1) % SENT_SIZE] > after)
+      first--;
+    longest = 0;
+    for (int start = first; start < first + span; start++) begin
+      length = 0;
+      while (length < 256 && sent_word[(start + length) % SENT_SIZE] === window[length]) length++;
+      if (length > longest) longest = length;
+    end
+    return longest;
+  endfunction
+
+  // rst_dp_n early in a capture, while memory 0 is written. clk_obs stops
+  // after the minimum reset length and stays stopped past the release, so
+  // the memories then hold whatever the capture wrote before it ended.
+  // Restarting clk_obs must write no further word.
+  task automatic dp_reset_with_obs_stopped();
+    int mark;
+    int trigger;
+    int first_read;
+    int written;
+    window_t stopped;
+    window_t restarted;
+    obs_source = OBS_PATTERN;
+    queue_write(ADDR_CTRL, CAPTURE);
+    mark = mark_last();
+    slot_of(mark, trigger);
+    trigger_time = $realtime;
+    while (edge_count < trigger + 100) @(slot_tick);
+    reset_pulse(1'b1, 1'b0, 24.0, 21.0);
+    restore_setup();
+
+    // the model takes the memories from the first read back
+    first_read = edge_count + queued_slots.size();
+    check_hold = first_read;
+    read_observation_window(stopped);
+    observation_windows.push_back(stopped);
+    observation_at[first_read] = observation_windows.size() - 1;
+    release_hold();
+    written = captured_prefix(stopped, trigger_time, 64);
+    note($sformatf("rst_dp_n 100 cycles into a capture: %0d observation words written", written));
+
+    obs_running = 1'b1;
+    wait_slots(40);
+    read_observation_window(restarted);
+    for (int w = 0; w < 256; w++)
+      if (restarted[w] !== stopped[w])
+        fail($sformatf("observation word %0d changed from %h to %h when clk_obs restarted after rst_dp_n",
+                       w, stopped[w], restarted[w]));
+    obs_source = OBS_AMPLIFIER;
+  endtask
+
   task automatic run_resets();
     int trigger;
     int done;
@@ -1276,4 +1354,7 @@
     stream_on = 1'b1;
     wait_slots(200);
     stream_on = 1'b0;
+
+    // rst_dp_n in a capture with clk_obs stopped before the release
+    dp_reset_with_obs_stopped();
   endtask

@@ -181,7 +181,7 @@
   longint tone_time = 0;
 
   // shapes of the sample stream
-  typedef enum int {SHAPE_TONES, SHAPE_MIXED, SHAPE_ENDS, SHAPE_STARVE, SHAPE_RAMP} shape_t;
+  typedef enum int {SHAPE_TONES, SHAPE_MIXED, SHAPE_ENDS, SHAPE_STARVE, SHAPE_RAMP, SHAPE_LEVELS} shape_t;
 
   shape_t stream_shape = SHAPE_TONES;
   real tone_bandwidth = 0.2;

@@ -119,6 +119,12 @@
       re = re * 100.0 / (magnitude + 1.0);
       im = im * 100.0 / (magnitude + 1.0);
       envelope = real'($urandom_range(255));
+    end else if (stream_shape == SHAPE_LEVELS) begin
+      // 512 envelope levels spread evenly over the range, a new one each sample
+      envelope = 16300.0 * (real'((tone_time * 29) % 512) + 0.5) / 512.0;
+      re = re * envelope / 2.0 / (magnitude + 1.0);
+      im = im * envelope / 2.0 / (magnitude + 1.0);
+      envelope = $floor(envelope + 0.5);
     end else begin
       envelope = $floor(2.0 * magnitude + 0.5);
       if (envelope > 16383.0) envelope = 16383.0;
