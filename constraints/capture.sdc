@@ -7,7 +7,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The controllers' select registers load test_mode and scan_en on every
 # falling edge, so they hold the fast side of the clock muxes in this mode.
-set select [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFLQ*" *] -filter "direction == output"]
+source constraints/select.sdc
 set_case_analysis 0 $select
 
 source constraints/ports.sdc

@@ -7,7 +7,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The controllers' select registers load test_mode and scan_en on every
 # falling edge, so they hold the scan side of the clock muxes in this mode and
 # scan_clk reaches every register behind them.
-set select [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFLQ*" *] -filter "direction == output"]
+source constraints/select.sdc
 set_case_analysis 1 $select
 
 source constraints/ports.sdc
