@@ -71,4 +71,5 @@ def main():
     print("%d VDD and %d VSS feed points" % (len(points["VDD"]), len(points["VSS"])))
 
 
-main()
+if __name__ == "__main__":
+    main()
