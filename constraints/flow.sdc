@@ -13,6 +13,15 @@ source constraints/crossings.sdc
 set_clock_groups -physically_exclusive -group clk_dp -group scan_clk
 set_clock_groups -physically_exclusive -group clk_obs -group scan_clk
 
+# The data ports also carry the shift mode's budgets against scan_clk, which
+# reaches the port registers through the controllers, so the layout repairs
+# the hold that the shift mode times.
+set shift_tester [at_mean_arrival scan_clk]
+set_input_delay {*}$shift_tester -max 2000 -add_delay [get_ports {s_axis_* obs_t*}]
+set_input_delay {*}$shift_tester -min 0 -add_delay [get_ports {s_axis_* obs_t*}]
+set_output_delay {*}$shift_tester -max 2000 -add_delay [get_ports {sts_* drv_*}]
+set_output_delay {*}$shift_tester -min 0 -add_delay [get_ports {sts_* drv_*}]
+
 # scan_en switches with the tester's clock
 set_input_delay {*}$tester -max 2000 [get_ports scan_en]
 set_input_delay {*}$tester -min 0 [get_ports scan_en]

@@ -18,14 +18,21 @@ fixed for later netlists, such as the 96,436 cells of run signoff-1.
 Outline
 ~~~~~~~
 
-The core is sized for 52% utilization at placement, counting cells, taps and
-macros over the core. The cell area is the synthesized area plus the growth of
-the scan swap, which is 0.0729 um2 for each swapped flop (SDFHx1 against
-DFFHQNx1), plus an estimate of the taps (two end caps and one tap every 25 um
-of each row, 0.029 um2 each). The macros count with their full LEF outline.
-The core keeps a margin of 1.08 um (four rows) to the die on every side, and
-the die is a whole number of steps of two rows (0.54 um) by fifteen sites
-(0.81 um), so that its ratio is exactly 1.5.
+The core was sized for 52% utilization at placement, counting cells, taps and
+macros over the core, from the netlist of the frozen RTL. The cell area is the
+synthesized area plus the growth of the scan swap, which is 0.0729 um2 for each
+swapped flop (SDFHx1 against DFFHQNx1), plus an estimate of the taps (two end
+caps and one tap every 25 um of each row, 0.029 um2 each). The macros count
+with their full LEF outline. The core keeps a margin of 1.08 um (four rows) to
+the die on every side, and the die is a whole number of steps of two rows
+(0.54 um) by fifteen sites (0.81 um), so that its ratio is exactly 1.5.
+
+With the RTL frozen, the result is a set outline of 251.910 x 167.940 um
+(42,306 um2, the specification's die-area goal). The flow takes it from its
+settings (``DIE_WIDTH_UM``, ``DIE_HEIGHT_UM``) and no longer derives it from
+each synthesis. It still prints the utilization that the netlist would give,
+and the floorplan check fails a placed design more than two points away from
+52%, so a netlist that no longer fits stops there rather than moving the die.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +205,7 @@ accumulator's pin edge).
      - top third
    * - South
      - obs_tdata, obs_tvalid
-     - under the observation memories (31.80 to 48.52)
+     - between the observation memories and the even accumulator (50.68 to 75.36)
    * - South
      - clk_obs
      - middle of the edge

@@ -31,11 +31,13 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export PRE_TAPCELL_TCL = $(LAYOUT_DIR)/blockages.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export DIE_WIDTH_UM = 251.910
+export DIE_HEIGHT_UM = 167.940
 export TARGET_UTILIZATION = 0.52
 export CORE_MARGIN_UM = 1.08
 export MACRO_KEEPOUT_UM = 1.08
 export MACRO_CHANNEL_UM = 14
-export MACRO_PIN_STRIP_UM = 2.16
+export MACRO_PIN_STRIP_UM = 3.24
 export MACRO_ROWS_HALO_X = $(MACRO_KEEPOUT_UM)
 export MACRO_ROWS_HALO_Y = $(MACRO_KEEPOUT_UM)
 export PIN_LAYER_HORIZONTAL = M4
@@ -49,7 +51,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_COUNT = 16
@@ -62,8 +64,7 @@ export CTS_ARGS = -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 35
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
-export SHIFT_SOUTH_HOLD_PS = 30
+export HOLD_SLACK_MARGIN = 4
 
 # global route: the stock flow repairs on global-route wires and mends antennas
 export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/global_route.tcl

@@ -24,24 +24,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# taps depend on the rows, so iterate on the core height
-set target $::env(TARGET_UTILIZATION)
-set used [expr { $cell_area + $macro_area + $scan_flops * $scan_growth }]
-set core_height [expr { sqrt($used / $target / 1.5) }]
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set rows [expr { $core_height / $row_height }]
-  set taps [expr { $rows * (2 + floor(1.5 * $core_height / $tap_pitch)) }]
-  set core_height [expr { sqrt(($used + $taps * $tap_area) / $target / 1.5) }]
-}
-
-# die on a grid of two rows high and fifteen sites wide keeps the 1.5:1 ratio exact
+# The outline is fixed for the frozen RTL (doc/floorplan.rst derives it). A
+# netlist that no longer fits is caught by the floorplan check's utilization
+# rule rather than by a new outline.
 set margin $::env(CORE_MARGIN_UM)
-set steps [expr { int(ceil(($core_height + 2 * $margin) / (2 * $row_height))) }]
-set die_height [expr { $steps * 2 * $row_height }]
-set die_width [expr { $steps * 15 * $site_width }]
+set die_width $::env(DIE_WIDTH_UM)
+set die_height $::env(DIE_HEIGHT_UM)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
+
+# taps: two end caps and one tap every 25 um of each row
+set core_height [expr { $die_height - 2 * $margin }]
+set rows [expr { floor($core_height / $row_height) }]
+set taps [expr { $rows * (2 + floor(($die_width - 2 * $margin) / $tap_pitch)) }]
+set used [expr { $cell_area + $macro_area + $scan_flops * $scan_growth }]
 
 set core_area [expr { ($die_width - 2 * $margin) * ($die_height - 2 * $margin) }]
 puts [format "outline: cells %.1f um2, macros %.1f um2, %d scan flops (+%.1f um2), about %.0f taps" \

@@ -85,6 +85,7 @@ proc floorplan_plan { } {
     observation_x0 $observation0_x \
     observation_x1 $observation_pin_edge \
     reference_top [expr { $core_y0 + $reference_height }] \
+    accumulator_x0 $accumulator_x \
     accumulator_group [expr { $core_x1 - $accumulator_x }] \
     accumulator_pin_edge [expr { $accumulator_x + $accumulator_width }]]
   return [list $plan $bands]

@@ -41,9 +41,11 @@ foreach branch {pk2 pk1 car} {
   set band_low [expr { $band_low + $band_height }]
 }
 
-# south: observation data under the observation memories
+# South: observation data between the observation memories and the even
+# accumulator. Under the memories, the wires from the pins had only the core
+# margin to run along and overflowed there.
 set_io_pin_constraint -pin_names [port_names {obs_*}] \
-  -region bottom:[dict get $bands observation_x0]-[dict get $bands observation_x1]
+  -region bottom:[expr { [dict get $bands observation_x1] + 2 * $keepout }]-[expr { [dict get $bands accumulator_x0] - 2 * $keepout }]
 
 # north: resets and test pins either side of clk_dp
 set middle [expr { $die_width / 2 }]

@@ -146,17 +146,5 @@ source [file join $flow_dir clock_report.tcl]
 
 repair_timing_helper
 
-# Shift mode times the south inputs against the mean scan_clk arrival at all
-# port registers. scan_clk reaches the observation capture registers through
-# the clk_obs controller on the south edge, and at FF, where the long wire
-# counts most, after that mean. The flow constraints time these inputs
-# against clk_obs alone, so their hold is repaired once more with the window
-# widened by that difference, and the constraints are then read again.
-set south [at_mean_arrival clk_obs]
-set_input_delay {*}$south -min -$::env(SHIFT_SOUTH_HOLD_PS) [get_ports obs_t*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-
 detailed_placement
 source [file join $flow_dir timing_report.tcl]

@@ -95,18 +95,62 @@ if { ![[lindex $flops 0] isPlaced] } {
   global_placement -density $::env(PLACE_DENSITY) -overflow 0.3
 }
 
-# order: root gate, then serpentine strips
+# Order: root gate, then serpentine strips. The flops behind one leaf clock
+# gate follow each other, placed in the strips by the gate's centre, since a
+# link between two leaf trees meets their skew and takes hold buffers.
+set members [dict create]
+foreach inst $flops {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  set gate ""
+  if { $driver != "NULL" } {
+    set cell [$driver getInst]
+    if { [string match ICG* [[$cell getMaster] getName]] && ![regexp {^u_occ_(dp|obs)[./]} [plain_name $cell]] } {
+      set gate [plain_name $cell]
+    }
+  }
+  dict set leaf_gate $inst $gate
+  if { $gate ne "" } {
+    dict lappend members $gate $inst
+  }
+}
+set centre [dict create]
+dict for {gate group} $members {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set centre $gate [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
+}
+set ::scan_strip $strip
+proc strip_key { x y } {
+  set row [expr { $y / $::scan_strip }]
+  return [list $row [expr { $row % 2 ? -$x : $x }]]
+}
 set keyed {}
 foreach inst $flops {
   lassign [$inst getLocation] x y
   set root [clock_root [[$inst findITerm CLK] getNet]]
-  set row [expr { $y / $strip }]
-  set along [expr { $row % 2 ? -$x : $x }]
-  lappend keyed [list $root $row $along $inst]
+  set gate [dict get $leaf_gate $inst]
+  if { $gate eq "" } {
+    lassign [strip_key $x $y] row along
+    set inner {0 0}
+  } else {
+    lassign [strip_key {*}[dict get $centre $gate]] row along
+    set inner [strip_key $x $y]
+  }
+  lappend keyed [list $root $row $along $gate {*}$inner $inst]
 }
 set ordered {}
-foreach item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-  lappend ordered [lindex $item 3]
+set keyed [lsort -integer -index 5 $keyed]
+set keyed [lsort -integer -index 4 $keyed]
+set keyed [lsort -index 3 $keyed]
+set keyed [lsort -integer -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+foreach item [lsort -index 0 $keyed] {
+  lappend ordered [lindex $item 6]
 }
 
 # chains of equal length, one flop apart at most

@@ -391,6 +391,7 @@ foreach key [lsort [dict keys $sinks]] {
     }
   }
   puts [format "FIGURE clock_insertion_ps_%s_%s %.1f" $clock $corner $insertion]
+  puts [format "FIGURE clock_insertion_margin_ps_%s_%s %.1f" $clock $corner [expr { $insertion_limit_ps - $insertion }]]
   if { $insertion <= $insertion_limit_ps } {
     incr passed
   } else {
