@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 LAYOUT_ROOT ?= $(CURDIR)
 LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
-LAYOUT_NETLIST ?= $(LAYOUT_ROOT)/build/synth/charleston.v
+LAYOUT_NETLIST ?= build/synth/charleston.v
 LAYOUT_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/flow.sdc
 LAYOUT_THREADS ?= 8
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/charleston/base
@@ -16,18 +16,20 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_CONSTRAINTS) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+# The netlist and constraints are copied only when their content differs, and
+# a copy removes the flow's first database, so a checkout with new file dates
+# redoes nothing.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) tools-always
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb; }
 
-$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_CONSTRAINTS)
+$(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_CONSTRAINTS) tools-always
 	mkdir -p $(LAYOUT_RESULTS)
-	cp $< $@
-	rm -f $(LAYOUT_RESULTS)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@ && rm -f $(LAYOUT_RESULTS)/1_synth.odb; }
 
-# The stock flow does not follow its hook scripts, so a change to a stage's
-# scripts removes that stage's databases.
+# The stock flow does not follow its hook scripts. Each stage has a stamp with
+# the sha256 of its scripts and settings; the stamp is rewritten only when
+# that content changes, and then the stage's databases are removed.
 LAYOUT_FLOORPLAN_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,config.mk floorplan.tcl geometry.tcl pins.tcl \
   scan_swap.tcl macros.tcl blockages.tcl pdn.tcl)
 LAYOUT_PLACE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl timing_report.tcl)
@@ -35,30 +37,17 @@ LAYOUT_CTS_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,clock_tree.tcl repair.tcl 
 LAYOUT_ROUTE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,global_route.tcl timing_report.tcl)
 LAYOUT_FINAL_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,layer_rc.tcl final_report.tcl clock_report.tcl timing_report.tcl)
 
-$(LAYOUT_RESULTS)/floorplan.scripts: $(LAYOUT_FLOORPLAN_SCRIPTS)
-	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/2_*
-	touch $@
-
-$(LAYOUT_RESULTS)/place.scripts: $(LAYOUT_PLACE_SCRIPTS)
-	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/3_*
-	touch $@
-
-$(LAYOUT_RESULTS)/cts.scripts: $(LAYOUT_CTS_SCRIPTS)
-	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/4_*
-	touch $@
-
-$(LAYOUT_RESULTS)/route.scripts: $(LAYOUT_ROUTE_SCRIPTS)
-	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/5_*
-	touch $@
-
-$(LAYOUT_RESULTS)/final.scripts: $(LAYOUT_FINAL_SCRIPTS)
-	mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(LAYOUT_RESULTS)/6_*
-	touch $@
+define layout-stamp
+$(LAYOUT_RESULTS)/$(1).scripts: tools-always
+	@mkdir -p $(LAYOUT_RESULTS)
+	@{ sha256sum $(2); echo "$(LAYPNR) $(LAYOUT_THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else echo "$(1) scripts changed: removing $(3)*"; rm -f $(LAYOUT_RESULTS)/$(3)*; mv $$@.new $$@; fi
+endef
+$(eval $(call layout-stamp,floorplan,$(LAYOUT_FLOORPLAN_SCRIPTS),2_))
+$(eval $(call layout-stamp,place,$(LAYOUT_PLACE_SCRIPTS),3_))
+$(eval $(call layout-stamp,cts,$(LAYOUT_CTS_SCRIPTS),4_))
+$(eval $(call layout-stamp,route,$(LAYOUT_ROUTE_SCRIPTS),5_))
+$(eval $(call layout-stamp,final,$(LAYOUT_FINAL_SCRIPTS),6_))
 
 # a DEF beside a stage's database, for tools that read no database
 define layout-def
@@ -141,3 +130,60 @@ layout-check-def:
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK)
+
+# Static drop of both rails on the placed database, fed at the bump points of
+# its M9 straps. Cells toggle at a flat rate and each macro draws the power
+# that the sign-off analysis gave it under the workload (run signoff-1). The
+# run fails above IR_DESIGN_PCT, which keeps margin to the 3% limit.
+IR_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+IR_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+IR_WORK ?= $(LAYOUT_ROOT)/build/ir
+IR_DESIGN_PCT ?= 2.4
+IR_ACTIVITY ?= 0.1
+IR_MACRO_W ?= fakeregfile_64x64 6.64e-3 fakeregfile_128x64 3.96e-3 fakeram_256x64 4.90e-3 fakeram7_64x256 6.00e-3
+IR_LIBS = $(SLOW_LIBS)
+
+.PHONY: layout-ir
+layout-ir:
+	mkdir -p $(IR_WORK)
+	@status=0; for rail in VDD VSS; do \
+	  IR_DESIGN=$(IR_DB) IR_NET=$$rail IR_OUT=$(IR_WORK) IR_LIBS="$(IR_LIBS)" IR_VOLTS=0.63 IR_SDC=constraints/func.sdc \
+	  IR_ACTIVITY=$(IR_ACTIVITY) IR_MACRO_W="$(IR_MACRO_W)" IR_FEED_UM=1.6 \
+	  IR_SOURCES="$$(python3 scripts/bump_points.py $(IR_DEF) $$rail)" \
+	  $(LAYPNR) -exit -no_splash -threads 4 flow/ir_drop.tcl > $(IR_WORK)/$$rail.log 2>&1 \
+	  || { tail -n 5 $(IR_WORK)/$$rail.log; exit 1; }; \
+	  python3 scripts/ir_summary.py $(IR_WORK)/$$rail.voltage.csv $$rail 0.63 | tee $(IR_WORK)/$$rail.summary; \
+	  python3 scripts/drop_map.py $(IR_WORK)/$$rail.voltage.csv $$rail 0.63 3 $(IR_WORK)/$$rail.png; \
+	  awk -v limit=$(IR_DESIGN_PCT) '$$2 > limit { bad = 1 } END { exit bad }' $(IR_WORK)/$$rail.summary || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "drop above $(IR_DESIGN_PCT)%"; fi; exit $$status
+
+# cells of a database by the cause that added them
+CELLS_DB ?= $(LAYOUT_OUT)/final.odb
+.PHONY: layout-cells
+layout-cells:
+	@CELLS_DB=$(CELLS_DB) $(LAYPNR) -exit -no_splash scripts/cell_causes.tcl 2>&1 | grep '^cells' || { echo "no cell count from $(CELLS_DB)"; exit 1; }
+
+# Breakdown of the drop by layer group: each group is made almost ideal in
+# turn, and the fall of the drop at the worst table macro, the worst other
+# memory and the worst cell is that group's share. Shares overlap, since
+# current finds other paths, so they do not add up to the total.
+IR_GROUPS := mesh:M9,V8,M8 v7:V7 m7:M7 v6:V6 m6:M6 v5:V5 m5:M5 m4:V4,M4 rails:V3,M3,V2,M2,V1,M1
+.PHONY: layout-ir-breakdown
+layout-ir-breakdown:
+	mkdir -p $(IR_WORK)/breakdown
+	@for rail in VDD VSS; do \
+	  sources="$$(python3 scripts/bump_points.py $(IR_DEF) $$rail)"; \
+	  for group in full:none $(IR_GROUPS); do \
+	    name=$${group%%:*}; layers=$$(echo $${group#*:} | tr , ' '); \
+	    mkdir -p $(IR_WORK)/breakdown/$$name; \
+	    IR_DESIGN=$(IR_DB) IR_NET=$$rail IR_OUT=$(IR_WORK)/breakdown/$$name IR_LIBS="$(IR_LIBS)" IR_VOLTS=0.63 \
+	    IR_SDC=constraints/func.sdc IR_ACTIVITY=$(IR_ACTIVITY) IR_MACRO_W="$(IR_MACRO_W)" IR_FEED_UM=1.6 \
+	    IR_SOURCES="$$sources" IR_IDEAL="$$layers" \
+	    $(LAYPNR) -exit -no_splash -threads 4 flow/ir_drop.tcl > $(IR_WORK)/breakdown/$$name/$$rail.log 2>&1 \
+	    || { tail -n 5 $(IR_WORK)/breakdown/$$name/$$rail.log; exit 1; }; \
+	    python3 scripts/ir_summary.py $(IR_WORK)/breakdown/$$name/$$rail.voltage.csv $$rail 0.63 \
+	      > $(IR_WORK)/breakdown/$$name/$$rail.summary || exit 1; \
+	  done; \
+	done; \
+	python3 scripts/ir_breakdown.py $(IR_WORK)/breakdown "$(foreach group,$(IR_GROUPS),$(firstword $(subst :, ,$(group))))"
