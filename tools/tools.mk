@@ -43,7 +43,7 @@ endef
 tools-always:
 
 # synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_SDC := constraints/func.sdc
 SYNTH_FLOW_SDC := constraints/flow.sdc
 SYNTH_PARAMETERS ?=
@@ -77,20 +77,28 @@ synth-timing: $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
 
 # equivalence of the flow's last netlist with the RTL
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
-EQCHECK_DIR := build/eqcheck
+EQCHECK_DIR ?= build/eqcheck
 EQCHECK_CLOCKS := clk_dp clk_obs scan_clk
 EQCHECK_REMOVED := scan_out
-EQCHECK_WALL_S ?= 3600
+EQCHECK_WALL_S ?= 900
 PHYSICAL_CELLS := TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
 EQCHECK_IGNORED ?= $(foreach cell,$(PHYSICAL_CELLS),$(foreach flavour,L R SL,$(cell)_ASAP7_75t_$(flavour)))
-EQCHECK_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) tools/tools.mk tools/without_port.py
+EQCHECK_ROOT_GATES := u_occ_(dp|obs)\.g_branch\[[0-9]+\]\.u_gate\.u_cell
+EQCHECK_ROOT_CELLS := ICGx[0-9]+_ASAP7_75t_(L|R|SL)
+EQCHECK_INPUTS = $(RTL_FILES) $(EQCHECK_NETLIST) tools/tools.mk tools/without_port.py tools/cut_gates.py
 EQ_REAL = $(realpath $(EQCHECK_DIR))
 
 $(EQCHECK_DIR)/inputs.sha256: tools-always $(EQCHECK_NETLIST)
 	$(call content-stamp,$(EQCHECK_INPUTS),"$(shell $(EQCHECK) --version) $(shell $(SYNTH) --version)")
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
-# in the real folder with its inputs one level below
+# in the real folder with its inputs one level below.
+# The root gates of both clock controllers are the same cells in the RTL and in
+# the netlist. They are cut out of the reference, the netlist and every stage:
+# each gated clock becomes an input that the proof takes as a clock, and each
+# pin into the gate an output that it compares. Left in, they put the leaf gates
+# of synthesis behind the test clock mux, whose select flop has no reset, and
+# the search finds no relation between the registers.
 $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 	rm -f $@
 	rm -rf $(EQ_REAL)/in && mkdir -p $(EQ_REAL)/in
@@ -98,8 +106,11 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED)) --findings $(EQ_REAL)/in/ref.findings -o $(EQ_REAL)/in/ref.v $(RTL_FILES) \
 	  > $(EQ_REAL)/ref.log 2>&1 || { tail -n 20 $(EQ_REAL)/ref.log; exit 1; }
 	python3 tools/without_port.py $(EQCHECK_NETLIST) $(EQ_REAL)/in/net.v $(TOP) $(EQCHECK_REMOVED)
-	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages; fi
-	@{ echo "input_paths:"; \
+	stages=; if [ -d $(SYNTH_DIR)/stages ]; then stages="--stages $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages"; fi; \
+	python3 tools/cut_gates.py --top $(TOP) --instances '$(EQCHECK_ROOT_GATES)' --cells '$(EQCHECK_ROOT_CELLS)' --clocks $(EQ_REAL)/in/cut_clocks.txt $$stages \
+	  $(EQ_REAL)/in/ref.v:$(EQ_REAL)/in/ref.v $(EQ_REAL)/in/net.v:$(EQ_REAL)/in/net.v
+	@clocks="$(strip $(EQCHECK_CLOCKS)) $$(cat $(EQ_REAL)/in/cut_clocks.txt)"; \
+	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
@@ -111,7 +122,7 @@ $(EQCHECK_DIR)/passed: $(EQCHECK_DIR)/inputs.sha256 $(EQCHECK_NETLIST)
 	  echo "clock_gates: as_enables"; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_REAL)/in/ref.findings; then echo "golden_x: dont_care"; fi; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_CLOCKS)))]"; \
+	  echo "clock: [$$(echo $$clocks | sed 's/ /, /g')]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "ignored_cells: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_IGNORED)))]"; \
@@ -135,9 +146,13 @@ tools-check:
 	done
 
 # the placed, scan-stitched netlist, proved equal to the RTL in CI
-build/layout/placed.v: build/layout/results/asap7/charleston/base/3_place.odb flow/write_netlist.tcl
-	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_netlist.tcl > build/layout/placed_netlist.log 2>&1 \
-	  || { tail -n 20 build/layout/placed_netlist.log; exit 1; }
+PLACED_DB ?= build/layout/results/asap7/charleston/base/3_place.odb
+PLACED_NETLIST ?= build/layout/placed.v
 
-equivalence-placed: build/layout/placed.v
-	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=build/layout/placed.v
+$(PLACED_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(OPENROAD_EXE) -exit -no_splash flow/write_netlist.tcl > $(@:.v=_netlist.log) 2>&1 \
+	  || { tail -n 20 $(@:.v=_netlist.log); exit 1; }
+
+equivalence-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(PLACED_NETLIST)
