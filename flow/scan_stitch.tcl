@@ -172,6 +172,23 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     lset cells $last $swap
   }
 
+  # nor launch into a lockup latch, which stands where the root gate changes
+  for { set position 0 } { $position < $last } { incr position } {
+    set here [lindex $cells $position]
+    set root [clock_root [[$here findITerm CLK] getNet]]
+    if { $root == [clock_root [[[lindex $cells [expr { $position + 1 }]] findITerm CLK] getNet]] || ![first_stage $here] } {
+      continue
+    }
+    for { set earlier [expr { $position - 1 }] } { $earlier >= 0 } { incr earlier -1 } {
+      set other [lindex $cells $earlier]
+      if { [clock_root [[$other findITerm CLK] getNet]] == $root && ![first_stage $other] } {
+        lset cells $earlier $here
+        lset cells $position $other
+        break
+      }
+    }
+  }
+
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [output_net $scan_in "scan_in\[$chain\]"]
   set previous_root ""

@@ -319,10 +319,10 @@ result routing_layers [expr { [[$tech findLayer $top_layer] getRoutingLevel] <= 
 # through the buffers and inverter pairs that repair adds and the lockup latches
 proc next_stage { net } {
   set found {}
-  set queue [list [list $net 0]]
+  set queue [list [list $net 0 0]]
   set seen {}
   while { [llength $queue] > 0 } {
-    lassign [lindex $queue 0] net inversions
+    lassign [lindex $queue 0] net inversions latched
     set queue [lrange $queue 1 end]
     if { [dict exists $seen $net] } {
       continue
@@ -330,7 +330,7 @@ proc next_stage { net } {
     dict set seen $net 1
     foreach port [$net getBTerms] {
       if { [$port getIoType] == "OUTPUT" } {
-        lappend found [list port [$port getName] $inversions]
+        lappend found [list port [$port getName] $inversions $latched]
       }
     }
     foreach iterm [$net getITerms] {
@@ -341,17 +341,21 @@ proc next_stage { net } {
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       set through -1
+      set behind $latched
       if { [string match SDFH* $master] && $pin == "SI" } {
-        lappend found [list flop $inst $inversions]
-      } elseif { [regexp {^(BUF|HB)} $master] || ([string match DLL* $master] && $pin == "D") } {
+        lappend found [list flop $inst $inversions $latched]
+      } elseif { [regexp {^(BUF|HB)} $master] } {
         set through $inversions
+      } elseif { [string match DLL* $master] && $pin == "D" } {
+        set through $inversions
+        set behind 1
       } elseif { [regexp {^(INV|CKINV)} $master] } {
         set through [expr { $inversions + 1 }]
       }
       if { $through >= 0 } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend queue [list [$output getNet] $through]
+            lappend queue [list [$output getNet] $through $behind]
           }
         }
       }
@@ -374,11 +378,20 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set net [$port getNet]
   set length 0
   set inversions 0
+  set current ""
   while { 1 } {
     set stages [next_stage $net]
     set flops [lsearch -all -inline -index 0 $stages flop]
     set ports [lsearch -all -inline -index 0 $stages port]
+
+    # A synchronizer's first stage must feed only its second stage, so it may
+    # neither end a chain nor launch into a lockup latch.
+    if { $current ne "" && [regexp {\.stage1_q} [string map {\\ ""} [$current getName]]] \
+        && ([llength $flops] == 0 || [lindex $flops 0 3]) } {
+      lappend broken "chain $chain: synchronizer first stage [string map {\\ ""} [$current getName]] ends the chain or feeds a lockup latch"
+    }
     if { [llength $flops] == 1 } {
+      set current [lindex $flops 0 1]
       incr length
       set inversions [expr { $inversions + [lindex $flops 0 2] + 1 }]
       set net [[[lindex $flops 0 1] findITerm QN] getNet]
