@@ -10,11 +10,22 @@ LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/charleston/base
 
 # The stock flow would copy the netlist again on every call and redo every
 # stage, so the copies are made here and passed as old files.
+# The stock flow also follows the dates of some hook scripts, so it runs on
+# copies in the work folder that are rewritten only when their content
+# changes.
+LAYOUT_HOOKS = $(LAYOUT_WORK)/hooks
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+  DESIGN_CONFIG=$(LAYOUT_HOOKS)/config.mk WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_CONSTRAINTS) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-hooks
+layout-hooks:
+	@mkdir -p $(LAYOUT_HOOKS)
+	@for file in $(LAYOUT_ROOT)/flow/config.mk $(wildcard $(LAYOUT_ROOT)/flow/*.tcl); do \
+	  cmp -s $$file $(LAYOUT_HOOKS)/$$(basename $$file) || cp $$file $(LAYOUT_HOOKS)/; \
+	done
 
 # The netlist and constraints are copied only when their content differs, and
 # a copy removes the flow's first database, so a checkout with new file dates
@@ -31,7 +42,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_CONSTRAINTS) tools-always
 # the sha256 of its scripts and settings; the stamp is rewritten only when
 # that content changes, and then the stage's databases are removed.
 LAYOUT_FLOORPLAN_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,config.mk floorplan.tcl geometry.tcl pins.tcl \
-  scan_swap.tcl macros.tcl blockages.tcl pdn.tcl)
+  scan_swap.tcl macros.tcl blockages.tcl pdn.tcl) $(wildcard $(LAYOUT_ROOT)/constraints/*.sdc)
 LAYOUT_PLACE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl timing_report.tcl)
 LAYOUT_CTS_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,clock_tree.tcl repair.tcl clock_report.tcl timing_report.tcl)
 LAYOUT_ROUTE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,global_route.tcl timing_report.tcl)
@@ -57,7 +68,7 @@ define layout-def
 endef
 
 .PHONY: layout-floorplan layout-place layout-cts layout-route layout-final layout-image layout-check layout-check-def layout-clean route final
-layout-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_RESULTS)/floorplan.scripts
+layout-floorplan: layout-hooks $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(LAYOUT_RESULTS)/floorplan.scripts
 	$(LAYOUT_FLOW) floorplan
 
 layout-place: layout-floorplan $(LAYOUT_RESULTS)/place.scripts
