@@ -57,8 +57,14 @@ proc clock_source { root } {
   return $root
 }
 
-# first stage of a synchronizer: its data comes from a register of the other fast clock
+# First stage of a synchronizer: named so in the RTL, or its data comes
+# straight from a register of the other fast clock. The RTL's synchronizers
+# clear their stages synchronously, so a gate stands before D and only the
+# name finds them.
 proc first_stage { inst } {
+  if { [regexp {\.stage1_q} [plain_name $inst]] } {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if { $net == "NULL" } {
     return 0
