@@ -172,3 +172,4 @@ foreach row [$block getRows] {
   incr cut
 }
 puts "rows cut at blockages: $cut"
+

@@ -50,8 +50,10 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/fronts.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/fronts_clear.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.56
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_COUNT = 16
