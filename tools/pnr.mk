@@ -43,7 +43,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_CONSTRAINTS) tools-always
 # that content changes, and then the stage's databases are removed.
 LAYOUT_FLOORPLAN_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,config.mk floorplan.tcl geometry.tcl pins.tcl \
   scan_swap.tcl macros.tcl blockages.tcl pdn.tcl) $(wildcard $(LAYOUT_ROOT)/constraints/*.sdc)
-LAYOUT_PLACE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl timing_report.tcl)
+LAYOUT_PLACE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl fronts.tcl fronts_clear.tcl timing_report.tcl)
 LAYOUT_CTS_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,clock_tree.tcl repair.tcl clock_report.tcl timing_report.tcl)
 LAYOUT_ROUTE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,global_route.tcl timing_report.tcl)
 LAYOUT_FINAL_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,layer_rc.tcl final_report.tcl clock_report.tcl timing_report.tcl)
