@@ -128,3 +128,71 @@ section.
      - serious
      - Before the sweeps each pair's squared off-diagonal term is compared with the product of its diagonals, and both corrections of a nearly dependent pair are held at zero.
      - ``peaks``, model tests
+
+Layout review
+-------------
+
+The first full sign-off (signoff-1) was followed by a review of what had
+landed, which raised twelve layout cases. Each row gives the failing case, the
+fix and the run or check that covers it. Runs are listed in runs/runs.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - LR-1
+     - Static drop of 5.22% (VDD) and 5.08% (VSS) at the table macros and 3.3% at cells, against 3%. The mesh (M8, M9 at 10.8 um) and M7 carried most of it; vias very little.
+     - Every grid layer at 5.4 um, VDD and VSS 2.7 um apart, vertical and horizontal layers on common centre lines so each mesh crossing has a stack to M5; M7 0.544 um; M5 and M7 twice as dense over the tables.
+     - drop analysis on the placed layout (``layout-ir``), sign-off ``ir``; runs/ir.rst
+   * - LR-2
+     - Global routing left 10 to 19 gcell edges one track over, at the observation pins under the observation memories, over the table column on M6, and beside the even accumulator's pin edge.
+     - Observation pins moved east of the observation memories, M6 over the tables at 10.8 um, pin-edge strips 3.24 um, placement density 0.60.
+     - global route of runs route-4 and later: no overflow
+   * - LR-3
+     - The die was derived again from each synthesis.
+     - Outline set at 251.910 x 167.940 um in the flow's settings; the floorplan check fails a placed design more than two points from 52%.
+     - ``floorplan-check``, sign-off goal ``die_area_um2``
+   * - LR-4
+     - 24,000 cells added in layout, 11,718 of them hold buffers (7,476 on scan inputs).
+     - Flops of one leaf clock gate kept together in each chain; hold margin 4 ps instead of 10. Hold buffers 4,162 (669 on scan inputs).
+     - ``layout-cells``; runs/cells.rst
+   * - LR-5
+     - The flow's constraints timed the south inputs against clk_obs only, and a 30 ps widening stood in for the shift mode's scan_clk budgets.
+     - The flow's set carries the shift mode's port budgets against scan_clk; the widening is removed.
+     - sign-off ``slack`` hold in shift at FF
+   * - LR-6
+     - scan_en is a case constant in every mode, so nothing timed its tree to the 21,000 scan enables.
+     - Own check of the latest scan_en arrival at SS and FF against the capture sequence and the tester's scan_en timing.
+     - ``check-scan-enable``
+   * - LR-7
+     - Case analysis was set on every DFFLQ output found by cell type.
+     - The two select registers are found by instance name and the constraints stop when the count is not two.
+     - sign-off ``sdc``, ``constrained``; a misspelt copy stops the timer
+   * - LR-8
+     - scan_clk insertion was 341.3 ps against 350 ps, with grid and repair changes to come.
+     - The clock-tree check prints the margin to 350 ps for every domain and corner.
+     - ``check-clock-tree``
+   * - LR-9
+     - The equivalence proof of the placed netlist ended undecided since leaf clock gating.
+     - The controllers' root gates are cut points of the proof in the reference, the netlist and the synthesis stages.
+     - CI step ``equivalence-placed``
+   * - LR-10
+     - Six mutants survived the testbench.
+     - New checks in the ``resets`` and ``update`` runs catch two; four are analysed as unobservable at the ports.
+     - sign-off ``mutants``; Verification section
+   * - LR-11
+     - Layout stages followed file dates, so a checkout redid every stage.
+     - Stage stamps by content, and the stock flow runs on content-stamped copies of its hook scripts.
+     - ``make final`` after touching every source: nothing redone
+   * - LR-12
+     - Sign-off excerpts were not kept with the layout.
+     - Worst paths, congestion, clock trees, drop figures and map, and the layout picture under runs/.
+     - runs/signoff.rst
+   * - LR-13
+     - The leaf-gate chain order put a synchronizer's first stage before a lockup latch (sign-off ``crossings``).
+     - Stitching finds first stages by name and keeps them off lockups and chain ends; the floorplan check traces the chains for it.
+     - ``floorplan-check``, sign-off ``crossings``
