@@ -9,6 +9,8 @@ export TMPDIR := /tmp
 CONFIG := signoff/charleston.toml
 SIGNOFF := signoff
 SIGNOFF_JOBS ?= 8
+# the full run renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?= --record
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -63,7 +65,7 @@ ci:
 signoff: final
 	python3 scripts/bump_sources.py build/flow/final.def build/flow/bumps.toml
 	cmp -s build/flow/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml is stale: copy build/flow/bumps.toml"; exit 1; }
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty of each mode and corner
