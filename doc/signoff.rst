@@ -4,10 +4,12 @@ Own sign-off checks
 The sign-off command judges timing, layout, power and function, but some
 targets of the specification are not measured by it: the insertion delay and
 skew of the clock trees with the macros and the clock controllers included,
-the slew on clock paths, the SLVT share, idle against full-load power, a
-four-state run through the resets and a shift through every scan chain. The
-project checks these with its own scripts on the final layout. Utilization and
-the other floorplan and scan rules belong to the floorplan check.
+the slew on clock paths, the SLVT share, idle against full-load power with the
+power figures for integration, a four-state run through the resets, a shift
+and capture through every scan chain as the scan description gives them, and
+the timing of scan_en, which every sign-off mode holds constant. The project
+checks these with its own scripts on the final layout. Utilization and the
+other floorplan and scan rules belong to the floorplan check.
 
 Every check is a make target and ``make checks`` runs them all. A check prints
 its figures as ``FIGURE name value`` lines and ends with the line
@@ -33,15 +35,19 @@ that stops or a time-out all count as failures, never as a pass or a skip.
    * - ``check-power``
      - ``scripts/power_ratio.tcl``
      - idle standard-cell power at most 15% of full load
-     - ``power_idle_std_mw``, ``power_load_std_mw``, ``power_idle_ratio_pct``
+     - ``power_idle_std_mw``, ``power_load_std_mw``, ``power_idle_ratio_pct``, ``power_RUN_leakage_mw``, ``power_macro_mw``, ``power_RUN_total_mw``, ``power_DOMAIN_RUN_mw``
    * - ``check-xprop``
      - ``tb/xprop_tb.sv``
      - no unknown control output after reset
      - ``xprop_checks``, ``xprop_unknown``
    * - ``check-scan``
      - ``scripts/scan_shift.tcl``
-     - every bit of every chain arrives at ``scan_out``
-     - ``scan_chains``, ``scan_longest_chain``, ``scan_bits_compared``, ``scan_mismatches``
+     - every flop, latch and ``scan_out`` as the scan description gives them, and one capture per domain
+     - ``scan_chains``, ``scan_longest_chain``, ``scan_bits_compared``, ``scan_mismatches``, ``scan_cells_compared``, ``scan_cell_mismatches``, ``scan_capture_checks``, ``scan_capture_failures``
+   * - ``check-scan-enable``
+     - ``scripts/scan_enable_timing.tcl``
+     - scan_en at every scan enable pin before the first capture pulse and before the first shift edge
+     - ``scan_enable_fall_ps_CORNER``, ``scan_enable_rise_ps_CORNER``, ``scan_enable_capture_margin_ps_CLOCK_CORNER``, ``scan_enable_shift_margin_ps_CORNER``
 
 The inputs are make variables with these defaults, relative to the project's
 root.
@@ -58,9 +64,12 @@ root.
    * - ``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``
      - ``build/signoff/charleston/parasitics/SS.spef``, ``FF.spef``
      - parasitics extracted by sign-off, or the flow's (ASAP7 has one RC set, so one file may serve both corners)
-   * - ``CHECK_CHAINS``
-     - ``build/layout/results/asap7/charleston/base/scan_chains.txt``
-     - the chain description written by scan stitching
+   * - ``CHECK_SCAN_DESCRIPTION``
+     - ``build/checks/scan/charleston.scan``
+     - the scan description, written from ``CHECK_DEF`` by ``make scan-description``
+   * - ``CHECK_SCAN_EN_BUDGET``
+     - ``2000``
+     - the input budget of scan_en in ps, the scan budget of the Constraints section
    * - ``CHECK_WORK``
      - ``build/checks``
      - logs, generated benches and activity files
@@ -140,11 +149,69 @@ net of the netlist for that window alone and is stopped at its end.
 The simulator's activity file (SAIF) holds nets, so the script gives each
 net's toggle rate and duty to every pin of the net. Entries that name cell
 instances are skipped, and nets inside the macro models are not nets of the
-netlist. Power is then reported at SS with the func constraints and the SS
-parasitics. Standard-cell power is the total less the macro group. The check
-fails when a run does not pass or prints no window, when an activity file
-does not cover its window within 1 ns, when more than 5% of the pins have no
-activity, or when the ratio is over 15%.
+netlist. Power is then reported at the corner of the limits' power table (SS)
+with the func constraints and the parasitics of that corner. Standard-cell
+power is the total less the macro group, and its leakage is reported apart.
+The macros count with the figures of the same table, per instance, in place
+of their typical Liberty views, whose power the report still shows. The block
+has one supply, so the total is the power drawn on VDD and returned on VSS.
+
+Each instance is also given a clock domain. A register or clock-tree cell
+takes the clocks that reach its outputs, a logic cell the clocks that launch
+the data through it, and a macro the clocks at its clock pins. A cell that no
+clock reaches (ties, and logic held constant by the mode) stands in its own
+group, and so do cells and macros with both clocks, such as the observation
+memories. For this the free branches' gate enables, which func mode holds
+at 1, are released as in the clock tree check, after the power figures are
+taken. The groups' power must add up to the standard-cell power of the report
+within 0.1%.
+
+The check fails when a run does not pass or prints no window, when an activity
+file does not cover its window within 1 ns, when more than 5% of the pins have
+no activity, when a macro has no figure in the limits, when the groups do not
+add up, or when the ratio is over 15%.
+
+The last layout gave these figures at SS. The macro figures rest on no
+layout of the macros and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Idle
+     - Full load
+   * - standard cells
+     - 3.592
+     - 28.521
+   * - of which internal
+     - 0.884
+     - 17.659
+   * - of which switching
+     - 0.164
+     - 8.416
+   * - of which leakage
+     - 2.544
+     - 2.446
+   * - macros, as stated in the limits
+     - 16.100
+     - 16.100
+   * - VDD, returned on VSS
+     - 19.692
+     - 44.621
+   * - clk_dp, cells and the table, reference and accumulator memories
+     - 16.511
+     - 41.370
+   * - clk_obs, cells
+     - 0.167
+     - 0.241
+   * - clk_dp and clk_obs, 27 cells and the observation memories
+     - 3.000
+     - 3.000
+   * - no clock (ties, decaps and logic held constant)
+     - 0.014
+     - 0.014
+
+Idle standard-cell power is 12.60% of full load, against the limit of 15%.
 
 Four-state run
 --------------
@@ -183,31 +250,125 @@ fails the run.
 Scan shift
 ----------
 
-Scan stitching writes a chain description. Lines that start with ``#`` are
-comments. Each chain has a header line, followed by one line for each scan
-flop in shift order, from ``scan_in`` to ``scan_out``::
+``scripts/scan_shift.tcl`` reads the scan description (Scan section), refuses
+any line it cannot read, a chain whose positions or length disagree with its
+header, header counts that differ from the body and a root gate on a clock
+that no capture line names, and writes ``build/checks/scan/scan_tb.sv``. The
+testbench reads the flops' QN and the lockup latches' Q by their instance
+names in the final netlist, so every chain, position and inversion of the
+description is compared with the netlist.
 
-  chain INDEX scan_in[INDEX] scan_out[INDEX] LENGTH LOCKUPS OUTPUT_INVERSION
-  POSITION INSTANCE MASTER ROOT_GATE INVERSION
+The testbench holds test_mode high, runs clk_dp and clk_obs throughout and
+scan_clk at the period of the shift line. After 20 ns of reset and 20 ns for
+the controllers' select registers to take the scan side, it shifts the longest
+chain's length plus 128 bits into every chain at once. The bits come from one
+maximal-length sequence of degree 15, in a separate stretch for each chain.
+Data changes while scan_clk is low.
 
-``LENGTH`` counts the scan flops. Lockup latches are counted in ``LOCKUPS``
-only, since a latch on the launching clock adds no shift cycle. The scan flops
-(SDFH) have only an inverting output, so flop *k* holds ``scan_in`` inverted
-*k* times (``INVERSION`` is *k* mod 2) and ``OUTPUT_INVERSION`` is the length
-mod 2. ``scripts/scan_shift.tcl`` reads the description, refuses any line it
-cannot read and any chain whose positions, length or parities disagree, and
-writes ``build/checks/scan/scan_tb.sv``.
+.. list-table::
+   :header-rows: 1
 
-The bench holds test_mode and scan_en high and test_capture_sel low, runs
-clk_dp and clk_obs at their periods and scan_clk at 10 ns. After 20 ns of reset
-and 20 ns for the controllers' select registers to take the scan side, it
-shifts 128 pattern bits into every chain at once: a walking one at a
-different place in each chain, a group of ones, random bits and zeros. Data
-changes on the falling edge of scan_clk and ``scan_out`` is sampled 0.5 ns
-before the next rising edge. Bit *b* of a chain of length *L* must appear
-after rising edge *b* + *L* - 1, inverted when *L* is odd. A mismatch or an
-unknown bit fails the check, and so does a chain of another length than the
-description gives, because its bits then arrive on other edges.
+   * - Comparison
+     - When
+     - Expected
+   * - QN of every scan flop and Q of every lockup latch
+     - after each of the 32 rising edges that follow the filling of the longest chain, 0.5 ns before the next rising edge
+     - as the Scan section derives it from the position and inversion
+   * - ``scan_out``
+     - 0.5 ns before each falling edge, once the chain is full
+     - bit *k* - *L* + 1 after rising edge *k*, inverted when the chain's output inversion is 1
+   * - pulses at every root gate that holds scan flops
+     - in one capture per capture line, with scan_en low for two cycles more than the tester rule and the shift gap after its rise
+     - ``pulses`` at the captured domain's gates, the first on rising edge ``first_edge``, and none at the others
+   * - QN of every flop outside the captured domain
+     - after each capture
+     - unchanged
+
+A swapped pair of flops can match in one comparison, but not in all 32,
+because each flop holds a different 32-bit stretch of the sequence. scan_en
+falls at least 5 ps away from the edges of the captured clock, since the
+zero-delay select register would race there.
+
+A mismatch, an unknown bit, a capture with other pulses than the description
+gives, a changed flop outside the captured domain, or fewer comparisons than
+the description implies fails the check. With the description of the last
+layout it compared 2,071 ``scan_out`` bits and 671,680 flop and latch values,
+and made 21,003 capture checks, all passing. A copy with two neighbouring
+flops swapped failed with 36 mismatches, and a copy that gave the first clk_dp
+pulse on rising edge 3 failed at the four clk_dp root gates.
+
+Scan enable timing
+------------------
+
+Every sign-off mode holds scan_en constant, so no mode times its buffer tree.
+``scripts/scan_enable_timing.tcl`` therefore times scan_en from its port to
+every scan enable pin it reaches through buffers and inverters (the SE pins of
+the scan flops and of the leaf clock gates), at SS and FF with the SPEF of the
+corner and the derates of the constraints. It runs one timer session for each
+corner and case below, two at a time, and takes the controllers' sequence and
+the tester's gap from the scan description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Constraints
+     - Launch
+     - Capture
+   * - capture
+     - capture mode with scan_en free
+     - scan_en falls at the port at the latest time at which the select register of the captured domain still takes the fall on a given falling edge, which is the register's late clock latency less the early data delay from the port
+     - the first capture pulse at each pin, ``first_edge`` rising edges after that falling edge, with the setup uncertainty of the clock
+   * - shift
+     - shift mode with scan_en free, the root gates' test enables released as in the clock tree check
+     - scan_en rises at the tester and reaches the port within the input budget, both counted from the mean scan_clk arrival at the registers
+     - the next scan_clk edge, ``first_edge_after_scan_en_rise_ns`` after the rise, with the setup uncertainty of scan_clk
+
+The controllers take scan_en from the same port, so the input budget applies
+to both sides of the capture case and drops out of it. The setup time of the
+select register is left out, which makes the capture case pessimistic by that
+amount. Each pin counts for the domain that clocks it, and every pin must
+have its check in both cases. The fall of scan_en is not timed against the
+last shift edge before a capture (a hold check at the scan enable pins). Only
+the flow's constraint set times that, with the minimum input delay of 0.
+
+The check prints the latest fall and rise of scan_en at any pin, and a margin
+for each captured clock and for the shift. It fails on a negative margin, a
+pin without a check, a session that stops or runs past ``CHECK_TIMEOUT``
+seconds, and an unread result line. ``CHECK_SCAN_EN_BUDGET`` sets the input
+budget. Each session leaves its pins, arrivals and margins in
+``build/checks/scan_enable/CASE.CORNER.tsv``.
+
+On the last layout scan_en reaches 20,985 scan flops and 426 leaf gates
+through 1,047 buffers and inverters. Its only other load is the gate that
+feeds both select registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - latest fall at a scan enable pin, from the port
+     - 1264.9
+     - 622.4
+   * - latest rise at a scan enable pin, from the port
+     - 1250.8
+     - 621.9
+   * - capture margin, clk_dp
+     - 2354.2
+     - 2715.3
+   * - capture margin, clk_obs
+     - 6279.4
+     - 6216.5
+   * - shift margin, input budget 2000
+     - 351.2
+     - 1026.6
+
+The shift case binds. Its worst pin at SS (``u_car.low_qi_9[3]$_DFF_P_/SE``)
+has 1601.3 ps left after the budget, the uncertainty and its setup time, and
+scan_en reaches it 1250.2 ps after the port. With a budget of 2500 ps the
+check failed there with a margin of -148.8 ps.
 
 Gate-level models
 -----------------

@@ -10,6 +10,7 @@ proc setting { name default } {
 set project [file normalize [setting CHECK_PROJECT [pwd]]]
 set work [file normalize [setting CHECK_POWER_DIR $project/build/checks/power]]
 set platform [setting CHECK_PLATFORM $::env(FLOW_HOME)/platforms/asap7]
+set limits_file [setting CHECK_LIMITS $project/signoff/charleston.limits.toml]
 set passed 0
 set failed 0
 
@@ -18,6 +19,39 @@ proc give_up { message } {
   puts "FAIL $message"
   puts "$passed passed, [expr { $failed + 1 }] failed"
   exit 1
+}
+
+# power corner and macro figures of the limits
+if { ![file exists $limits_file] } {
+  give_up "no limits at $limits_file"
+}
+set channel [open $limits_file r]
+set section ""
+set corner ""
+set macro_mw {}
+while { [gets $channel line] >= 0 } {
+  if { [regexp {^\s*\[+([^\]]+)\]+\s*$} $line -> section] } {
+    continue
+  }
+  if { $section ne "power" } {
+    continue
+  }
+  if { [regexp {^\s*corner\s*=\s*"([^"]+)"} $line -> corner] } {
+    continue
+  }
+  if { [regexp {^\s*macro_mw\s*=\s*\{(.*)\}\s*$} $line -> entries] } {
+    foreach entry [split $entries ","] {
+      if { ![regexp {^\s*(\S+)\s*=\s*([0-9.]+)\s*$} $entry -> master value] } {
+        close $channel
+        give_up "$limits_file: unread macro figure '$entry'"
+      }
+      dict set macro_mw $master $value
+    }
+  }
+}
+close $channel
+if { $corner eq "" || [dict size $macro_mw] == 0 } {
+  give_up "$limits_file: no power corner or macro figures"
 }
 
 # window of a run, from the FIGURE lines of its full run
@@ -100,24 +134,26 @@ proc annotate { saif start_ns end_ns } {
   puts "$saif: $entries entries, $unknown neither net nor instance of the netlist"
 }
 
-# standard-cell power is the total less the macros
+# Standard-cell power is the total less the macros. Returns internal,
+# switching, leakage and total in mW.
 proc standard_cell_power { label } {
   with_output_to_variable text [list report_power -digits 6]
-  if { ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)\s+\S+%$} $text -> macro]
-       || ![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)\s+\S+%$} $text -> total] } {
+  set number {(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%}
+  if { ![regexp -line "^Macro\\s+$number\$" $text -> macro(internal) macro(switching) macro(leakage) macro(total)]
+       || ![regexp -line "^Total\\s+$number\$" $text -> total(internal) total(switching) total(leakage) total(total)] } {
     puts $text
     give_up "$label: unread power report"
   }
   puts "$label power report:"
   puts $text
-  return [expr { ($total - $macro) * 1e3 }]
+  return [lmap part {internal switching leakage total} { expr { ($total($part) - $macro($part)) * 1e3 } }]
 }
 
-# the final layout at SS
+# the final layout at the power corner
 set dated {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach flavour {LVT RVT SLVT} {
   foreach {group date} $dated {
-    set name $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_$date.lib
+    set name $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$date.lib
     foreach library [glob -nocomplain $name $name.gz] {
       read_liberty $library
     }
@@ -145,7 +181,7 @@ if { $def ne "" && [file exists $def] } {
 } else {
   give_up "no layout: set CHECK_DEF"
 }
-set parasitics [setting CHECK_SPEF_SS ""]
+set parasitics [setting CHECK_SPEF_$corner ""]
 if { $parasitics eq "estimate" } {
   source $platform/setRC.tcl
   estimate_parasitics -placement
@@ -155,7 +191,7 @@ if { $parasitics eq "estimate" } {
 } elseif { $parasitics ne "" && [file exists $parasitics] } {
   read_spef $parasitics
 } else {
-  give_up "no parasitics: set CHECK_SPEF_SS"
+  give_up "no parasitics: set CHECK_SPEF_$corner"
 }
 
 set_thread_count 4
@@ -179,6 +215,20 @@ foreach port [get_ports *] {
   dict lappend net_pins [get_full_name $port] [sta::get_port_pin $port]
 }
 
+# instances with a power view, the macros apart
+set cells {}
+set macros {}
+foreach inst [get_cells *] {
+  if { [get_lib_cells -quiet -of_objects $inst] eq "" } {
+    continue
+  }
+  if { [get_property $inst is_macro] || [get_property $inst is_memory] } {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
 set results {}
 foreach {run name} {idle idle workload load} {
   lassign [window $work/$run.log $name] start end
@@ -197,12 +247,124 @@ foreach {run name} {idle idle workload load} {
     }
   }
   dict set results $run [standard_cell_power $run]
+  set scene [sta::cmd_scene]
+  dict set cell_power $run [lmap inst $cells { lindex [sta::instance_power $inst $scene] 3 }]
 }
 
-set idle [dict get $results idle]
-set load [dict get $results workload]
+# Clock domain of every instance. Registers and clock-tree cells take the
+# clocks that reach their outputs, logic takes the clocks that launch its
+# data, and a macro takes the clocks at its clock pins. Ties, decaps and
+# logic held constant by the mode are reached by no clock.
+#
+# The timer passes no rising edge through a clock gate whose enable is held
+# at 1, which func mode does to the free branches. Those pins are released,
+# after the power figures, so that the registers behind them find their clock.
+set held {}
+foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+    if { ![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1" } {
+      lappend held $pin
+    }
+  }
+}
+if { [llength $held] } {
+  set_logic_dc $held
+  puts "note: [llength $held] clock-gate enables held at 1 released"
+}
+report_worst_slack -max > /dev/null
+
+proc domain_of { inst direction properties } {
+  set clocks {}
+  foreach pin [get_pins -of_objects $inst -filter "direction == $direction"] {
+    foreach clock [concat {*}[lmap name $properties { get_property $pin $name }]] {
+      lappend clocks [get_name $clock]
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  return [expr { [llength $clocks] ? [join $clocks "_and_"] : "unclocked" }]
+}
+
+set cell_groups [lmap inst $cells { domain_of $inst output {clocks clock_domains} }]
+set macro_power {}
+set macro_masters {}
+set macro_total 0.0
+foreach inst $macros {
+  set master [get_property $inst ref_name]
+  if { ![dict exists $macro_mw $master] } {
+    give_up "no stated power for macro $master ([get_full_name $inst])"
+  }
+  set group [domain_of $inst input clocks]
+  set figure [dict get $macro_mw $master]
+  dict set macro_power $group [expr { ([dict exists $macro_power $group] ? [dict get $macro_power $group] : 0.0) + $figure }]
+  dict lappend macro_masters $group $master
+  set macro_total [expr { $macro_total + $figure }]
+}
+
+# each run's cell power by domain, which must add up to the report
+set group_names [lsort -unique [concat $cell_groups [dict keys $macro_power]]]
+foreach run {idle workload} {
+  set sums {}
+  foreach group $group_names {
+    dict set sums $group 0.0
+  }
+  foreach group $cell_groups power [dict get $cell_power $run] {
+    dict set sums $group [expr { [dict get $sums $group] + $power * 1e3 }]
+  }
+  dict set domains $run $sums
+  set sum [tcl::mathop::+ {*}[dict values $sums]]
+  set reported [lindex [dict get $results $run] 3]
+  if { abs($sum - $reported) > 0.001 * $reported + 1e-6 } {
+    incr failed
+    puts [format "FAIL %s: the clock domains add up to %.4f mW, the report gives %.4f mW" $run $sum $reported]
+  }
+}
+foreach group $group_names {
+  if { ![dict exists $macro_power $group] } {
+    dict set macro_power $group 0.0
+  }
+  set count [llength [lsearch -all -exact $cell_groups $group]]
+  set names [expr { [dict exists $macro_masters $group] ? [join [lsort [dict get $macro_masters $group]] " "] : "no macros" }]
+  puts "$group: $count cells, $names"
+}
+
+lassign [dict get $results idle] idle_internal idle_switching idle_leakage idle
+lassign [dict get $results workload] load_internal load_switching load_leakage load
+
+puts ""
+puts "Power at $corner with the func constraints and the testbench's activity, in mW"
+puts [format "%-26s %10s %10s" "" idle "full load"]
+foreach {label first second} [list \
+  "standard cells" $idle $load \
+  "  internal" $idle_internal $load_internal \
+  "  switching" $idle_switching $load_switching \
+  "  leakage" $idle_leakage $load_leakage \
+  "macros, as stated" $macro_total $macro_total \
+  "VDD, returned on VSS" [expr { $idle + $macro_total }] [expr { $load + $macro_total }]] {
+  puts [format "%-26s %10.3f %10.3f" $label $first $second]
+}
+puts ""
+puts [format "%-26s %10s %10s %10s %10s %10s" "clock domain" "cells idle" "cells load" macros "total idle" "total load"]
+foreach group $group_names {
+  set cells_idle [dict get $domains idle $group]
+  set cells_load [dict get $domains workload $group]
+  set macros [dict get $macro_power $group]
+  puts [format "%-26s %10.3f %10.3f %10.3f %10.3f %10.3f" $group $cells_idle $cells_load $macros \
+    [expr { $cells_idle + $macros }] [expr { $cells_load + $macros }]]
+}
+puts ""
+
 puts [format "FIGURE power_idle_std_mw %.4f" $idle]
 puts [format "FIGURE power_load_std_mw %.4f" $load]
+puts [format "FIGURE power_idle_leakage_mw %.4f" $idle_leakage]
+puts [format "FIGURE power_load_leakage_mw %.4f" $load_leakage]
+puts [format "FIGURE power_macro_mw %.4f" $macro_total]
+puts [format "FIGURE power_idle_total_mw %.4f" [expr { $idle + $macro_total }]]
+puts [format "FIGURE power_load_total_mw %.4f" [expr { $load + $macro_total }]]
+foreach group $group_names {
+  set macros [dict get $macro_power $group]
+  puts [format "FIGURE power_%s_idle_mw %.4f" $group [expr { [dict get $domains idle $group] + $macros }]]
+  puts [format "FIGURE power_%s_load_mw %.4f" $group [expr { [dict get $domains workload $group] + $macros }]]
+}
 if { $load <= 0.0 } {
   give_up "no workload power"
 }
