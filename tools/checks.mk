@@ -7,11 +7,10 @@ CHECK_OPENROAD ?= openroad -no_init -no_splash -exit
 CHECK_WORK ?= build/checks
 CHECK_TIMEOUT ?= 1800
 
-# the final layout, its parasitics and its chains
+# the final layout and its parasitics
 CHECK_DEF ?= build/flow/final.def
 CHECK_SPEF_SS ?= build/signoff/charleston/parasitics/SS.spef
 CHECK_SPEF_FF ?= build/signoff/charleston/parasitics/FF.spef
-CHECK_CHAINS ?= build/layout/results/asap7/charleston/base/scan_chains.txt
 
 CHECK_CELLS := $(CHECK_WORK)/cells/cells.v
 CHECK_NETLIST := $(CHECK_WORK)/netlist/charleston.v
@@ -25,11 +24,11 @@ CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify --threads 4 --seed 1 -v $(CHECK_CELL
 
 export FLOW_HOME CHECK_TIMEOUT
 
-.PHONY: checks check-clock-tree check-vt-share check-xprop check-scan check-power
+.PHONY: checks scan-description check-clock-tree check-vt-share check-xprop check-scan check-scan-enable check-power
 
 checks:
 	@failed=0; \
-	for target in check-clock-tree check-vt-share check-xprop check-scan check-power; do \
+	for target in check-clock-tree check-vt-share check-xprop check-scan check-scan-enable check-power; do \
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed failed"; test $$failed -eq 0
@@ -64,14 +63,44 @@ check-xprop: $(CHECK_CELLS)
 	  status=$$?; grep -E '^(FIGURE|[0-9]+ passed|ERROR|[0-9.]+ ns)' $(CHECK_WORK)/xprop/xprop.log; \
 	  tail -n 1 $(CHECK_WORK)/xprop/xprop.log | grep -q '^1 passed, 0 failed$$' && test $$status -eq 0
 
-# shift through every chain of the final netlist
-check-scan: $(CHECK_CELLS) $(CHECK_NETLIST)
-	mkdir -p $(CHECK_WORK)/scan
-	tclsh scripts/scan_shift.tcl $(CHECK_CHAINS) $(CHECK_WORK)/scan/scan_tb.sv
-	$(CHECK_SIM_NETLIST) $(CHECK_NETLIST) $(CHECK_WORK)/scan/scan_tb.sv --top scan_tb \
-	  > $(CHECK_WORK)/scan/scan.log 2>&1; \
-	  status=$$?; grep -E '^(FIGURE|[0-9]+ passed|ERROR|chain )' $(CHECK_WORK)/scan/scan.log; \
-	  tail -n 1 $(CHECK_WORK)/scan/scan.log | grep -q '^1 passed, 0 failed$$' && test $$status -eq 0
+# Scan description of the final layout. The controllers' capture sequence is
+# measured on the RTL, the chains are traced in the layout.
+CHECK_SCAN := $(CHECK_WORK)/scan
+CHECK_SCAN_DESCRIPTION ?= $(CHECK_SCAN)/charleston.scan
+
+$(CHECK_SCAN)/protocol.log: $(CHECK_CELLS) $(CHECK_RTL) scripts/scan_description.sv
+	mkdir -p $(@D)
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_MACRO_MODELS) -v $(CHECK_CELLS) scripts/scan_description.sv \
+	  --top scan_protocol_tb --threads 1 --seed 1 > $@ 2>&1 || { tail -n 5 $@; exit 1; }
+
+$(CHECK_SCAN)/charleston.scan: $(CHECK_DEF) $(CHECK_SCAN)/protocol.log scripts/scan_description.tcl
+	CHECK_DEF=$(CHECK_DEF) SCAN_PROTOCOL_LOG=$(CHECK_SCAN)/protocol.log SCAN_DESCRIPTION=$@ \
+	  $(CHECK_OPENROAD) scripts/scan_description.tcl > $(@D)/description.log 2>&1 \
+	  || { tail -n 5 $(@D)/description.log; exit 1; }
+	tail -n 1 $(@D)/description.log
+
+scan-description: $(CHECK_SCAN)/charleston.scan
+
+# shift through every chain of the final netlist and one capture per domain,
+# as the description gives them
+check-scan: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_SCAN_DESCRIPTION)
+	mkdir -p $(CHECK_SCAN)
+	tclsh scripts/scan_shift.tcl $(CHECK_SCAN_DESCRIPTION) $(CHECK_SCAN)/scan_tb.sv
+	$(CHECK_SIM_NETLIST) $(CHECK_NETLIST) $(CHECK_SCAN)/scan_tb.sv --top scan_tb \
+	  > $(CHECK_SCAN)/scan.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|[0-9]+ passed|ERROR|chain |clk_)' $(CHECK_SCAN)/scan.log; \
+	  tail -n 1 $(CHECK_SCAN)/scan.log | grep -q '^1 passed, 0 failed$$' && test $$status -eq 0
+
+# scan_en at every scan enable pin against the capture pulses and the tester
+CHECK_SCAN_EN_BUDGET ?= 2000
+
+check-scan-enable: $(CHECK_SCAN_DESCRIPTION)
+	mkdir -p $(CHECK_WORK)/scan_enable
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) \
+	  CHECK_SCAN_DESCRIPTION=$(abspath $(CHECK_SCAN_DESCRIPTION)) CHECK_SCAN_EN_BUDGET=$(CHECK_SCAN_EN_BUDGET) \
+	  CHECK_DIR=$(abspath $(CHECK_WORK)/scan_enable) \
+	  tclsh scripts/scan_enable_timing.tcl > $(CHECK_WORK)/scan_enable/summary.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(CHECK_WORK)/scan_enable/summary.log; exit $$status
 
 # Idle and workload runs of the testbench on the final netlist. The first run
 # of each gives the bench's window, the second writes the activity of that
@@ -98,6 +127,6 @@ $(eval $(call check-activity,idle,idle))
 $(eval $(call check-activity,workload,load))
 
 check-power: $(CHECK_POWER)/idle.saif $(CHECK_POWER)/workload.saif
-	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_POWER_DIR=$(abspath $(CHECK_POWER)) \
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF) CHECK_POWER_DIR=$(abspath $(CHECK_POWER)) \
 	  $(CHECK_OPENROAD) scripts/power_ratio.tcl > $(CHECK_POWER)/power_ratio.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(CHECK_POWER)/power_ratio.log; exit $$status
