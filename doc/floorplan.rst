@@ -228,10 +228,15 @@ grid alone.
 Power grid
 ~~~~~~~~~~
 
-Each pitch below holds one VDD and one VSS strap. Every macro, whose supply
-pins are M4 rails, has a grid of its own of M5, M6 and M7 straps that joins the
-core's M8 mesh. The core's M7 straps alone are too far apart to cross every
-macro with both nets.
+Every layer of the core grid repeats at 5.4 um with one VDD and one VSS strap
+2.7 um apart. The vertical layers (M5, M7, M9) share their centre lines, and
+so do the horizontal ones (M6, M8), so that each crossing of the mesh carries
+a via stack from M9 down to M5 and the thin layers carry little current
+sideways. Every macro, whose supply pins are M4 rails, has a grid of its own
+of M5, M6 and M7 straps that joins the core's M8 mesh. The table macros, 8.36
+um wide and drawing about 10 mA each, get twice the M5 and M7 density of the
+other memories, and M6 at half the core's density, since M6 is the only layer
+on which signals cross the table column.
 
 .. list-table::
    :header-rows: 1
@@ -248,49 +253,49 @@ macro with both nets.
      - followpin rails
    * - M5
      - vertical
-     - 0.12
-     - 5.4 (2.16 over macros)
+     - 0.12 (0.216 over macros)
+     - 5.4 (1.08 over tables, 2.16 over other memories)
      - straps, macro rails
    * - M6
      - horizontal
      - 0.288
-     - 5.4
+     - 5.4 (10.8 over tables)
      - straps
    * - M7
      - vertical
-     - 0.288
-     - 10.8 (4.32 over macros)
+     - 0.544
+     - 5.4 (2.16 over tables, 4.32 over other memories)
      - joins M6 to M8
    * - M8
      - horizontal
      - 1.6
-     - 10.8
+     - 5.4
      - mesh
    * - M9
      - vertical
      - 1.6
-     - 10.8
+     - 5.4
      - mesh and supply pins
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and
-M9 a cut pitch of 0.114 um, which the DRC deck needs. The platform gives M8 and
-M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 kOhm/um for its own drop
-report.
+M9 a cut pitch of 0.114 um, which the DRC deck needs. M8 and M9 straps wider
+than 1.0 um need 1.0 um of spacing, which bounds them at 1.6 um on this pitch.
+The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and
+8.9e-3 kOhm/um for its own drop report.
+
+The grid was designed from a breakdown of the drop by layer group
+(runs/closure.rst). On the former grid (M7 at 10.8 um and M8 and M9 at
+10.8 um), the mesh and M7 carried most of the 5.2% at the table macros.
 
 The grid is fed from the SoC's bumps at points on the M9 straps. Each rail has
 its bumps 50 um apart in both directions, VDD at (25 + 50i, 25 + 50j) um and
 VSS at (50 + 50i, 25 + 50j) um from the die origin, with pads of 16 um, as far
 as they lie 5 um or more inside the die (15 VDD and 12 VSS bumps on this
 outline). The sign-off feed points of a rail are the M9 straps of that rail
-under each of its pads. With the macros at 1.2 mW (tables), 1.5 mW
-(observation), 2.5 mW (reference) and 3.5 mW (accumulators), and the logic at
-1.6 W/mm2 over the core less the macros (62.9 mW, 79.0 mW in all at 0.63 V),
-the router's drop analysis of the design after the clock tree gives 1.29% on
-VDD and 1.42% on VSS, against the limit of 3% per rail. These figures are
-estimates, since the logic power is spread by cell area and the macros have
-typical views only. The sign-off analysis of the routed layout (run signoff-1)
-gives 5.22% on VDD and 5.08% on VSS at the supply pins of the three table
-macros, so the drop target is still open.
+under each of its pads, 45 on VDD and 36 on VSS. ``make layout-ir`` runs the
+same kind of analysis on the placed database before routing, with the cells
+at a flat toggle rate and each macro at the power that sign-off gave it under
+the workload, and fails above 2.4%, which keeps margin to the 3% limit.
 
 Scan chains
 ~~~~~~~~~~~
@@ -310,16 +315,22 @@ into sixteen chains whose lengths differ by one flop at most. Where two
 neighbours in a chain hang on different root gates, a DLLx1 lockup latch
 clocked by the launching flop's clock stands between them. When a chain would
 end on the first stage of a synchronizer (a flop whose data comes from a
-register of the other fast clock), that flop moves up the chain. Each chain
+register of the other fast clock, or named as a synchronizer's first stage),
+that flop moves up the chain, and a first stage that would launch into a
+lockup latch changes place with an earlier flop of its own root gate. Within
+the strips, the flops behind one leaf clock gate follow each other, placed by
+the gate's centre, so that few chain links cross between leaf trees. Each chain
 runs from scan_in[i] to scan_out[i], and the tie that held scan_out[i] low is
 removed. The placement repair builds the buffer tree of scan_en.
 
 The present netlist gives 20,985 scan flops in sixteen chains of 1,311 or
 1,312 flops, with five lockup latches.
 
-SDFH has only an inverting output, so the chains invert. The chain description
-(``scan_chains.txt`` beside the layout databases) is the input of the scan
-shift simulation. Its lines are:
+SDFH has only an inverting output, so the chains invert. The stitcher writes a
+chain list (``scan_chains.txt`` beside the layout databases), which the
+floorplan check compares with the chains it traces. The scan shift simulation
+reads the scan description that is traced from the final layout (Scan
+section). The chain list's lines are:
 
 .. list-table::
    :header-rows: 1

@@ -73,5 +73,7 @@ are not reset and ``rst_dp_n`` makes bank 0 active, so the host loads the
 tables after power-up and after ``rst_dp_n`` before it relies on the drives
 (Interface section, Resets).
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their cells
-and inversion parity are in ``build/flow/scan_chains.txt``.
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their cells,
+clock segments, lockup latches and inversion parity, with the test protocol,
+are in the scan description (Scan section), which ``make scan-description``
+writes from the final layout.
