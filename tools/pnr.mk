@@ -83,17 +83,29 @@ layout-route: layout-cts $(LAYOUT_RESULTS)/route.scripts
 	$(LAYOUT_FLOW) route
 	$(call layout-def,5_route)
 
-# fill, the final report and the GDS merge, then the files that sign-off
-# reads, copied only when the flow has rewritten them
+# Fill, the final report and the GDS merge, then one ECO round for hold on
+# the routed database, whose result is the final layout. The round works on
+# a fresh extraction with a hold margin of ECO_HOLD_MARGIN ps, wider than the
+# flow's, since sign-off read the hold of some port paths in shift mode up
+# to 3 ps worse than the flow. The files that sign-off reads are copied only
+# when the flow has rewritten them.
 LAYOUT_OUT ?= $(LAYOUT_ROOT)/build/flow
+ECO_HOLD_MARGIN ?= 7
 layout-final: layout-route $(LAYOUT_RESULTS)/final.scripts
 	$(LAYOUT_FLOW) finish
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/7_eco.odb
 	mkdir -p $(LAYOUT_OUT)
-	cp -p -u $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_OUT)/final.def
-	cp -p -u $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_OUT)/final.odb
-	cp -p -u $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_OUT)/final.gds
-	cp -p -u $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_OUT)/final.v
+	cp -p -u $(LAYOUT_RESULTS)/7_eco.def $(LAYOUT_OUT)/final.def
+	cp -p -u $(LAYOUT_RESULTS)/7_eco.odb $(LAYOUT_OUT)/final.odb
+	cp -p -u $(LAYOUT_RESULTS)/7_eco.gds $(LAYOUT_OUT)/final.gds
+	cp -p -u $(LAYOUT_RESULTS)/7_eco.v $(LAYOUT_OUT)/final.v
 	cp -p -u $(LAYOUT_RESULTS)/scan_chains.txt $(LAYOUT_OUT)/scan_chains.txt
+
+$(eval $(call layout-stamp,eco,$(LAYOUT_ROOT)/eco/eco.tcl $(LAYOUT_ROOT)/tools/pnr.mk,7_))
+
+$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/eco.scripts
+	$(LAYOUT_FLOW) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPEF=none \
+	  --eval '$(LAYOUT_ECO_RULE)' layout-eco || { tail -n 20 $(LAYOUT_LOGS)/7_eco.log; exit 1; }
 
 # pictures of the final layout, drawn by OpenROAD from the DEF
 LAYOUT_VIEWER ?= openroad
@@ -113,7 +125,7 @@ final: layout-final
 ECO_SPEF_DIR ?= $(LAYOUT_ROOT)/build/signoff/charleston/parasitics
 ECO_ENDPOINTS ?= $(LAYOUT_ROOT)/eco/endpoints.txt
 LAYOUT_ECO_RULE = layout-eco: ; \
-  ECO_FLOW_DIR=$(LAYOUT_ROOT)/flow ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_ENDPOINTS=$(ECO_ENDPOINTS) \
+  ECO_FLOW_DIR=$(LAYOUT_ROOT)/flow ECO_SPEF_DIR=$$(ECO_SPEF) ECO_ENDPOINTS=$(ECO_ENDPOINTS) \
   $$(OPENROAD_CMD) $(LAYOUT_ROOT)/eco/eco.tcl > $$(LOG_DIR)/7_eco.log 2>&1 \
   && $$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$$(DESIGN_NAME) -rd in_def=$$(RESULTS_DIR)/7_eco.def \
   -rd in_files="$$(GDSOAS_FILES) $$(WRAPPED_GDSOAS)" -rd seal_file="" -rd out_file=$$(RESULTS_DIR)/7_eco.gds \
@@ -122,7 +134,7 @@ LAYOUT_ECO_RULE = layout-eco: ; \
 
 .PHONY: eco
 eco: layout-final
-	$(LAYOUT_FLOW) --eval '$(LAYOUT_ECO_RULE)' layout-eco || { tail -n 20 $(LAYOUT_LOGS)/7_eco.log; exit 1; }
+	$(LAYOUT_FLOW) ECO_SPEF=$(ECO_SPEF_DIR) --eval '$(LAYOUT_ECO_RULE)' layout-eco || { tail -n 20 $(LAYOUT_LOGS)/7_eco.log; exit 1; }
 	cp $(LAYOUT_RESULTS)/7_eco.def $(LAYOUT_OUT)/eco.def
 	cp $(LAYOUT_RESULTS)/7_eco.gds $(LAYOUT_OUT)/eco.gds
 	cp $(LAYOUT_RESULTS)/7_eco.v $(LAYOUT_OUT)/eco.v
