@@ -144,12 +144,18 @@ The controller is glitch-free only under these rules.
 #. clk_dp and clk_obs keep running in shift mode, because the select
    registers and the capture logic run on them.
 #. scan_clk is low when scan_en falls and stays low until the first shift
-   edge after scan_en rises. That edge comes after one falling edge of each
-   fast clock plus 45% of that clock's period, which 4 ns after the rise of
-   scan_en always satisfies.
+   edge after scan_en rises, and that edge comes at least 4 ns after the rise
+   of scan_en at the pin. In the routed layout scan_en reaches the select
+   registers up to 0.83 ns after the pin at SS, through its buffer tree, so a
+   bound of one falling edge of each fast clock plus 45% of its period,
+   counted at the pins, is not enough (a run of the routed controllers with
+   that bound gave a 258 ps pulse at a clk_obs gate).
 #. scan_en stays low for at least eight cycles of the selected clock
    (7.1 ns for clk_dp, 14.2 ns for clk_obs).
-#. test_capture_sel changes only while scan_en is high.
+#. test_capture_sel changes only while scan_en is high, at or after the
+   first shift edge. The controller that was not selected can read it for up
+   to about 7 ns after scan_en falls, close to the shortest capture of
+   clk_dp (7.1 ns), so it must not change together with scan_en.
 #. test_mode changes only while scan_clk is low. It may change together with
    scan_en, at any phase of the fast clocks. The gate enables follow test_mode
    without a register, so the registers' contents are not kept across the

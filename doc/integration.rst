@@ -29,8 +29,10 @@ DAC interfaces across the row. The observation input and clk_obs are on the
 south edge, and clk_dp, the resets and the test pins on the north edge, with
 clk_dp at the middle of that edge. Pins on the north and south edges are on
 M5, those on the west and east edges on M4. Signals of the block use M1 to M7.
-M8 and M9 over the block carry the block's power mesh, so SoC wiring may cross
-the block on those layers only in the tracks that the mesh leaves free.
+M8 and M9 over the block carry the block's power mesh, which takes 3.2 um of
+every 5.4 um on both layers and leaves gaps of 1.1 um between straps. SoC
+signal wiring should not cross the block; the SoC's own power mesh, if it
+runs on M8 and M9, should take the block's straps as they are.
 
 Sign-off assumes a BUFx4_ASAP7_75t_R driver on every input and a load of
 10 fF on every output, 20 fF on the east outputs (Constraints section). The
@@ -40,7 +42,7 @@ Power
 -----
 
 The block has one supply, VDD, and ground VSS. Its grid ends in an M8 and M9
-mesh of 1.6 um straps at 10.8 um pitch. The SoC feeds it from bumps above the
+mesh of 1.6 um straps, one VDD and one VSS strap in every 5.4 um. The SoC feeds it from bumps above the
 block on a 50 um grid for each rail: VDD bumps at x = 25 + 50i and VSS bumps
 at x = 50 + 50i, both at y = 25 + 50j um from the block's origin, with 16 um
 pads, as far as they lie 5 um or more inside the block. That gives 15 VDD and
