@@ -16,8 +16,9 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/occ.mk
 include tools/checks.mk
+include views.mk
 
-.PHONY: all ci lock-check bench bench-quick model-test early floorplan-check place route final views signoff clean
+.PHONY: all ci lock-check bench bench-quick model-test early floorplan-check place route final signoff clean
 
 all: views
 
@@ -67,19 +68,6 @@ signoff: final
 	cmp -s build/flow/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml is stale: copy build/flow/bumps.toml"; exit 1; }
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
-
-# hand-off views: GDS, LEF, netlist, SPEF, SDC and Liberty of each mode and corner
-VIEWS_DIR := build/views
-VIEWS_SPEF_DIR := build/signoff/charleston/parasitics
-views: final
-	mkdir -p $(VIEWS_DIR)
-	cp build/flow/final.gds build/flow/final.def $(VIEWS_DIR)/
-	cp $(VIEWS_SPEF_DIR)/*.spef $(VIEWS_DIR)/
-	for mode in func shift capture; do for corner in SS FF; do \
-	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=build/flow/final.def \
-	  VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$$corner.spef openroad -no_init -no_splash -exit flow/views.tcl \
-	  > $(VIEWS_DIR)/views_$${mode}_$${corner}.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$${mode}_$${corner}.log; exit 1; }; \
-	done; done
 
 clean:
 	rm -rf build/*
