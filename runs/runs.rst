@@ -100,10 +100,44 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 96,436 (synthesis)
      - 19,562 (synthesis)
 
-The records below give the cause and fix of each decision.
+   * - ``route-9``
+     - synth-4 netlist, new grid, set outline, density 0.56
+     - GDS
+     - +27.6 (flow)
+     - 0
+     - +1.6 (flow)
+     - 0
+     - 0
+     - 113,382
+     -
+   * - ``signoff-3``
+     - route-9 from a clean checkout
+     - full sign-off, stopped
+     - +36.2
+     - 0
+     - -1.3 (shift, FF)
+     - 0
+     - 0
+     - 113,382
+     -
+   * - ``signoff-4``
+     - route-9 with the ECO round, clean checkout (release)
+     - SIGNOFF PASS
+     - +36.2
+     - 0
+     - +4.9 (shift, FF)
+     - 0
+     - 0
+     - 113,806
+     - 17,568
+
+The records below give the cause and fix of each decision. The layout runs
+between signoff-1 and route-9 are in the closure record.
 
 .. toctree::
 
    sizing
    route
    signoff
+   closure
+   release

@@ -6,3 +6,16 @@ charleston,bench_idle_start_ns,1168
 charleston,bench_load_end_ns,12938
 charleston,bench_load_start_ns,1044
 charleston,bench_update_cycles,9504
+charleston,cell_area_um2,17568.2
+charleston,core_area_um2,41403.6
+charleston,die_area_um2,42305.8
+charleston,excepted_endpoints,168
+charleston,exceptions,26
+charleston,hold_slack_ns,0.004949
+charleston,max_delays_ns,2.66667
+charleston,period_ns,0.888889
+charleston,power_mw,72.5969
+charleston,setup_slack_ns,0.036153
+charleston,synth_cells,96428
+charleston,timed_endpoints,130493
+charleston,wire_length_um,743894
