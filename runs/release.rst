@@ -163,3 +163,29 @@ clear; it ran outside the project folder's parent, so its lock check had no
 locked copy to compare and was N/A. The flow had read those paths at
 +1.6 ps, so the sign-off is up to 3 ps stricter there; the ECO round now
 repairs hold to 7 ps on a fresh extraction.
+
+Own checks on the release layout
+--------------------------------
+
+``make checks`` ran after the sign-off in the same build. Clock tree, from
+the pin to every sink with the sign-off's parasitics (insertion limit 350 ps,
+skew limit 80 ps)::
+
+    FIGURE clock_insertion_ps_clk_dp_SS 327.1      skew 47.9   margin 22.9
+    FIGURE clock_insertion_ps_clk_obs_SS 194.3     skew 21.1   margin 155.7
+    FIGURE clock_insertion_ps_scan_clk_SS 348.8    skew 58.1   margin 1.2
+    FIGURE clock_insertion_ps_clk_dp_FF 215.2      skew 38.7
+    FIGURE clock_insertion_ps_clk_obs_FF 119.0     skew 10.1
+    FIGURE clock_insertion_ps_scan_clk_FF 223.4    skew 39.5
+    12 passed, 0 failed
+
+scan_clk's insertion at SS passes with 1.2 ps to spare (341.3 ps on the
+signoff-1 layout): its path runs through the clk_dp controller's mux and root
+gates into the clk_dp tree, whose leaves the new grid and the ECO round left
+slightly later. It is the thinnest margin of the release.
+
+The routed clock controllers of the release layout (``make
+occ-sim-routed``), with SDF from the sign-off's parasitics: shortest fast
+phase 428.5 ps (48.2%) at SS and 437.5 ps (49.2%) at FF, scan_clk 49.7% and
+49.9%, every check passed; the copy with the select registers bypassed fails
+at both corners (``make occ-sim-routed-fault``).
