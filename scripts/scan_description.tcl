@@ -172,7 +172,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     } elseif { [regexp {^(BUF|HB)} $master] } {
       lappend elements [list buffer $name $master $inst]
       set net [input_net $inst A]
-    } elseif { [string match INV* $master] } {
+    } elseif { [regexp {^(INV|CKINV)} $master] } {
       lappend elements [list inverter $name $master $inst]
       set net [input_net $inst A]
     } else {
