@@ -189,3 +189,12 @@ occ-sim-routed``), with SDF from the sign-off's parasitics: shortest fast
 phase 428.5 ps (48.2%) at SS and 437.5 ps (49.2%) at FF, scan_clk 49.7% and
 49.9%, every check passed; the copy with the select registers bypassed fails
 at both corners (``make occ-sim-routed-fault``).
+
+The other own checks in the same build: SLVT share 8.33% (9,070 of 108,915
+logic cells); four-state run 3,414 checks with no unknown control output. The
+scan description stopped at a CKINVDCx20 that repair had put on chain 6, so
+the scan shift and scan_en checks failed to run in ``make signoff`` (its
+exit status is therefore 1 although the sign-off passed). The tracer was
+fixed (commit c9c3133) and ``make check-scan`` then ran on the same build:
+2,071 scan_out bits and 671,680 flop and latch values over sixteen chains and
+21,003 capture checks, with no mismatch.
