@@ -52,8 +52,39 @@ the routed DEF). The static drop limit of 3% per rail is the block's whole
 share. An SoC that adds a drop of its own above the bumps must take it from a
 budget of its own, since the drops of the levels add.
 
-For the drop analysis the macros count as 1.2 mW (each table), 1.5 mW (each
-observation memory), 2.5 mW (reference memory) and 3.5 mW (each accumulator).
+Power of the release layout at SS (run signoff-4, own power check), from the
+testbench's idle run and its sustained workload, with the macros at the
+requirements' figures (1.2 mW each table, 1.5 mW each observation memory,
+2.5 mW the reference memory, 3.5 mW each accumulator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (mW)
+     - Idle
+     - Full load
+   * - standard cells
+     - 3.46
+     - 27.87
+   * - of which leakage
+     - 2.40
+     - 2.31
+   * - macros
+     - 16.10
+     - 16.10
+   * - total, drawn from VDD and returned on VSS
+     - 19.56
+     - 43.97
+   * - clk_dp domain, cells and its macros
+     - 16.37
+     - 40.72
+   * - clk_obs domain, cells
+     - 0.17
+     - 0.24
+
+Idle standard-cell power is 12.40% of full load (limit 15%). The sign-off's
+power check, which estimates the macros from the workload's activity instead,
+gives 72.6 mW in all, and its drop analysis uses that figure.
 
 Clocks and test
 ---------------

@@ -198,3 +198,22 @@ exit status is therefore 1 although the sign-off passed). The tracer was
 fixed (commit c9c3133) and ``make check-scan`` then ran on the same build:
 2,071 scan_out bits and 671,680 flop and latch values over sixteen chains and
 21,003 capture checks, with no mismatch.
+
+Power ratio on the release layout, from the testbench's idle run and its
+sustained workload on the final netlist with the sign-off's parasitics at SS
+(mW)::
+
+    FIGURE power_idle_std_mw 3.4551
+    FIGURE power_load_std_mw 27.8680
+    FIGURE power_idle_leakage_mw 2.3997
+    FIGURE power_load_leakage_mw 2.3143
+    FIGURE power_macro_mw 16.1000
+    FIGURE power_load_total_mw 43.9680
+    FIGURE power_clk_dp_load_mw 40.7231
+    FIGURE power_clk_obs_load_mw 0.2353
+    FIGURE power_idle_ratio_pct 12.40
+    1 passed, 0 failed
+
+The macro figure is the requirements' stated power of the eight macros; the
+sign-off's own power check, which estimates the macros from the workload,
+gives 72.6 mW in all.
