@@ -96,7 +96,31 @@ of the Clocking section (scan_clk low from the last shift edge until after
 scan_en rises again, at least eight fast cycles with scan_en low) are the
 SoC's test controller's to keep. The insertion delay from each clock pin to
 any sink, controller included, is at most 350 ps at SS, to match the row
-neighbours. Port registers are balanced to the mean clock arrival of their
+neighbours. The release layout (run signoff-4, own clock-tree check, the
+sign-off's parasitics) gives these insertion delays from each pin to its
+latest sink, and the spread between sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (modes)
+     - Insertion SS (ps)
+     - Insertion FF (ps)
+     - Skew SS (ps)
+   * - clk_dp (func, capture)
+     - 327.1
+     - 215.2
+     - 47.9
+   * - clk_obs (func, capture)
+     - 194.3
+     - 119.0
+     - 21.1
+   * - scan_clk (shift)
+     - 348.8
+     - 223.4
+     - 58.1
+
+Port registers are balanced to the mean clock arrival of their
 domain, and the specification's port budgets (400 ps west, 450 ps east,
 800 ps south) count from that mean.
 
