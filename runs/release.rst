@@ -217,3 +217,18 @@ sustained workload on the final netlist with the sign-off's parasitics at SS
 The macro figure is the requirements' stated power of the eight macros; the
 sign-off's own power check, which estimates the macros from the workload,
 gives 72.6 mW in all.
+
+scan_en timing on the release layout (``make check-scan-enable``, run after
+the tracer fix on the same build): scan_en reaches the 21,411 scan enables
+through 1,103 buffers and inverters, at the latest 1,340.7 ps after the port
+at SS and 712.7 ps at FF. The margins, against the first capture pulse after
+scan_en falls and against the tester's next scan_clk edge after it rises with
+the 2 ns input budget, are::
+
+    FIGURE scan_enable_capture_margin_ps_clk_dp_SS 1902.2
+    FIGURE scan_enable_capture_margin_ps_clk_obs_SS 6047.8
+    FIGURE scan_enable_shift_margin_ps_SS 263.1
+    FIGURE scan_enable_capture_margin_ps_clk_dp_FF 2451.9
+    FIGURE scan_enable_capture_margin_ps_clk_obs_FF 6109.4
+    FIGURE scan_enable_shift_margin_ps_FF 935.7
+    6 passed, 0 failed
