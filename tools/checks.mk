@@ -28,7 +28,7 @@ export FLOW_HOME CHECK_TIMEOUT
 
 checks:
 	@failed=0; \
-	for target in check-clock-tree check-vt-share check-xprop check-scan check-scan-enable check-power; do \
+	for target in check-clock-tree check-vt-share check-xprop check-scan check-scan-enable check-power occ-sim-routed occ-sim-routed-fault; do \
 	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed failed"; test $$failed -eq 0
