@@ -48,6 +48,14 @@ that stops or a time-out all count as failures, never as a pass or a skip.
      - ``scripts/scan_enable_timing.tcl``
      - scan_en at every scan enable pin before the first capture pulse and before the first shift edge
      - ``scan_enable_fall_ps_CORNER``, ``scan_enable_rise_ps_CORNER``, ``scan_enable_capture_margin_ps_CLOCK_CORNER``, ``scan_enable_shift_margin_ps_CORNER``
+   * - ``occ-sim-routed``
+     - ``tb/occ_routed_tb.sv``, ``scripts/occ_sdf.tcl``, ``scripts/occ_cut.py``
+     - two capture pulses at every root gate and branch, none in the other domain, no phase under 45% of the period, at SS and FF with delays from the sign-off parasitics (Verification, section "Clock controllers on the routed netlist")
+     - shortest high and low phase in ps and percent
+   * - ``occ-sim-routed-fault``
+     - the same, on a copy with the select registers bypassed
+     - the faulty copy must fail at both corners
+     - none
 
 The inputs are make variables with these defaults, relative to the project's
 root.

@@ -442,4 +442,5 @@ corners, so this testbench does not catch that fault on the last layout, and
 it is not used.
 
 The routed run is not part of CI, because it needs the final layout and its
-parasitics.
+parasitics. ``make checks``, and so ``make signoff``, runs it and its faulty
+copy after the sign-off command, on the parasitics that command wrote.
