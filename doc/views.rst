@@ -3,10 +3,13 @@ Hand-off views
 
 Charleston-DSE is handed to chip integration as one hard block,
 ``charleston``. ``make views`` writes its views into ``build/views`` from the
-final layout and from the parasitics that sign-off extracts from it, so the
-views follow a sign-off run. The small views (abstract, timing models and
-constraints) are also kept under ``views/``, where ``make views-update``
-copies them, and sign-off compares those copies with the build (``rebuilt``).
+final layout and from the parasitics that the sign-off command extracts from
+it. For those it runs the sign-off command's extraction alone
+(``--only parasitics``) in ``build/views/extraction``, a folder of its own,
+so the views can be built before the full sign-off run, and ``make signoff``
+builds them first. The small views (abstract, timing models and constraints)
+are also kept under ``views/``, where ``make views-update`` copies them, and
+the full sign-off run compares those copies with the build (``rebuilt``).
 The GDS, the netlists and the parasitics stay in the build, and the release
 notes name them by the sums in ``build/views/checksums.txt``.
 
@@ -41,9 +44,13 @@ notes name them by the sums in ``build/views/checksums.txt``.
      - ``charleston_MODE.sdc``
      - ``constraints/MODE.sdc`` evaluated on the final layout
      - yes
-   * - timing models
+   * - timing models, late
      - ``charleston_MODE_CORNER.lib``
      - final DEF, parasitics of the corner, the mode's constraints
+     - yes
+   * - timing models, early
+     - ``charleston_MODE_CORNER_early.lib``
+     - the same session as the late model
      - yes
 
 MODE is func, shift or capture and CORNER is SS or FF. Every input is a make
@@ -124,7 +131,7 @@ a flat timing of the block at the SoC must do the same.
 Timing models
 -------------
 
-Each model is written in a session with one corner loaded, from the mode's
+Each pair of models is written in a session with one corner loaded, from the mode's
 SDC without its ``set_driving_cell`` lines, because the model would count a
 port's driver into every arc and the SoC brings its own. A model holds the
 pins of the RTL, the supplies as ``pg_pin`` groups, and three kinds of arc:
@@ -146,14 +153,25 @@ port's figures into the model. The figures count from the block's pins: the
 drivers' own delay, which the SoC's drivers replace, is taken out again (6
 to 8 ps on a clock port at SS and about 4 ps at FF). The setup and hold constraints are
 written as measured, and each clock-to-output table is moved so that it
-gives the latest flat delay at the port's load in the SDC plus the pin's own
+gives the flat delay at the port's load in the SDC plus the pin's own
 capacitance, which a timer adds to the load. The models carry no
 uncertainty, which the SoC adds with its clocks.
 
-A model carries one clock-to-output delay per arc, the latest. Hold at an
-input of the SoC that one of these outputs drives must therefore be checked
-against the earliest flat delay, which the check below prints for every
-output group. The memories' timing in the models rests on their typical-only
+A Liberty arc holds one delay, so each mode and corner has two models. The
+late model (``charleston_MODE_CORNER.lib``) carries the latest
+clock-to-output of each port, for setup at the SoC; the early model
+(``charleston_MODE_CORNER_early.lib``, library ``charleston_MODE_CORNER_early``)
+carries the earliest, for hold. Both hold the same setup and hold constraints
+at the inputs and the same clock insertion delays. The SoC reads them as the
+maximum and minimum library of one corner::
+
+    read_liberty -corner ff -max views/charleston_func_FF.lib
+    read_liberty -corner ff -min views/charleston_func_FF_early.lib
+
+A timer that takes one library per corner must be given the early model for
+hold and the late one for setup; with the late model alone, hold at an SoC
+input that one of the block's outputs drives comes out 36 to 75 ps
+optimistic. The memories' timing in the models rests on their typical-only
 views, so every figure that runs through a memory is an estimate.
 
 Checks
@@ -172,7 +190,7 @@ fails or cannot run.
    * - constraints
      - The first line names the generator, no line holds a variable, a ``source``, a control command or a path of an installation, and every exception has a comment directly above it.
    * - timing
-     - For each mode and corner, the model in a wrapper (``charleston_wrapper``, the block as one cell) gives each port group's setup and hold requirement and latest clock-to-output within the tolerance of flat timing of the final DEF and SPEF.
+     - For each mode and corner, the pair of models in a wrapper (``charleston_wrapper``, the block as one cell; the late model read as the maximum library and the early one as the minimum) gives each port group's setup and hold requirement and latest and earliest clock-to-output within the tolerance of flat timing of the final DEF and SPEF.
 
 The flat run reads the mode's SDC as written. The wrapper reads the same file
 without the lines that name objects inside the block and without the derates,

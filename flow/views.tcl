@@ -152,7 +152,7 @@ proc pin_figure { path direction side transition port } {
     }
   }
   if { $direction eq "output" } {
-    return [expr { $value - [driver_delay $ideal $driven $clock_port rise_max] }]
+    return [expr { $value - [driver_delay $ideal $driven $clock_port rise_$side] }]
   }
   set data [driver_delay $ideal $driven $port ${transition}_$side]
   dict for {pattern reference} $references {
@@ -197,21 +197,26 @@ foreach port [all_inputs] {
   }
 }
 
-# outputs, the latest path to each port
-foreach transition {rise fall} {
-  set worst {}
-  foreach path [find_timing_paths -${transition}_to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set value [pin_figure $path output max $transition ""]
-    if { $value eq "" } {
-      continue
+# outputs: the latest path to each port for the late model, the earliest
+# for the early one
+foreach side {max min} {
+  foreach transition {rise fall} {
+    set worst {}
+    foreach path [find_timing_paths -${transition}_to [all_outputs] -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+      set value [pin_figure $path output $side $transition ""]
+      if { $value eq "" } {
+        continue
+      }
+      set port [get_full_name [get_property $path endpoint]]
+      if { ![dict exists $worst $port]
+           || ($side eq "max" && $value > [dict get $worst $port])
+           || ($side eq "min" && $value < [dict get $worst $port]) } {
+        dict set worst $port $value
+      }
     }
-    set port [get_full_name [get_property $path endpoint]]
-    if { ![dict exists $worst $port] || $value > [dict get $worst $port] } {
-      dict set worst $port $value
+    dict for {port value} $worst {
+      puts $figures [format "%s\t%s\t%s\t%.5f" $side $port $transition $value]
     }
-  }
-  dict for {port value} $worst {
-    puts $figures [format "max\t%s\t%s\t%.5f" $port $transition $value]
   }
 }
 puts $figures "end"

@@ -257,9 +257,9 @@ def read_figures(path):
     return figures
 
 
-# The model carries one clock-to-output per arc, the latest, so the earliest
-# is shown for the integrator's hold budget but not judged.
-JUDGED = ("setup", "hold", "out_max")
+# The late model gives setup and the latest clock-to-output, the early model
+# hold and the earliest clock-to-output.
+JUDGED = ("setup", "hold", "out_max", "out_min")
 
 
 def compare(args):

@@ -97,12 +97,20 @@ def main():
     parser.add_argument("sdc")
     parser.add_argument("output")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--early", action="store_true",
+                        help="write the early model: clock-to-output from the earliest paths, for hold")
     args = parser.parse_args()
 
     text = open(args.model).read()
     figures, supplies = read_figures(args.figures)
     loads = read_loads(args.sdc)
     notes = []
+    side = "min" if args.early else "max"
+    if args.early:
+        header = re.search(r"\blibrary\s*\(\s*\"?([\w.]+)\"?\s*\)", text)
+        if not header:
+            raise SystemExit("no library name in the model")
+        text = text[:header.start(1)] + header.group(1) + "_early" + text[header.end(1):]
 
     # supplies: the model lists them as plain inputs
     voltage = re.search(r"\n(\s*nom_voltage\s*:\s*([\d.]+);[^\n]*\n)", text)
@@ -121,7 +129,7 @@ def main():
 
     # Each arc takes the flat figure of its pin: constraints as measured, and
     # clock-to-output tables moved to the latest measured delay at the pin's
-    # load.
+    # load, or in the early model to the earliest.
     patched = set()
     pieces = []
     last = 0
@@ -145,7 +153,7 @@ def main():
                 own = re.search(r"\bcapacitance\s*:\s*([\d.]+);", group)
                 load = load_of(pin, loads) + (float(own.group(1)) if own else 0.0)
                 for transition in ("rise", "fall"):
-                    key = ("max", pin, transition)
+                    key = (side, pin, transition)
                     if key in figures:
                         arc, done = shift_table(arc, f"cell_{transition}", figures[key], load)
                         if done:
@@ -157,12 +165,13 @@ def main():
     pieces.append(text[last:])
     text = "".join(pieces)
 
-    for key in sorted(set(figures) - set(patched)):
+    used = {key for key in figures if key[0] in ("setup", "hold", side)}
+    for key in sorted(used - set(patched)):
         notes.append(f"no arc in the model for the flat figure {key[0]} {key[2]} of {key[1]}")
     with open(args.output, "w") as file:
         file.write(f"/* {args.title} */\n")
         file.write(text)
-    print(f"{args.output}: {len(patched)} of {len(figures)} flat figures written into the model")
+    print(f"{args.output}: {len(patched)} of {len(used)} flat figures written into the model")
     for note in notes:
         print(f"note: {note}")
 

@@ -12,7 +12,9 @@ if { $design eq "flat" } {
   views_read_layout $::env(VIEWS_DEF)
   read_spef $::env(VIEWS_SPEF)
 } elseif { $design eq "model" } {
-  read_liberty $::env(VIEWS_LIB)
+  # the late model for setup, the early one for hold, as the top reads them
+  read_liberty -max $::env(VIEWS_LIB)
+  read_liberty -min $::env(VIEWS_LIB_EARLY)
   read_lef $views_platform/lef/asap7_tech_1x_201209.lef
   read_lef $::env(VIEWS_LEF)
   read_verilog $::env(VIEWS_WRAPPER)
