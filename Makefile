@@ -61,12 +61,15 @@ ci:
 	echo "open: $$open"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the whole sign-off from a clean checkout: layout to GDS, then the sign-off
-# command and the project's own checks
+# the whole sign-off from a clean checkout: layout to GDS, the hand-off
+# views (which the sign-off compares with the committed ones), then the
+# sign-off command and the project's own checks
 signoff: final
 	python3 scripts/bump_sources.py build/flow/final.def build/flow/bumps.toml
 	cmp -s build/flow/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml is stale: copy build/flow/bumps.toml"; exit 1; }
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	status=0; \
+	  $(MAKE) --no-print-directory -j $(VIEWS_SESSIONS) views-files || status=1; \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
 
 clean:

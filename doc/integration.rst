@@ -9,14 +9,22 @@ the Interface section, and the floorplan and grid in the Floorplan section.
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views``: the GDS and DEF
-of the final layout, an abstract LEF, the final netlist, the extracted SPEF of
-the slow and fast corners, the functional-mode SDC, and a Liberty model for
-each mode (func, shift, capture) at SS and FF. Each model is written in a
-session of its own, from the mode's constraints with a plain 10 ps input slew
-in place of the port drivers, because a driving cell would be counted into
-every arc. The timing of the macros in these models rests on typical-only
-views and is an estimate.
+``make views`` writes the hand-off set into ``build/views``: the GDS of the
+final layout, an abstract LEF, the final netlist with and without physical
+cells, the extracted SPEF of the slow and fast corners, one standalone SDC for
+each mode (func, shift, capture), and for each mode at SS and at FF a late
+and an early Liberty model. The late model carries the latest
+clock-to-output of each output and serves setup; the early model carries the
+earliest and serves hold. A timer reads them as the maximum and minimum
+library of the corner (``read_liberty -max`` and ``-min``). Each pair is
+written in a session with one corner loaded, from the mode's constraints
+without their port drivers, because a driving cell would be counted into
+every arc; the port figures are then measured flat with the drivers and
+written into the models with the drivers' own delay taken out. The LEF, the
+models, the SDCs and the scan description are committed under views/. The
+View chapter says how each file is made and read, and how far the models lie
+from flat timing. The timing of the macros in these models rests on
+typical-only views and is an estimate.
 
 Placement in the row
 --------------------
@@ -36,7 +44,8 @@ runs on M8 and M9, should take the block's straps as they are.
 
 Sign-off assumes a BUFx4_ASAP7_75t_R driver on every input and a load of
 10 fF on every output, 20 fF on the east outputs (Constraints section). The
-Liberty models take a plain input slew instead, as above.
+Liberty models' figures count from the block's pins, so the SoC's own drivers
+and loads apply instead.
 
 Power
 -----

@@ -209,10 +209,10 @@ The tolerance is 5 ps (``VIEWS_TOLERANCE``).
 Measured deviations
 ~~~~~~~~~~~~~~~~~~~
 
-The views of the layout of run signoff-1 (its DEF as sign-off exported it and
-its SPEF) pass the check. Of 114 judged figures the largest deviation is
-1.8 ps. The model's setup and hold requirements come out within 1.8 ps below
-and 0.3 ps above the flat ones, and its clock-to-output 0.2 to 0.4 ps below.
+The views of the release layout (run signoff-4: the DEF of the layout and the
+sign-off's SPEF) pass the check. Of 164 judged figures the largest deviation
+is 3.8 ps; the earliest clock-to-output of the early models lies within
+1.4 ps of flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -220,26 +220,30 @@ and 0.3 ps above the flat ones, and its clock-to-output 0.2 to 0.4 ps below.
    * - Mode
      - Largest deviation at SS
      - Largest deviation at FF
+     - Of which out_min, SS and FF
    * - func
-     - 1.8
-     - 0.7
+     - 3.6
+     - 3.8
+     - 1.4, 0.6
    * - shift
-     - 1.8
-     - 1.3
+     - 3.6
+     - 3.8
+     - 1.3, 0.5
    * - capture
-     - 1.8
-     - 0.7
+     - 3.6
+     - 3.8
+     - 1.4, 0.6
 
 The model as OpenSTA writes it, before the flat figures are written in, fails
 the same check. Its pins hold ``VDD`` and ``VSS`` as signal inputs, its input
 requirements at func SS lie 14 to 28 ps below the flat ones, since the
 derates are missing, and its clock-to-output is 6 to 39 ps late on the data
 outputs and up to 300 ps late on the valid outputs, whose reset synchronizer
-path it keeps although the SDC declares it false.
+path it keeps although the SDC declares it false. Read as both libraries, the
+late model fails out_min at func FF on every output group by 37 to 41 ps.
 
-The earliest clock-to-output, which the models do not carry, lies 36 to 40 ps
-before the latest at FF and 62 to 75 ps before it at SS. For hold at the SoC
-these are the flat figures of the func and capture modes (ps):
+The earliest clock-to-output in func mode, as the early models carry it
+(flat figures, ps):
 
 .. list-table::
    :header-rows: 1
@@ -248,17 +252,17 @@ these are the flat figures of the func and capture modes (ps):
      - Earliest at FF
      - Earliest at SS
    * - ``drv_car_tdata``, ``drv_car_tvalid``
-     - 232.6, 238.8
-     - 386.2, 397.0
+     - 232.2, 234.0
+     - 389.5, 389.6
    * - ``drv_pk1_tdata``, ``drv_pk1_tvalid``
-     - 228.6, 243.4
-     - 378.5, 412.0
+     - 233.6, 238.4
+     - 390.4, 400.3
    * - ``drv_pk2_tdata``, ``drv_pk2_tvalid``
-     - 231.7, 251.1
-     - 382.1, 432.2
+     - 236.7, 240.1
+     - 393.7, 404.7
    * - ``sts_tdata``, ``sts_tvalid``
-     - 225.2, 229.5
-     - 372.7, 378.8
+     - 243.6, 263.2
+     - 405.7, 440.3
 
-In shift mode each of these is about 8 ps later at FF and 12 ps later at SS,
-and ``scan_out`` is earliest at 226.0 ps at FF and 382.9 ps at SS.
+In shift mode each of these is about 7 ps later at FF and 10 ps later at SS,
+and ``scan_out`` is earliest at 251.2 ps at FF and 408.1 ps at SS.

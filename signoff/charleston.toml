@@ -85,3 +85,18 @@ reason = "OBS_DELAY is held from the capture request to done and read only after
 scheme = "static"
 from = ["test_capture_sel"]
 reason = "the tester changes test_capture_sel only in shift mode and holds it through each capture"
+
+# hand-off views under views/, as make views writes them from the final layout
+# (make signoff builds them before the sign-off command runs)
+
+[[rebuilt]]
+committed = "views/charleston.lef"
+built = "build/views/charleston.lef"
+
+[[rebuilt]]
+committed = "views/charleston_*.lib"
+built = "build/views/charleston_*.lib"
+
+[[rebuilt]]
+committed = "views/charleston_*.sdc"
+built = "build/views/charleston_*.sdc"
