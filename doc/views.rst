@@ -209,10 +209,10 @@ The tolerance is 5 ps (``VIEWS_TOLERANCE``).
 Measured deviations
 ~~~~~~~~~~~~~~~~~~~
 
-The views of the release layout (run signoff-4: the DEF of the layout and the
-sign-off's SPEF) pass the check. Of 164 judged figures the largest deviation
-is 3.8 ps; the earliest clock-to-output of the early models lies within
-1.4 ps of flat timing.
+The views of the release run (signoff-5: ``make views-check`` on its build)
+pass the check. Of 164 judged figures the largest deviation is 3.8 ps; the
+earliest clock-to-output of the early models lies within 1.4 ps of flat
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +228,7 @@ is 3.8 ps; the earliest clock-to-output of the early models lies within
    * - shift
      - 3.6
      - 3.8
-     - 1.3, 0.5
+     - 1.3, 0.6
    * - capture
      - 3.6
      - 3.8

@@ -1,64 +1,79 @@
 Release run
 ===========
 
-The release run is ``make signoff`` on a clean checkout of commit 9ac5caa
-(build folder empty), with eight threads for the layout and ten sign-off
-jobs. It synthesized the frozen RTL, built the layout with its ECO round,
-checked that signoff/bumps.toml matches the routed DEF, ran the sign-off
-command with ``--record`` and then the project's own checks. Synthesis, layout
-and sign-off took about 67 minutes.
+The release run is ``make signoff views`` on a clean checkout of commit
+26ab78e (build folder empty, ``build`` a link to an empty folder), with eight
+threads for the layout, ten sign-off jobs and three view sessions. In one go
+it synthesized the frozen RTL, built the layout with its ECO round, checked
+that signoff/bumps.toml matches the routed DEF, built the hand-off views from
+the sign-off command's extraction run alone, ran the sign-off command with
+``--record`` (which compared the committed views with the built ones), and
+then the project's own checks, the routed clock controllers among them.
+Synthesis and layout took 7 minutes (15:42 to 15:49), the extraction run and
+the views 49 minutes (to 16:38), the sign-off command 67 minutes (4,012 s, to
+17:45). ``make views-check`` then ran on the same build.
 
-signoff-4: SIGNOFF PASS
+The layout of this run equals that of the earlier release run signoff-4
+(commit 9ac5caa): the final DEF is the same file byte for byte, every timing
+report of the sign-off command is the same, and ``--record`` left
+runs/signoff.csv unchanged. The GDS and SPEF files differ only in the write
+dates that they carry.
+
+signoff-5: SIGNOFF PASS
 -----------------------
 
 ::
 
+    PASS  parasitics   3 of 3 items passed, 1431 s   (the views' extraction run, --only parasitics)
+    SIGNOFF PARTIAL charleston (not signed off): 1 passed; not run: ...
+
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 61 s
-    PASS  design       14 of 14 items passed, 61 s
+    PASS  rebuilt      16 of 16 items passed, 3 s
+    PASS  size         2 of 2 items passed, 72 s
     N/A   antenna      the kit has no antenna rules
-    PASS  structure    7 of 7 items passed, 87 s
-    PASS  bench        17 of 17 items passed, 88 s
-    PASS  coverage     3 of 3 items passed, 138 s
-    PASS  placement    4 of 4 items passed, 242 s
-    PASS  crossings    9 of 9 items passed, 268 s
-    PASS  grid         7 of 7 items passed, 296 s
-    PASS  equiv        6 of 6 items passed, 620 s
-    PASS  lvs          7 of 7 items passed, 1364 s
-    PASS  gatesim      24 of 24 items passed, 1574 s
-    PASS  parasitics   3 of 3 items passed, 1633 s
-    PASS  electrical   19 of 19 items passed, 1633 s
-    PASS  slack        63 of 63 items passed, 1642 s
-    PASS  corners      14 of 14 items passed, 1643 s
-    PASS  macros       19 of 19 items passed, 1772 s
-    PASS  drc          3 of 3 items passed, 1808 s
-    PASS  power        4 of 4 items passed, 1850 s
-    PASS  mutants      2 of 2 items passed, 1948 s
-    PASS  ir           2 of 2 items passed, 2213 s
-    PASS  rtl          7 of 7 items passed, 2337 s
-    PASS  exceptions   3 of 3 items passed, 2705 s
-    PASS  constrained  26 of 26 items passed, 2706 s
-    PASS  clocks       21 of 21 items passed, 2707 s
-    PASS  sdc          31 of 31 items passed, 2708 s
-    PASS  routing      5 of 5 items passed, 3191 s
+    PASS  structure    7 of 7 items passed, 99 s
+    PASS  design       14 of 14 items passed, 100 s
+    PASS  bench        17 of 17 items passed, 109 s
+    PASS  coverage     3 of 3 items passed, 151 s
+    PASS  placement    4 of 4 items passed, 212 s
+    PASS  crossings    9 of 9 items passed, 280 s
+    PASS  equiv        6 of 6 items passed, 729 s
+    PASS  grid         7 of 7 items passed, 912 s
+    PASS  lvs          7 of 7 items passed, 1085 s
+    PASS  gatesim      24 of 24 items passed, 1919 s
+    PASS  macros       19 of 19 items passed, 2265 s
+    PASS  parasitics   3 of 3 items passed, 2294 s
+    PASS  electrical   19 of 19 items passed, 2294 s
+    PASS  drc          3 of 3 items passed, 2310 s
+    PASS  slack        63 of 63 items passed, 2320 s
+    PASS  power        4 of 4 items passed, 2326 s
+    PASS  corners      14 of 14 items passed, 2328 s
+    PASS  mutants      2 of 2 items passed, 2345 s
+    PASS  rtl          7 of 7 items passed, 2756 s
+    PASS  ir           2 of 2 items passed, 3592 s
+    PASS  exceptions   3 of 3 items passed, 3603 s
+    PASS  constrained  26 of 26 items passed, 3605 s
+    PASS  clocks       21 of 21 items passed, 3605 s
+    PASS  sdc          31 of 31 items passed, 3605 s
+    PASS  routing      5 of 5 items passed, 4012 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       20 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS charleston: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS charleston: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-runs/signoff.csv is the file that this run recorded. The lock check compared
-the project's copies of the locked limits; the hand-off views were not yet
-listed under ``[[rebuilt]]`` at this commit, so that check had nothing to
-judge.
+The lock check compared the project's copies of the locked limits, and
+``rebuilt`` found the committed LEF, twelve Liberty models and three SDCs
+equal to the ones built in this run. Figures: setup +36.2 ps (func, SS), hold
++4.9 ps (shift, FF), drop 1.459% on VDD and 1.828% on VSS, die 42,305.8 um2,
+power 72.6 mW at SS, 96,428 synthesized cells.
 
 Worst paths
 ~~~~~~~~~~~
 
-The three worst paths of each report, slack at the mode's clock (setup at SS
-and FF, hold at SS and FF)::
+The three worst paths of each report of signoff-5 (equal to signoff-4's),
+slack at the mode's clock (setup at SS and FF, hold at SS and FF)::
 
     func    SS setup     36.2 ps  u_pk2.g_filter.u_filter.delay[0][16]$_DFF_P_ -> u_pk2.g_filter.u_filter.low_q[1][22]$_DFF_P_
     func    SS setup     36.2 ps  u_pk2.g_filter.u_filter.delay[0][16]$_DFF_P_ -> u_pk2.g_filter.u_filter.low_q[1][23]$_DFF_P_
@@ -147,6 +162,19 @@ the workload's power (72.6 mW in all):
 Maps of the sign-off voltages at every instance pin, 1 um a pixel, dark blue
 at 0 and red at the 3% limit.
 
+signoff-4: the first release run
+---------------------------------
+
+``make signoff`` on a clean checkout of commit 9ac5caa built the same layout
+and ended in SIGNOFF PASS with 28 checks passed, ``rebuilt`` not applicable,
+since no view was listed under ``[[rebuilt]]`` at that commit. The views
+were then built and checked by hand on that build, with view scripts of a
+later commit. ``make signoff`` exited 1 because the scan description's tracer
+stopped on a CKINVDCx20 that repair had put on chain 6, so the scan shift and
+scan_en checks failed to run; after the fix (commit c9c3133) both passed on
+the same build. signoff-5 repeats the release in one go with the views
+compared by the sign-off command.
+
 signoff-3: the same commit less the ECO round
 ---------------------------------------------
 
@@ -167,9 +195,9 @@ repairs hold to 7 ps on a fresh extraction.
 Own checks on the release layout
 --------------------------------
 
-``make checks`` ran after the sign-off in the same build. Clock tree, from
-the pin to every sink with the sign-off's parasitics (insertion limit 350 ps,
-skew limit 80 ps)::
+``make checks`` ran after the sign-off command in the same ``make signoff``
+and ended with "own checks: 0 failed". Clock tree, from the pin to every sink
+with the sign-off's parasitics (insertion limit 350 ps, skew limit 80 ps)::
 
     FIGURE clock_insertion_ps_clk_dp_SS 327.1      skew 47.9   margin 22.9
     FIGURE clock_insertion_ps_clk_obs_SS 194.3     skew 21.1   margin 155.7
@@ -184,24 +212,36 @@ signoff-1 layout): its path runs through the clk_dp controller's mux and root
 gates into the clk_dp tree, whose leaves the new grid and the ECO round left
 slightly later. It is the thinnest margin of the release.
 
-The routed clock controllers of the release layout (``make
-occ-sim-routed``), with SDF from the sign-off's parasitics: shortest fast
-phase 428.5 ps (48.2%) at SS and 437.5 ps (49.2%) at FF, scan_clk 49.7% and
-49.9%, every check passed; the copy with the select registers bypassed fails
-at both corners (``make occ-sim-routed-fault``).
+SLVT share 8.33% (9,070 of 108,915 logic cells); four-state run 3,414 checks
+with no unknown control output. Scan shift, from the scan description that
+the run wrote from the final netlist (equal to views/charleston.scan)::
 
-The other own checks in the same build: SLVT share 8.33% (9,070 of 108,915
-logic cells); four-state run 3,414 checks with no unknown control output. The
-scan description stopped at a CKINVDCx20 that repair had put on chain 6, so
-the scan shift and scan_en checks failed to run in ``make signoff`` (its
-exit status is therefore 1 although the sign-off passed). The tracer was
-fixed (commit c9c3133) and ``make check-scan`` then ran on the same build:
-2,071 scan_out bits and 671,680 flop and latch values over sixteen chains and
-21,003 capture checks, with no mismatch.
+    FIGURE scan_chains 16
+    FIGURE scan_longest_chain 1312
+    FIGURE scan_bits_compared 2071
+    FIGURE scan_mismatches 0
+    FIGURE scan_cells_compared 671680
+    FIGURE scan_cell_mismatches 0
+    FIGURE scan_capture_checks 21003
+    FIGURE scan_capture_failures 0
+    1 passed, 0 failed
 
-Power ratio on the release layout, from the testbench's idle run and its
-sustained workload on the final netlist with the sign-off's parasitics at SS
-(mW)::
+scan_en timing: scan_en reaches the 21,411 scan enables through 1,103 buffers
+and inverters, at the latest 1,340.7 ps after the port at SS and 712.7 ps at
+FF. The margins, against the first capture pulse after scan_en falls and
+against the tester's next scan_clk edge after it rises with the 2 ns input
+budget, are::
+
+    FIGURE scan_enable_capture_margin_ps_clk_dp_SS 1902.2
+    FIGURE scan_enable_capture_margin_ps_clk_obs_SS 6047.8
+    FIGURE scan_enable_shift_margin_ps_SS 263.1
+    FIGURE scan_enable_capture_margin_ps_clk_dp_FF 2451.9
+    FIGURE scan_enable_capture_margin_ps_clk_obs_FF 6109.4
+    FIGURE scan_enable_shift_margin_ps_FF 935.7
+    6 passed, 0 failed
+
+Power ratio, from the testbench's idle run and its sustained workload on the
+final netlist with the sign-off's parasitics at SS (mW)::
 
     FIGURE power_idle_std_mw 3.4551
     FIGURE power_load_std_mw 27.8680
@@ -218,17 +258,25 @@ The macro figure is the requirements' stated power of the eight macros; the
 sign-off's own power check, which estimates the macros from the workload,
 gives 72.6 mW in all.
 
-scan_en timing on the release layout (``make check-scan-enable``, run after
-the tracer fix on the same build): scan_en reaches the 21,411 scan enables
-through 1,103 buffers and inverters, at the latest 1,340.7 ps after the port
-at SS and 712.7 ps at FF. The margins, against the first capture pulse after
-scan_en falls and against the tester's next scan_clk edge after it rises with
-the 2 ns input budget, are::
+The routed clock controllers (``occ-sim-routed``), with SDF from the
+sign-off's parasitics::
 
-    FIGURE scan_enable_capture_margin_ps_clk_dp_SS 1902.2
-    FIGURE scan_enable_capture_margin_ps_clk_obs_SS 6047.8
-    FIGURE scan_enable_shift_margin_ps_SS 263.1
-    FIGURE scan_enable_capture_margin_ps_clk_dp_FF 2451.9
-    FIGURE scan_enable_capture_margin_ps_clk_obs_FF 6109.4
-    FIGURE scan_enable_shift_margin_ps_FF 935.7
-    6 passed, 0 failed
+    SS: shortest phase of a fast clock: 428.5 ps, 48.2% of the period, at u_control.auto_pending$_SDFF_PP0_/CLK
+        shortest phase of scan_clk: 4973.5 ps, 49.7% of the period
+        842077 passed, 0 failed
+    FF: shortest phase of a fast clock: 437.5 ps, 49.2% of the period, at u_solver.u_cmac0.u_mult_ii.p[30]$_DFF_P_/CLK
+        shortest phase of scan_clk: 4990.3 ps, 49.9% of the period
+        842095 passed, 0 failed
+
+The copy with the select registers bypassed (``occ-sim-routed-fault``) fails
+at both corners, as it must: 10,273 failed checks at SS and 4,588 at FF, with
+gate outputs high for 21.5 to 42.9 ps only.
+
+Views check
+-----------
+
+``make views-check`` on the release run's build: the pins of the LEF and of
+the twelve models equal the RTL's ports, the three SDCs stand alone with a
+reason above each exception, and 164 port figures of the models lie within
+3.8 ps of flat timing (tolerance 5 ps); the early models' earliest
+clock-to-output within 1.4 ps. It took 8 minutes.

@@ -121,7 +121,17 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 113,382
      -
    * - ``signoff-4``
-     - route-9 with the ECO round, clean checkout (release)
+     - route-9 with the ECO round, clean checkout (first release run)
+     - SIGNOFF PASS
+     - +36.2
+     - 0
+     - +4.9 (shift, FF)
+     - 0
+     - 0
+     - 113,806
+     - 17,568
+   * - ``signoff-5``
+     - the same layout, views built first and compared, clean checkout (release 1.0)
      - SIGNOFF PASS
      - +36.2
      - 0
