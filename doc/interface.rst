@@ -96,7 +96,8 @@ A sample on ``s_axis`` in cycle *n* appears on all three drive streams in cycle
 configuration) gives ``tvalid`` low and ``tdata`` zero on every drive stream in
 the corresponding cycle. The peaking drives of a sample also depend on the
 sample of the next slot, as the plan's Function section states. The stream
-never stalls.
+never stalls. From release 1.1 a branch whose MUTE bit is set drives ``tdata``
+zero with ``tvalid`` high (see Drive mute).
 
 Configuration words
 -------------------
@@ -216,6 +217,11 @@ Register map
      - 15:0
      - 0
      - read only: clk_dp cycles in which UPDATING was high during the last update that swapped, saturating at 0xFFFF
+   * - 0x009A
+     - MUTE
+     - 2:0
+     - 0
+     - from release 1.1: drive mute, bit 0 carrier, bit 1 peak 1, bit 2 peak 2 (see Drive mute); unmapped in release 1.0
    * - 0x00A0 + 2j
      - PK1_COEF[j], j = 0..3
      - 15:0
@@ -310,6 +316,59 @@ The capture memories' word layouts are in the plan's Memories section.
    * - 15:8
      - UPDATES
      - count of updates that ended with a swap, modulo 256
+
+Drive mute
+----------
+
+Release 1.1 adds MUTE, which lets the SoC switch the drive of one branch off
+within a sample, for instance to protect its power amplifier, without
+rewriting the tables. In release 1.0 the address is unmapped.
+
+A set bit of MUTE makes the ``tdata`` of its branch zero for every sample of a
+slot after the write, and a cleared bit gives that branch's drive back from
+the slot after the write that clears it. A slot holds either a sample or a
+configuration word, so a MUTE write in slot *n* splits the samples exactly:
+the sample of slot *n* - 1 and every earlier one is driven as MUTE was before
+the write, and the sample of slot *n* + 1 and every later one as the write
+sets it. MUTE changes ``tdata`` only. ``tvalid``, the 18-cycle latency and the
+other branches are the same as with MUTE clear, and the stream never stalls.
+The branch's own pipeline, its filter included, keeps running while it is
+muted, so the first sample after the mute is cleared is driven exactly as if
+the branch had never been muted. Bits 15:3 read zero and writes to them are
+ignored. ``rst_dp_n`` clears MUTE with the other registers.
+
+.. list-table:: MUTE and other requests
+   :header-rows: 1
+
+   * - Request or event
+     - Outcome
+   * - MUTE write in slot *n*, sample in slot *n* - 1
+     - the sample is driven as MUTE was before the write
+   * - MUTE write and a sample in one slot
+     - cannot occur, because the slot carries the configuration word
+   * - MUTE write in slot *n*, sample in slot *n* + 1
+     - the sample already sees the new MUTE: a branch whose bit is set drives zero with ``tvalid`` high
+   * - MUTE write in slot *n*, read of MUTE in slot *n* + 1
+     - the read returns the new value in its low byte and zero in the high byte (address 0x009B)
+   * - MUTE writes in slots *n* and *n* + 1
+     - each sample is driven as the last write before its slot sets MUTE; no sample sees the first value, so a bit set in slot *n* and cleared in slot *n* + 1 mutes nothing
+   * - MUTE write during a capture
+     - taken. The reference capture records the samples as they arrive on ``s_axis`` and never sees MUTE; the observation records what the amplifier returns, which lacks the muted branch's drive from the slot after the write (18 cycles plus the loop delay later)
+   * - MUTE write during an update, or a swap while a bit is set
+     - taken. The solver reads only the capture memories and the tables and never sees MUTE. A muted branch stays at zero after the swap that ends the update, and its new gains act from the first sample after the bit is cleared
+   * - ``rst_dp_n`` while a bit is set
+     - MUTE returns to 0 with the other registers. The drives are zero with ``tvalid`` low during the reset, and the first sample accepted after it is driven on all three branches
+   * - MUTE write in the first slot accepted after ``rst_dp_n``
+     - taken, and the sample of the next slot sees it
+   * - ``rst_obs_n``
+     - MUTE and the drives are unaffected
+
+An update fits the gains to the capture as the amplifier returned it, so a
+capture during which a branch was muted, or whose observation window falls
+within 18 cycles plus the loop delay after a mute, gives gains that make up for
+the missing branch. The host must not start an update on such a capture, with
+AUTO or UPDATE. It clears MUTE, waits until the drives have settled, and
+captures again.
 
 Ownership and refused requests
 ------------------------------
