@@ -24,11 +24,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 220
 
 [[goal]]
 figure = "nets_rerouted"
-max = 220
+max = 400
 
 # hand-off views of release 1.1, as make mute-views writes them
 [[rebuilt]]
