@@ -196,3 +196,52 @@ fix and the run or check that covers it. Runs are listed in runs/runs.rst.
      - The leaf-gate chain order put a synchronizer's first stage before a lockup latch (sign-off ``crossings``).
      - Stitching finds first stages by name and keeps them off lockups and chain ends; the floorplan check traces the chains for it.
      - ``floorplan-check``, sign-off ``crossings``
+
+ECO review
+----------
+
+The plan of the release 1.1 ECO (runs/eco_mute.rst) was worked through before
+its script was written. Each row gives the failing case, the fix in the
+specification or the ECO, and the check that covers it. Testbench runs are
+those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 34 22
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-1
+     - One MUTE register gating the output registers mutes the samples that are still in the pipeline when it is written, up to 17 slots before the write.
+     - A 3-bit mute pipeline beside the valid pipeline carries each slot's MUTE from stage 2 to stage 17, so the sample of slot *n* + 1 is the first that sees a write in slot *n*.
+     - MUTE checks of the patched testbench (slot boundary, consecutive writes)
+   * - ER-2
+     - Gating at stage 12, where slots without a sample are zeroed, feeds zeros into the peaking filters, so the first peaking drives after the mute is cleared come out wrong.
+     - The gate is at the output register alone, and the filters keep running while a branch is muted.
+     - MUTE checks in mid-traffic, scoreboard against the model
+   * - ER-3
+     - The sample branch clock stops 18 slots after the last sample, so the mute pipeline holds stale bits while the stream is idle.
+     - Each bit moves only with its sample on the same gated clock, and a write while the stream is idle reaches the next sample at stage 2. The stale bits travel with empty slots, whose drive is zero anyway.
+     - MUTE checks with gaps in the stream
+   * - ER-4
+     - A capture taken while a branch is muted records an observation without that branch, and an update on it fits gains that make up for the missing drive.
+     - The capture and the solver never read MUTE. The specification gives the host's rule: no update on a capture that overlaps a mute.
+     - Interface, Drive mute; MUTE write during a capture and an update
+   * - ER-5
+     - The scan flops of the kit have only QN, so a pipeline wired from QN to D holds the complement in every other stage and fails register-by-register equivalence.
+     - An inverter in front of each pipeline stage keeps the RTL's polarity.
+     - sign-off ``equiv`` and ``rtl`` of the ECO configuration
+   * - ER-6
+     - scan_clk insertion at SS is 348.8 ps, 1.2 ps inside 350 ps, so new sinks on the latest leaves would break the limit.
+     - The latest scan_clk sinks are behind the clk_obs controller. The new flops join clk_dp leaves of the register file and the valid pipeline only, and the clock-tree check prints the margin of every domain.
+     - ``check-clock-tree`` on the ECO layout
+   * - ER-7
+     - New scan flops stitched at a chain's end, or next to a flop of another root-gate branch, need a lockup latch and long wires.
+     - Each group of new flops joins its chain just ahead of the flop that it sits beside, on the same clock leaf, and takes over the link that fed that flop.
+     - ``check-scan`` and ``check-scan-enable`` on the ECO layout
+   * - ER-8
+     - The MUTE reset taken from the reset tree's root adds a long wire and a load to the net that starts every clk_dp reset path.
+     - The reset comes from the nearest leaf of the reset tree with the root's polarity.
+     - sign-off ``slack`` of the ECO configuration

@@ -54,10 +54,11 @@ legalized with the start cells locked. Positions are from the release 1.0 DEF.
 
 The scan flops have only QN, as every flop of the layout, so each pipeline
 stage needs an inverter to keep the register's polarity. The new flops join
-the scan chains right after the flop that they sit beside (DEP_SHIFT[0] for
-the MUTE register and the valid flop of each stage for the pipeline), so each
-group stays in its chain's clock-gate branch and a chain's only new wires are
-short.
+the scan chains just ahead of the flop that they sit beside (DEP_SHIFT[0] for
+the MUTE register and the valid flop of each stage for the pipeline). The
+link that fed that flop, with any hold buffers on it, now feeds the group, and
+the group's last flop feeds that flop on the same clock leaf, so each group
+stays in its chain's clock-gate branch and its new scan wires are short.
 
 Timing at the output registers: the D paths start at the stage 17 registers of
 the branch (the delay line of the carrier, the filter of the peaks) and gain
