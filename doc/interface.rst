@@ -349,7 +349,7 @@ ignored. ``rst_dp_n`` clears MUTE with the other registers.
    * - MUTE write in slot *n*, sample in slot *n* + 1
      - the sample already sees the new MUTE: a branch whose bit is set drives zero with ``tvalid`` high
    * - MUTE write in slot *n*, read of MUTE in slot *n* + 1
-     - the read returns the new value in its low byte and zero in the high byte (address 0x009B)
+     - a read of 0x009A returns the new value, and a read of 0x009B returns zero
    * - MUTE writes in slots *n* and *n* + 1
      - each sample is driven as the last write before its slot sets MUTE; no sample sees the first value, so a bit set in slot *n* and cleared in slot *n* + 1 mutes nothing
    * - MUTE write during a capture

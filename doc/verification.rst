@@ -141,6 +141,41 @@ Runs
      - Ten test sessions, each of which enters shift mode (``test_mode`` and ``scan_en`` high together), takes one capture and returns to shift and then to functional mode, with scan_clk held low throughout. A clk_dp capture gives exactly two slots (the model steps twice), and a clk_obs capture gives two observation words and no slot, with the drive and status ports unchanged. ``scan_en`` falls at a different phase of both fast clocks in each session, at least 50 ps from their edges. The first four sessions cross a sample stream with reads in flight, one with a STATUS read and one with a SWAP in the second clk_dp pulse. The other six fall inside a capture of 512 samples, after which the observation memories must hold 256 consecutive words of those sent at the edges that reach the clk_obs registers, and the reference window read back must match the model. The capture must complete within the bound of the Scoreboard section, whose upper end each clk_dp capture inside it raises by two slots and whose lower end each clk_obs capture lowers by four, because each moves one side of the crossing ahead of the other. scan_clk runs at 10 ns in functional mode, where the clock muxes must ignore it. The tester rules of the Clocking section are kept.
      -
 
+From release 1.1 the patched testbench (eco/mute.patch) runs ``config``,
+``peaks`` and ``resets`` with ``+mute``, which adds a MUTE sequence after the
+run's own checks. The model carries each slot's MUTE with its sample, so the
+scoreboard checks every muted drive as zero with ``tvalid`` high and every
+other drive as before. The twelve runs and their figures are otherwise those
+of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 15
+
+   * - Run
+     - MUTE sequence
+     - Review cases
+   * - ``config +mute``
+     - Read-back in the slot after each write (0xFFFF reads 0x07 at 0x009A and 0x00 at 0x009B, 0xFFF8 reads 0x00, a write to the odd address, reads in the slots before and after a write); the slot boundary for each branch alone and all three together, with the samples of slots *n* - 1 and *n* + 1 around the write; writes in consecutive slots (set then clear mutes nothing, clear then set, three in a row, writes alternating with samples); 120-sample stretches of each pattern with a sample in every slot and with gaps longer than 18 slots, so that the sample branch clock stops while a branch is muted; latency and throughput with all three branches muted.
+     - ER-1, ER-2, ER-3
+   * - ``resets +mute``
+     - ``rst_dp_n`` for 20 ns in a stream with all three branches muted, a MUTE write in the last ignored slot and a sample in the first accepted one, which must be driven on all branches, with MUTE reading 0 afterwards; a MUTE write in the first accepted slot, which the next sample sees.
+     - ER-1
+   * - ``peaks +mute``
+     - Peak 1 muted inside a capture with AUTO clear, after which both capture windows must match the model (the reference capture never sees MUTE); a clean capture with AUTO set and peak 2 muted through the update and the swap, after which the new tables must match the model, peak 2 must stay zero and the new gains must act once MUTE is cleared.
+     - ER-4
+
+With the model moved one slot late or early, and with each of twelve faults
+planted in a copy of the patched RTL (the pipeline tapped a stage early or
+late, the MUTE reset lost or wrong, the gate moved to the filter input, the
+valid gated too, MUTE ignored, any register write loading MUTE, a stuck write
+or pipeline bit, the peaking mute bits swapped, a wrong read-back byte), at
+least one of the three runs failed. Taking the gate's bit from stage 16
+instead of stage 17 passed every run, and cannot be seen at the ports: a slot
+that carries a sample carries no MUTE write, so stages 16 and 17 of a valid
+sample always hold the same bit. The pipeline therefore has one stage more
+than it needs.
+
 Figures
 -------
 

@@ -1,3 +1,155 @@
+diff --git a/design.json b/design.json
+index 5afae63..b114989 100644
+--- a/design.json
++++ b/design.json
+@@ -76,14 +76,14 @@
+       "+test=workload",
+       "+test=update",
+       "+test=idle",
+-      "+test=config",
++      "+test=config +mute",
+       "+test=range",
+       "+test=starved",
+       "+test=idlecap",
+-      "+test=peaks",
++      "+test=peaks +mute",
+       "+test=copy",
+       "+test=lag",
+-      "+test=resets",
++      "+test=resets +mute",
+       "+test=scan"
+     ]
+   },
+diff --git a/model/README.rst b/model/README.rst
+index 7b5d468..9bc0649 100644
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -71,8 +71,10 @@ accepts, empty slots included, and gets a ``slot_out_t``.
+      - that slot carried a sample, so every ``drv_*_tvalid`` must be high
+    * - ``drive_known``
+      - every table word used by that slot and its neighbours was written since power-up
++   * - ``mute``
++     - the MUTE bits that held in that slot, bit 0 carrier, bit 1 peak 1, bit 2 peak 2
+    * - ``car``, ``pk1``, ``pk2``
+-     - expected ``drv_*_tdata``, zero when ``drive_valid`` is low
++     - expected ``drv_*_tdata``, zero when ``drive_valid`` is low or the branch's ``mute`` bit is set
+    * - ``segment``, ``product_car``, ``product_pk1``, ``product_pk2``
+      - the segment finder's result and the branch products of that slot
+    * - ``sts_valid``, ``sts_data``
+@@ -80,6 +82,10 @@ accepts, empty slots included, and gets a ``slot_out_t``.
+    * - ``sts_known``
+      - the byte is defined (not UPDATE_CYCLES after a swap, not a table word that is unwritten or half written by an update)
+ 
++MUTE acts on the expected drives alone. The products and the peaking
++filters' history are those of an unmuted branch, and a muted drive is zero even
++where its table words are unknown.
++
+ A drive is returned one step late because a peaking drive needs the product
+ of the next slot. The design's drives for slot *n* leave in cycle *n* + 18
+ and the read response of slot *n* in cycle *n* + 8, so the testbench delays
+diff --git a/model/dse_stream_model_pkg.sv b/model/dse_stream_model_pkg.sv
+index 8af4ffc..06c0768 100644
+--- a/model/dse_stream_model_pkg.sv
++++ b/model/dse_stream_model_pkg.sv
+@@ -16,6 +16,7 @@ package dse_stream_model_pkg;
+   localparam logic [15:0] ADDR_TARGET_Q = 16'h0094;
+   localparam logic [15:0] ADDR_DEP_SHIFT = 16'h0096;
+   localparam logic [15:0] ADDR_UPDATE_CYCLES = 16'h0098;
++  localparam logic [15:0] ADDR_MUTE = 16'h009a;
+   localparam logic [15:0] ADDR_TABLE_WRITE = 16'h00c8;
+ 
+   localparam int CTRL_CAPTURE = 0;
+@@ -30,6 +31,7 @@ package dse_stream_model_pkg;
+     logic has_drive;
+     logic drive_valid;
+     logic drive_known;
++    logic [2:0] mute;
+     sample_t car;
+     sample_t pk1;
+     sample_t pk2;
+@@ -63,6 +65,7 @@ package dse_stream_model_pkg;
+     coefficients_t pk1_coef;
+     coefficients_t pk2_coef;
+     logic [63:0] stage;
++    logic [2:0] mute;
+ 
+     // status
+     logic bank;
+@@ -92,6 +95,7 @@ package dse_stream_model_pkg;
+     bit history_known [3];
+     bit previous_sample;
+     segment_t previous_segment;
++    logic [2:0] previous_mute;
+     bit started;
+ 
+     function new();
+@@ -132,6 +136,7 @@ package dse_stream_model_pkg;
+       pk1_coef = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
+       pk2_coef = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
+       stage = '0;
++      mute = '0;
+       bank = 0;
+       capturing = 0;
+       updating = 0;
+@@ -153,6 +158,7 @@ package dse_stream_model_pkg;
+       end
+       previous_sample = 0;
+       previous_segment = '0;
++      previous_mute = '0;
+       started = 0;
+     endfunction
+ 
+@@ -291,11 +297,13 @@ package dse_stream_model_pkg;
+       segment_t seg;
+       sample_t product [3];
+       bit product_known;
++      logic [2:0] slot_mute;
+ 
+       out = '0;
+       has_sample = tvalid && !tuser;
+       has_config = tvalid && tuser;
+       x = tdata[27:0];
++      slot_mute = mute;
+       seg = '0;
+       product_known = 1;
+       for (int b = 0; b < 3; b++)
+@@ -323,6 +331,12 @@ package dse_stream_model_pkg;
+           out.pk1 = peak_filter(product[1], history[0][1], history[1][1], history[2][1], pk1_coef);
+           out.pk2 = peak_filter(product[2], history[0][2], history[1][2], history[2][2], pk2_coef);
+           out.drive_known = product_known && history_known[0] && history_known[1] && history_known[2];
++
++          // a muted branch drives zero, and its filter history runs on
++          out.mute = previous_mute;
++          if (previous_mute[0]) out.car = '0;
++          if (previous_mute[1]) out.pk1 = '0;
++          if (previous_mute[2]) out.pk2 = '0;
+         end
+       end
+ 
+@@ -354,6 +368,7 @@ package dse_stream_model_pkg;
+       history_known[0] = product_known;
+       previous_sample = has_sample;
+       previous_segment = seg;
++      previous_mute = slot_mute;
+       started = 1;
+       return out;
+     endfunction
+@@ -419,6 +434,7 @@ package dse_stream_model_pkg;
+               word = update_cycles;
+               known = update_cycles_known;
+             end
++            ADDR_MUTE: word = 16'(mute);
+             default: word = '0;
+           endcase
+         end
+@@ -449,6 +465,7 @@ package dse_stream_model_pkg;
+           ADDR_TARGET_I: target_i = data;
+           ADDR_TARGET_Q: target_q = data;
+           ADDR_DEP_SHIFT: dep_shift = data[3:0];
++          ADDR_MUTE: mute = data[2:0];
+           ADDR_TABLE_WRITE: write_table(data[6:5], data[4:0]);
+           default: ;
+         endcase
 diff --git a/rtl/charleston.sv b/rtl/charleston.sv
 index bfa013d..515d47a 100644
 --- a/rtl/charleston.sv
@@ -178,3 +330,570 @@ index b5607b4..ca5c346 100644
      function automatic logic [9:0] reference_round(input logic [13:0] value);
          logic [10:0] rounded;
          rounded = 11'(({value[13], value} + 15'd8) >> 4);
+diff --git a/tb/bench_check.svh b/tb/bench_check.svh
+index 8388874..88e2cce 100644
+--- a/tb/bench_check.svh
++++ b/tb/bench_check.svh
+@@ -78,11 +78,11 @@
+     live = expect_drive_set[r] && expect_drive_epoch[r] == out_epoch[r] && out_reset_age[r] > 0;
+     if (live) out = expect_drive[r];
+     judge_zero = out_reset_age[r] > FLUSH_CYCLES;
+-    compare_branch(cycle, "carrier", live && out.drive_valid, out.car, out.drive_known,
++    compare_branch(cycle, "carrier", live && out.drive_valid, out.car, out.drive_known || out.mute[0],
+                    seen.car_valid, seen.car, judge_zero);
+-    compare_branch(cycle, "peak 1", live && out.drive_valid, out.pk1, out.drive_known,
++    compare_branch(cycle, "peak 1", live && out.drive_valid, out.pk1, out.drive_known || out.mute[1],
+                    seen.pk1_valid, seen.pk1, judge_zero);
+-    compare_branch(cycle, "peak 2", live && out.drive_valid, out.pk2, out.drive_known,
++    compare_branch(cycle, "peak 2", live && out.drive_valid, out.pk2, out.drive_known || out.mute[2],
+                    seen.pk2_valid, seen.pk2, judge_zero);
+     if (live && out.drive_valid) drives_checked++;
+     expect_drive_set[r] = 1'b0;
+diff --git a/tb/bench_mute.svh b/tb/bench_mute.svh
+new file mode 100644
+index 0000000..0c235d9
+--- /dev/null
++++ b/tb/bench_mute.svh
+@@ -0,0 +1,372 @@
++  // A sample high in the range. Every branch of the bench's images, and
++  // node 31 after rst_dp_n, gives it a drive other than zero.
++  function automatic int queue_loud_sample();
++    queue_sample(14'(setup_bp[28] + 100), 14'(-1500), 14'(3000));
++    return mark_last();
++  endfunction
++
++  function automatic void queue_checked_sample(logic [2:0] bits);
++    mute_sample_mark.push_back(queue_loud_sample());
++    mute_sample_bits.push_back(bits);
++  endfunction
++
++  function automatic void queue_mute_read(logic [15:0] address, logic [7:0] value);
++    mute_read_ticket.push_back(queue_read(address));
++    mute_read_value.push_back(value);
++  endfunction
++
++  // one sample's drives, zero on the muted branches and nonzero on the rest
++  task automatic expect_mute(int slot, logic [2:0] bits, string what);
++    port_word_t seen;
++    logic [2:0] valid;
++    logic [2:0] zero;
++    while (edge_count <= slot + 19) @(slot_tick);
++    seen = out_log[ring(slot + 18)];
++    valid = {seen.pk2_valid, seen.pk1_valid, seen.car_valid};
++    zero = {seen.pk2 == '0, seen.pk1 == '0, seen.car == '0};
++    if (!in_accepted[ring(slot)] || in_log[ring(slot)].user)
++      fail($sformatf("%s: slot %0d holds no accepted sample", what, slot));
++    if (valid !== 3'b111 || zero !== bits)
++      fail($sformatf("%s: sample of slot %0d left with tvalid %b and zero tdata %b, expected 111 and %b",
++                     what, slot, valid, zero, bits));
++  endtask
++
++  // the loud samples and reads queued so far
++  task automatic check_mute_queue(string what);
++    int slot;
++    logic [7:0] data;
++    foreach (mute_sample_mark[n]) begin
++      slot_of(mute_sample_mark[n], slot);
++      expect_mute(slot, mute_sample_bits[n], what);
++    end
++    foreach (mute_read_ticket[n]) begin
++      wait_response(mute_read_ticket[n], data);
++      if (data !== mute_read_value[n])
++        fail($sformatf("%s: read of %h in slot %0d gave %h, expected %h", what,
++                       in_log[ring(request_slot[mute_read_ticket[n]])].data[31:16],
++                       request_slot[mute_read_ticket[n]], data, mute_read_value[n]));
++    end
++    mute_sample_mark = {};
++    mute_sample_bits = {};
++    mute_read_ticket = {};
++    mute_read_value = {};
++  endtask
++
++  // the samples of slots from up to to, with tvalid high and the muted
++  // branches at zero
++  task automatic check_muted_stretch(int from, int to, logic [2:0] bits, string what);
++    port_word_t seen;
++    logic [2:0] valid;
++    logic [2:0] live;
++    logic [2:0] active;
++    int samples;
++    while (edge_count <= to + 19) @(slot_tick);
++    samples = 0;
++    active = '0;
++    for (int p = from; p < to; p++) begin
++      if (!in_accepted[ring(p)] || !in_log[ring(p)].valid || in_log[ring(p)].user) continue;
++      seen = out_log[ring(p + 18)];
++      valid = {seen.pk2_valid, seen.pk1_valid, seen.car_valid};
++      live = {seen.pk2 != '0, seen.pk1 != '0, seen.car != '0};
++      if (valid !== 3'b111 || (live & bits) !== 3'b000)
++        fail($sformatf("%s: sample of slot %0d left with tvalid %b and tdata %s %s %s under MUTE %b", what, p,
++                       valid, drive_text(seen.car), drive_text(seen.pk1), drive_text(seen.pk2), bits));
++      active |= live;
++      samples++;
++    end
++    if (samples == 0) fail($sformatf("%s: no sample in slots %0d to %0d", what, from, to - 1));
++    note($sformatf("%s: MUTE %b over %0d samples of slots %0d to %0d, branches with drive %b",
++                   what, bits, samples, from, to - 1, active));
++  endtask
++
++  // register read back in the next slot
++  task automatic mute_register();
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_mute_read(ADDR_MUTE, 8'h00);
++    queue_mute_read(ADDR_MUTE + 16'd1, 8'h00);
++    queue_write(ADDR_MUTE, 16'hffff);
++    queue_mute_read(ADDR_MUTE, 8'h07);
++    queue_mute_read(ADDR_MUTE + 16'd1, 8'h00);
++    queue_write(ADDR_MUTE + 16'd1, 16'h0005);
++    queue_mute_read(ADDR_MUTE, 8'h05);
++    queue_write(ADDR_MUTE, 16'hfff8);
++    queue_mute_read(ADDR_MUTE, 8'h00);
++    queue_mute_read(ADDR_MUTE + 16'd1, 8'h00);
++
++    // reads on either side of a write, and after writes in a row
++    queue_write(ADDR_MUTE, 16'h0003);
++    queue_mute_read(ADDR_MUTE, 8'h03);
++    queue_write(ADDR_MUTE, 16'h0006);
++    queue_mute_read(ADDR_MUTE, 8'h06);
++    queue_write(ADDR_MUTE, 16'h0001);
++    queue_write(ADDR_MUTE, 16'h0002);
++    queue_mute_read(ADDR_MUTE, 8'h02);
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_mute_read(ADDR_MUTE, 8'h00);
++    check_mute_queue("MUTE register");
++  endtask
++
++  // a write between two samples, for each branch alone and all three
++  task automatic mute_boundaries();
++    logic [2:0] patterns [4];
++    patterns = '{3'b001, 3'b010, 3'b100, 3'b111};
++    foreach (patterns[n]) begin
++      repeat (3) queue_checked_sample(3'b000);
++      queue_write(ADDR_MUTE, 16'(patterns[n]));
++      repeat (4) queue_checked_sample(patterns[n]);
++      queue_write(ADDR_MUTE, 16'h0000);
++      repeat (2) queue_checked_sample(3'b000);
++      queue_empty(2);
++    end
++    check_mute_queue("MUTE boundary");
++  endtask
++
++  // writes in consecutive slots, and reads next to them
++  task automatic mute_consecutive();
++    queue_checked_sample(3'b000);
++    queue_write(ADDR_MUTE, 16'h0007);
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_checked_sample(3'b000);
++
++    queue_write(ADDR_MUTE, 16'h0003);
++    queue_checked_sample(3'b011);
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_write(ADDR_MUTE, 16'h0006);
++    queue_checked_sample(3'b110);
++
++    queue_write(ADDR_MUTE, 16'h0001);
++    queue_write(ADDR_MUTE, 16'h0002);
++    queue_write(ADDR_MUTE, 16'h0004);
++    queue_checked_sample(3'b100);
++
++    // a write in every other slot
++    for (int n = 1; n < 8; n++) begin
++      queue_write(ADDR_MUTE, 16'(n));
++      queue_checked_sample(3'(n));
++    end
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_checked_sample(3'b000);
++
++    // write, read, sample
++    queue_write(ADDR_MUTE, 16'h0005);
++    queue_mute_read(ADDR_MUTE, 8'h05);
++    queue_checked_sample(3'b101);
++    queue_write(ADDR_MUTE, 16'h0002);
++    queue_mute_read(ADDR_MUTE, 8'h02);
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_mute_read(ADDR_MUTE, 8'h00);
++    queue_checked_sample(3'b000);
++    queue_empty(2);
++    check_mute_queue("MUTE in consecutive slots");
++  endtask
++
++  // Each pattern holds from the slot after its write to the next write,
++  // with a sample in every slot or with gaps. Some gaps outlast the
++  // pipeline, so the sample clock stops and restarts under MUTE.
++  task automatic mute_stretches(bit gaps);
++    logic [2:0] patterns [6];
++    int marks [6];
++    int slots [6];
++    string what;
++    patterns = '{3'b001, 3'b010, 3'b100, 3'b111, 3'b101, 3'b000};
++    what = gaps ? "MUTE with gaps" : "MUTE in a full stream";
++    stream_on = 1'b0;
++    drain();
++    foreach (patterns[n]) begin
++      queue_write(ADDR_MUTE, 16'(patterns[n]));
++      marks[n] = mark_last();
++      if (gaps && n % 2 == 1) queue_empty(24);
++      for (int k = 0; k < 120; k++) begin
++        if (gaps && $urandom_range(2) == 0) queue_empty($urandom_range(3, 1));
++        queue_tone_sample();
++      end
++      if (gaps && n % 2 == 0) queue_empty(24);
++    end
++    queue_empty(2);
++    foreach (marks[n]) slot_of(marks[n], slots[n]);
++    drain();
++    for (int n = 0; n < 5; n++) check_muted_stretch(slots[n] + 1, slots[n + 1], patterns[n], what);
++    check_muted_stretch(slots[5] + 1, edge_count, 3'b000, what);
++  endtask
++
++  // latency and rate with every branch muted
++  task automatic mute_figures();
++    int latency;
++    longint rate;
++    write_register(ADDR_MUTE, 16'h0007);
++    measure_latency(latency);
++    stream_on = 1'b1;
++    wait_slots(30);
++    measure_rate(2000, rate);
++    stream_on = 1'b0;
++    drain();
++    write_register(ADDR_MUTE, 16'h0000);
++    note($sformatf("all branches muted: drive latency %0d cycles, %0d drives per 1,000 cycles", latency, rate));
++    if (latency != 18) fail($sformatf("drive latency %0d cycles with MUTE set", latency));
++    if (rate != 1000) fail($sformatf("%0d drives per 1,000 cycles with MUTE set", rate));
++  endtask
++
++  task automatic mute_config();
++    start_tones(2900.0);
++    stream_shape = SHAPE_LEVELS;
++    mute_register();
++    mute_boundaries();
++    mute_consecutive();
++    mute_stretches(1'b0);
++    mute_stretches(1'b1);
++    mute_figures();
++    stream_shape = SHAPE_TONES;
++  endtask
++
++  // rst_dp_n for 20 ns in mid-traffic. The caller then queues its words and
++  // releases the reset. The first word is sampled at the ignored edge, and
++  // the second fills the first accepted slot.
++  task automatic assert_reset_in_traffic(output int slot);
++    @(slot_tick);
++    #(dp_period_ns / 4.0);
++    slot = edge_count;
++    drive_reset_dp(1'b0);
++    #(20.0 - 2.0 * dp_period_ns);
++    stream_on = 1'b0;
++    #(2.0 * dp_period_ns);
++    queued_slots.delete();
++    queued_sequence.delete();
++    queued_mark.delete();
++  endtask
++
++  // the slot of the first word after the release is ignored and the next
++  // one accepted
++  task automatic expect_first_accepted(int mark);
++    int slot;
++    slot_of(mark, slot);
++    if (in_accepted[ring(slot)] || !in_accepted[ring(slot + 1)])
++      fail($sformatf("slots %0d and %0d after rst_dp_n: accepted %0b and %0b, expected 0 and 1", slot,
++                     slot + 1, in_accepted[ring(slot)], in_accepted[ring(slot + 1)]));
++  endtask
++
++  task automatic mute_resets();
++    int mark;
++    int release_mark;
++    int slot;
++    int reset_slot;
++    restore_setup();
++    setup_tables(0, 1);
++    start_tones(2900.0);
++    stream_shape = SHAPE_LEVELS;
++
++    // rst_dp_n in a muted stream, a lost write in the ignored slot and a
++    // sample in the first accepted one
++    stream_on = 1'b1;
++    wait_slots(40);
++    queue_write(ADDR_MUTE, 16'h0007);
++    mark = mark_last();
++    wait_slots(100);
++    slot_of(mark, slot);
++    assert_reset_in_traffic(reset_slot);
++    queue_write(ADDR_MUTE, 16'h0007);
++    release_mark = mark_last();
++    queue_checked_sample(3'b000);
++    queue_checked_sample(3'b000);
++    queue_mute_read(ADDR_MUTE, 8'h00);
++    drive_reset_dp(1'b1);
++
++    // samples within 18 slots of the reset lose their drives
++    check_muted_stretch(slot + 1, reset_slot - 19, 3'b111, "MUTE before rst_dp_n");
++    check_mute_queue("first sample after rst_dp_n");
++    expect_first_accepted(release_mark);
++    stream_on = 1'b1;
++    wait_slots(100);
++    stream_on = 1'b0;
++    drain();
++    slot_of(release_mark, slot);
++    check_muted_stretch(slot + 1, edge_count, 3'b000, "stream after rst_dp_n");
++
++    // a write in the first accepted slot is taken
++    write_register(ADDR_MUTE, 16'h0005);
++    stream_on = 1'b1;
++    wait_slots(60);
++    assert_reset_in_traffic(reset_slot);
++    release_mark = queue_loud_sample();
++    queue_write(ADDR_MUTE, 16'h0003);
++    queue_checked_sample(3'b011);
++    queue_mute_read(ADDR_MUTE, 8'h03);
++    queue_checked_sample(3'b011);
++    queue_write(ADDR_MUTE, 16'h0000);
++    queue_checked_sample(3'b000);
++    drive_reset_dp(1'b1);
++    check_mute_queue("MUTE write in the first slot after rst_dp_n");
++    expect_first_accepted(release_mark);
++    restore_setup();
++    stream_shape = SHAPE_TONES;
++  endtask
++
++  // Peak 1 is muted within a capture that no update uses, as the host must
++  // keep it, and peak 2 during the update of a clean capture, so that the
++  // carrier still places the swap. The model never sees MUTE, so it judges
++  // both capture windows, the update and the new tables.
++  task automatic mute_update();
++    int trigger;
++    int done;
++    int clear;
++    int mark;
++    int muted;
++    int cycles;
++    logic [15:0] status;
++    image_t previous;
++    image_t after;
++    window_t window;
++    window_t reference_words;
++
++    read_status(status);
++    read_table_image(status[ST_BANK], previous);
++    stream_shape = SHAPE_LEVELS;
++    stream_on = 1'b1;
++    wait_slots(200);
++
++    // capture without AUTO, both windows read back
++    capture(16'h0000, 1, trigger, done, 200, 3'b010);
++    load_capture(done, window);
++    read_reference_window(reference_words);
++    release_hold();
++    queue_write(ADDR_MUTE, 16'h0000);
++    clear = mark_last();
++    drain();
++    slot_of(clear, clear);
++    check_muted_stretch(trigger + 201, clear, 3'b010, "MUTE in a capture");
++
++    // a clean capture, and MUTE written while its update runs
++    stream_on = 1'b1;
++    wait_slots(100);
++    capture(AUTO, 1, trigger, done);
++    stream_on = 1'b1;
++    wait_slots(2000);
++    queue_write(ADDR_MUTE, 16'h0004);
++    mark = mark_last();
++    follow_update(done, previous, after, cycles);
++    note($sformatf("update under MUTE: swap %0d cycles after the capture", cycles));
++
++    // still muted after the swap, then the new gains on peak 2
++    stream_on = 1'b1;
++    wait_slots(200);
++    stream_on = 1'b0;
++    queue_write(ADDR_MUTE, 16'h0000);
++    clear = mark_last();
++    queue_checked_sample(3'b000);
++    queue_checked_sample(3'b000);
++    drain();
++    slot_of(mark, muted);
++    slot_of(clear, clear);
++    if (muted >= done + cycles) fail($sformatf("MUTE write of slot %0d came after the swap", muted));
++    check_muted_stretch(muted + 1, clear, 3'b100, "MUTE in an update and after its swap");
++    check_mute_queue("MUTE cleared after an update");
++    stream_shape = SHAPE_TONES;
++  endtask
++
++  task automatic run_mute(string name);
++    case (name)
++      "config": mute_config();
++      "resets": mute_resets();
++      "peaks": mute_update();
++      default: fail($sformatf("no MUTE sequence in run %s", name));
++    endcase
++  endtask
+diff --git a/tb/bench_runs.svh b/tb/bench_runs.svh
+index 1059332..b4952a1 100644
+--- a/tb/bench_runs.svh
++++ b/tb/bench_runs.svh
+@@ -59,8 +59,10 @@
+   endtask
+ 
+   // fill 0 keeps the capture empty, 1 fills it with samples, 2 leaves the
+-  // lag search window (the first 128 slots) empty
+-  task automatic capture(logic [15:0] bits, int fill, output int trigger, output int done);
++  // lag search window (the first 128 slots) empty. With fill 1 a MUTE
++  // write can take the place of a sample.
++  task automatic capture(logic [15:0] bits, int fill, output int trigger, output int done,
++                         input int mute_slot = -1, input logic [2:0] mute_bits = 3'b000);
+     int mark;
+     logic [7:0] status;
+     stream_on = 1'b0;
+@@ -68,7 +70,11 @@
+     check_hold = edge_count + 500;
+     queue_write(ADDR_CTRL, CAPTURE | bits);
+     mark = mark_last();
+-    if (fill == 1) queue_tones(512);
++    if (fill == 1 && mute_slot >= 0) begin
++      queue_tones(mute_slot - 1);
++      queue_write(ADDR_MUTE, 16'(mute_bits));
++      queue_tones(512 - mute_slot);
++    end else if (fill == 1) queue_tones(512);
+     else if (fill == 2) begin
+       queue_empty(128);
+       queue_tones(384);
+@@ -401,10 +407,14 @@
+   task automatic adapt(image_t previous, output image_t after, output int cycles);
+     int trigger;
+     int done;
++    capture(AUTO, 1, trigger, done);
++    follow_update(done, previous, after, cycles);
++  endtask
++
++  task automatic follow_update(int done, image_t previous, output image_t after, output int cycles);
+     int stream_end;
+     int swap;
+     logic [15:0] status;
+-    capture(AUTO, 1, trigger, done);
+     stream_on = 1'b1;
+     wait_slots(9000);
+     status = 16'h0004;
+diff --git a/tb/bench_state.svh b/tb/bench_state.svh
+index 805494c..3152455 100644
+--- a/tb/bench_state.svh
++++ b/tb/bench_state.svh
+@@ -192,6 +192,13 @@
+   // Keep the stream full while a run waits: top the queue up every slot.
+   bit stream_on = 1'b0;
+ 
++  // MUTE checks, each loud sample with the bits it must see and each read
++  // with the byte it must return
++  int mute_sample_mark [$];
++  logic [2:0] mute_sample_bits [$];
++  int mute_read_ticket [$];
++  logic [7:0] mute_read_value [$];
++
+   // common steps
+ 
+   int lag_nominal = 15;
+diff --git a/tb/charleston_tb.sv b/tb/charleston_tb.sv
+index 9b4697f..426d586 100644
+--- a/tb/charleston_tb.sv
++++ b/tb/charleston_tb.sv
+@@ -72,6 +72,7 @@ module charleston_tb;
+     `include "bench_host.svh"
+     `include "bench_stimulus.svh"
+     `include "bench_runs.svh"
++    `include "bench_mute.svh"
+     `include "bench_test_modes.svh"
+   endclass
+ 
+@@ -99,6 +100,7 @@ module charleston_tb;
+       "scan": steps.run_scan();
+       default: steps.fail($sformatf("unknown run %s", test_name));
+     endcase
++    if ($test$plusargs("mute")) steps.run_mute(test_name);
+     steps.finish_run();
+   end
+ 
+diff --git a/tests/model/dse_model_test.sv b/tests/model/dse_model_test.sv
+index 8e83ebb..a5f7c56 100644
+--- a/tests/model/dse_model_test.sv
++++ b/tests/model/dse_model_test.sv
+@@ -222,6 +222,73 @@ module dse_model_test;
+     check("no swap after an abandoned update", stream.bank, 1);
+   endtask
+ 
++  // drive mute, with the tables of the stream test
++
++  task automatic test_mute();
++    slot_out_t out;
++    stream = new();
++
++    for (int k = 0; k < NODES; k++) begin
++      out = config_write(16'(2 * k), 16'(512 * k));
++      out = config_write(16'(16'h0040 + 2 * k), (k < 31) ? 16'd128 : 16'd0);
++    end
++    stage_and_write(0, 2, make_word(16384, 0, 256, -512));
++    stage_and_write(1, 2, make_word(8192, 0, 0, 0));
++    stage_and_write(2, 2, make_word(0, 4096, 0, 0));
++    out = config_write(16'h0080, 16'h0008);
++
++    out = config_write(16'h009a, 16'hfffd);
++    out = config_read(16'h009a);
++    check("MUTE keeps bits 2:0", out.sts_data, 8'h05);
++    out = config_read(16'h009b);
++    check("MUTE high byte", out.sts_data, 8'h00);
++    out = sample_slot(1124, 1000, -500);
++    out = empty_slot();
++    check("muted carrier", out.car, 0);
++    check("peak 1 with carrier and peak 2 muted", out.pk1.i, 500);
++    check("muted peak 2", out.pk2, 0);
++    check("muted drive keeps its valid", out.drive_valid, 1);
++    check("muted drive carries its MUTE bits", out.mute, 3'b101);
++    check("muted carrier product", out.product_car.i, 1000);
++
++    // slot before the write and slot after it
++    out = sample_slot(1124, 1000, -500);
++    out = config_write(16'h009b, 16'h0000);
++    check("sample before the clearing write", out.car, 0);
++    out = sample_slot(1124, 1000, -500);
++    out = empty_slot();
++    check("sample after the clearing write I", out.car.i, 1000);
++    check("sample after the clearing write, peak 2 Q", out.pk2.q, 250);
++
++    out = config_write(16'h009a, 16'h0007);
++    out = config_write(16'h009a, 16'h0000);
++    out = sample_slot(1124, 1000, -500);
++    out = empty_slot();
++    check("set and cleared in consecutive slots", out.mute, 3'b000);
++    check("set and cleared in consecutive slots, carrier", out.car.i, 1000);
++
++    // the filter of a muted branch runs on
++    out = config_write(16'h00a0, 16'hfc00);
++    out = config_write(16'h00a2, 16'd9216);
++    out = config_write(16'h00a4, 16'd9216);
++    out = config_write(16'h00a6, 16'hfc00);
++    out = config_write(16'h009a, 16'h0002);
++    out = sample_slot(1124, 1000, -500);
++    out = sample_slot(1124, 1000, -500);
++    check("first muted peak 1", out.pk1, 0);
++    out = config_write(16'h009a, 16'h0000);
++    check("second muted peak 1", out.pk1, 0);
++    out = sample_slot(1124, 1000, -500);
++    out = empty_slot();
++    check("peak 1 after the mute sees the muted product I", out.pk1.i, 250);
++    check("peak 1 after the mute sees the muted product Q", out.pk1.q, -125);
++
++    out = config_write(16'h009a, 16'h0004);
++    stream.reset();
++    out = config_read(16'h009a);
++    check("MUTE after rst_dp_n", out.sts_data, 0);
++  endtask
++
+   // amplifier stand-in
+ 
+   task automatic test_pa();
+@@ -603,6 +670,7 @@ module dse_model_test;
+   initial begin
+     test_live_path();
+     test_stream();
++    test_mute();
+     test_pa();
+     test_solver_steps();
+     test_case_4_rising_reference();
