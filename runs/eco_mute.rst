@@ -84,3 +84,74 @@ the sign-off run decides.
    * - nets rerouted
      - 206 new nets and about 170 start nets (slot, address, reset, clock and scan enable leaves, D nets of the gated registers, and the scan links)
      - at most 400
+
+Layout run
+----------
+
+``make mute-final`` ran eco/mute.tcl on the release 1.0 database (the hold
+ECO's 7_eco.odb, the same layout as signoff-5) with eight threads in about
+three minutes, most of it the two extractions and the detailed route of the
+touched nets. The log's summary::
+
+    mute: 206 cells added, 206 nets added, 367 nets to route
+    mute: repair added 0 cells
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Every query matched what it should, no start cell moved (the script compares
+every start cell's place and orientation after legalization and stops on a
+difference), and the repair of the new cells and nets, with every start cell
+and net held, found no setup or hold violation. The first version of the
+script named each gate's output net as the gate itself, which the sign-off
+command's netlist reader refused (a cell and a net of one name); the nets of
+gate outputs now end in ``_y``.
+
+Worst slack into each group of pins, from the flow's constraints and a fresh
+extraction of the layout before and after (setup at the slow corner, hold at
+the fast one, ps). The sign-off run gives the figures that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - carrier output registers, D
+     - 413.4
+     - 370.8
+     - 22.3
+     - 35.8
+   * - peak 1 output registers, D
+     - 386.6
+     - 346.0
+     - 23.2
+     - 37.9
+   * - peak 2 output registers, D
+     - 526.6
+     - 474.2
+     - 27.8
+     - 44.5
+   * - read byte registers 2:0, D
+     - 108.8
+     - 54.6
+     - 66.4
+     - 50.9
+   * - new flops, D
+     -
+     - 461.6
+     -
+     - 10.3
+   * - scan links into the flops beside the new groups, SI
+     -
+     - 736.7
+     -
+     - 15.4
+
+The AND at each output register adds about 40 ps to paths that had more than
+380 ps to spare, and adds as much to hold. The read byte lost 54 ps: the AO21
+adds 38 ps and the extra load on the address registers 11 ps, on a path that
+keeps 54.6 ps. The worst slack of the whole layout stays where it was
+(clk_dp setup +27.5 ps, scan_clk hold +7.2 ps in the flow's view); clk_dp hold
+falls from +11.2 to +10.3 ps, on the mute pipeline's stage 3 to stage 4.
