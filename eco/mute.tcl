@@ -450,6 +450,9 @@ dict for {name flag} $touched_nets {
   incr rerouted
 }
 puts "mute: [llength $added_insts] cells added, [llength $added_nets] nets added, $rerouted nets to route"
+set listing [open $report_dir/touched_nets.txt w]
+puts $listing [join [lsort [lmap name [dict keys $touched_nets] { plain $name }]] "\n"]
+close $listing
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 set route_args [list -output_drc $report_dir/drc.rpt -droute_end_iter 64 -verbose 1]
