@@ -14,10 +14,10 @@ CHECK_SPEF_FF ?= build/signoff/charleston/parasitics/FF.spef
 
 CHECK_CELLS := $(CHECK_WORK)/cells/cells.v
 CHECK_NETLIST := $(CHECK_WORK)/netlist/charleston.v
-CHECK_MACRO_MODELS := $(wildcard sim/macros/*.v)
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_BENCH := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join(b.get("files") or []))')
-CHECK_BENCH_INCLUDES := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"] or {}; print(" ".join("-I" + d for d in (b.get("inc") or [])))')
+CHECK_MACRO_MODELS := $(wildcard $(SOURCE_PREFIX)sim/macros/*.v)
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CHECK_BENCH := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"] or {}; print(" ".join(b.get("files") or []))')
+CHECK_BENCH_INCLUDES := $(shell python3 -c 'import json; b = json.load(open("$(DESIGN_JSON)"))["bench"] or {}; print(" ".join("-I" + d for d in (b.get("inc") or [])))')
 
 # The simulator is four-state and runs netlists without specify delays.
 CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify --threads 4 --seed 1 -v $(CHECK_CELLS) $(CHECK_MACRO_MODELS)
@@ -58,7 +58,7 @@ check-vt-share:
 # four-state run of the RTL through each reset
 check-xprop: $(CHECK_CELLS)
 	mkdir -p $(CHECK_WORK)/xprop
-	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_MACRO_MODELS) -v $(CHECK_CELLS) tb/xprop_tb.sv --top xprop_tb \
+	$(CHECK_SIM) $(CHECK_RTL) $(CHECK_MACRO_MODELS) -v $(CHECK_CELLS) $(SOURCE_PREFIX)tb/xprop_tb.sv --top xprop_tb \
 	  --threads 1 --seed 1 > $(CHECK_WORK)/xprop/xprop.log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|[0-9]+ passed|ERROR|[0-9.]+ ns)' $(CHECK_WORK)/xprop/xprop.log; \
 	  tail -n 1 $(CHECK_WORK)/xprop/xprop.log | grep -q '^1 passed, 0 failed$$' && test $$status -eq 0
@@ -111,7 +111,7 @@ CHECK_SIM_BENCH = $(CHECK_SIM_NETLIST) $(CHECK_BENCH_INCLUDES) $(CHECK_BENCH) $(
 define check-activity
 $(CHECK_POWER)/$(1).log: $(CHECK_CELLS) $(CHECK_NETLIST)
 	mkdir -p $(CHECK_POWER)
-	@test -n "$(CHECK_BENCH)" || { echo "design.json names no testbench"; exit 1; }
+	@test -n "$(CHECK_BENCH)" || { echo "$(DESIGN_JSON) names no testbench"; exit 1; }
 	$(CHECK_SIM_BENCH) +test=$(1) > $$@ 2>&1 || { tail -n 5 $$@; exit 1; }
 
 $(CHECK_POWER)/$(1).saif: $(CHECK_POWER)/$(1).log

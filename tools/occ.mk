@@ -1,7 +1,7 @@
 # clock controller testbench (make occ-sim OCC_SEED=N)
 
 OCC_SEED ?= 1
-OCC_BUILD := build/occ
+OCC_BUILD ?= build/occ
 OCC_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OCC_SOURCES := \
 	rtl/dse_clock_gate.sv \
@@ -59,7 +59,7 @@ define occ-routed-corner
 	  > $(OCC_ROUTED)/$(1)/sdf.log 2>&1 || { tail -n 5 $(OCC_ROUTED)/$(1)/sdf.log; exit 1; }
 	python3 scripts/occ_cut.py $(OCC_ROUTED)/$(1)/final.v $(OCC_ROUTED)/$(1)/final.sdf $(OCC_CELLS) \
 	  $(OCC_ROUTED)/$(1)/$(2) $(3)
-	poppy sim tb/occ_routed_tb.sv $(OCC_ROUTED)/$(1)/$(2)/occ_netlist.v -v $(OCC_ROUTED)/$(1)/$(2)/occ_cells.v \
+	poppy sim $(SOURCE_PREFIX)tb/occ_routed_tb.sv $(OCC_ROUTED)/$(1)/$(2)/occ_netlist.v -v $(OCC_ROUTED)/$(1)/$(2)/occ_cells.v \
 	  +incdir+$(OCC_ROUTED)/$(1)/$(2) --top occ_routed_tb --timescale-override 1ns/1fs --threads 1 --build-threads 4 \
 	  --seed $(OCC_SEED) +seed=$(OCC_SEED) +sdf=$(OCC_ROUTED)/$(1)/$(2)/occ_netlist.sdf +sdf_mtm=$(OCC_MTM_$(1)) \
 	  > $(OCC_ROUTED)/$(1)/$(2)/sim.log 2>&1; \

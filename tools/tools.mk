@@ -16,10 +16,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-# sources, from design.json once it exists
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+# Sources, from the design file once it exists. A patched copy of the
+# sources (the ECO's) gives its own design file and its folder as prefix.
+DESIGN_JSON ?= design.json
+SOURCE_PREFIX ?=
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
 else
 RTL_FILES := $(filter-out %_tb.sv,$(wildcard rtl/*.sv))
 RTL_INCLUDES :=
