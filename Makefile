@@ -14,11 +14,13 @@ SIGNOFF_ARGS ?= --record
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/mute.mk
 include tools/occ.mk
 include tools/checks.mk
 include views.mk
 
 .PHONY: all ci lock-check bench bench-quick model-test early floorplan-check place route final signoff clean
+.PHONY: mute-src mute-synth mute-bench mute-checks mute-layout signoff-release
 
 all: views
 
@@ -48,7 +50,7 @@ place: layout-place
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss; the last line counts them. A step whose name is a key of
 # signoff/pending is still run and printed, and counts as open, not failed.
-CI_STEPS := bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
+CI_STEPS := bench mute-bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -61,16 +63,90 @@ ci:
 	echo "open: $$open"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the whole sign-off from a clean checkout: layout to GDS, the hand-off
-# views (which the sign-off compares with the committed ones), then the
-# sign-off command and the project's own checks
+# Release 1.1 is release 1.0's layout with the MUTE ECO. Its sources are a
+# copy of the project's with eco/mute.patch applied, and its own design file
+# points the synthesis, the checks and the sign-off command into that copy.
+MUTE_DIR := build/mute
+MUTE_SOURCES := $(MUTE_DIR)/src
+MUTE_DESIGN := $(MUTE_DIR)/design.json
+MUTE_PATCH := eco/mute.patch
+MUTE_COPIED := rtl model tb tests sim doc design.json
+MUTE_CONFIG := signoff/charleston_mute.toml
+MUTE_LAYOUT ?= $(MUTE_DIR)/flow
+MUTE_PARASITICS ?= build/signoff/charleston_mute/parasitics
+
+# patched sources
+$(MUTE_DIR)/src.sha256: tools-always
+	$(call content-stamp,$(MUTE_PATCH) $(sort $(shell find $(MUTE_COPIED) -type f)),"$(MUTE_COPIED)")
+
+$(MUTE_DESIGN): $(MUTE_DIR)/src.sha256 scripts/patched_sources.py
+	python3 scripts/patched_sources.py $(MUTE_PATCH) $(MUTE_SOURCES) $@ $(MUTE_COPIED)
+
+mute-src: $(MUTE_DESIGN)
+
+MUTE_SETTINGS := DESIGN_JSON=$(MUTE_DESIGN) SOURCE_PREFIX=$(MUTE_SOURCES)/
+
+mute-synth: mute-src
+	$(MAKE) --no-print-directory $(MUTE_SETTINGS) SYNTH_DIR=$(MUTE_DIR)/synth synth
+
+mute-bench: mute-src
+	$(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/mute-bench
+
+# own checks of the ECO layout, with the parasitics of its sign-off run
+MUTE_CHECK_SETTINGS = $(MUTE_SETTINGS) CHECK_WORK=$(MUTE_DIR)/checks OCC_BUILD=$(MUTE_DIR)/occ \
+  CHECK_DEF=$(MUTE_LAYOUT)/final.def CHECK_SPEF_SS=$(MUTE_PARASITICS)/SS.spef CHECK_SPEF_FF=$(MUTE_PARASITICS)/FF.spef \
+  OCC_DEF=$(MUTE_LAYOUT)/final.def OCC_SPEF_SS=$(MUTE_PARASITICS)/SS.spef OCC_SPEF_FF=$(MUTE_PARASITICS)/FF.spef
+
+mute-checks: mute-src
+	$(MAKE) --no-print-directory $(MUTE_CHECK_SETTINGS) checks
+
+# The whole sign-off from a clean checkout: release 1.0's layout, then both
+# releases side by side, each with its own log. Every part runs even when an
+# earlier one failed, except where the ECO layout could not be built.
+#
+# The two sign-off runs never overlap: one run holds up to 32 GB, most of it
+# in the command's own process, which fewer jobs do not shrink. The ECO's
+# layout and views are built during release 1.0's run, the views with fewer
+# extraction jobs and timing sessions to stay within the memory. The ECO's
+# own checks take their parasitics from the views' extraction, which is the
+# sign-off command's extraction of the same layout, so they run beside the
+# ECO's sign-off run together with release 1.0's own checks.
+MUTE_EXTRACTION_JOBS ?= 3
+MUTE_VIEWS_SESSIONS ?= 2
+MUTE_VIEWS_PARASITICS := $(MUTE_DIR)/views/extraction/parasitics
+
 signoff: final
+	mkdir -p build/signoff
+	@echo "release 1.0 logs to build/signoff/charleston.log, release 1.1 to build/signoff/charleston_mute.log"
+	@release=build/signoff/charleston.log; mute=build/signoff/charleston_mute.log; status=0; \
+	{ $(MAKE) --no-print-directory mute-layout || exit 3; \
+	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) mute-views || exit 1; \
+	} > $$mute 2>&1 & prepare=$$!; \
+	$(MAKE) --no-print-directory signoff-release > $$release 2>&1 || status=1; \
+	$(MAKE) --no-print-directory checks >> $$release 2>&1 & checks=$$!; \
+	wait $$prepare; prepared=$$?; mute_checks=; \
+	if [ $$prepared -eq 3 ]; then \
+	  echo "the ECO layout was not built, so release 1.1 was not judged" >> $$mute; status=1; \
+	else \
+	  test $$prepared -eq 0 || status=1; \
+	  $(MAKE) --no-print-directory MUTE_PARASITICS=$(MUTE_VIEWS_PARASITICS) mute-checks > $$mute.checks 2>&1 & mute_checks=$$!; \
+	  $(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >> $$mute 2>&1 || status=1; \
+	fi; \
+	wait $$checks || status=1; \
+	if [ -n "$$mute_checks" ]; then wait $$mute_checks || status=1; cat $$mute.checks >> $$mute; fi; \
+	echo "== release 1.0"; cat $$release; echo "== release 1.1"; cat $$mute; \
+	if [ $$status -eq 0 ]; then echo "signoff: both releases passed"; else echo "signoff: FAILED"; fi; exit $$status
+
+signoff-release:
 	python3 scripts/bump_sources.py build/flow/final.def build/flow/bumps.toml
 	cmp -s build/flow/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml is stale: copy build/flow/bumps.toml"; exit 1; }
-	status=0; \
-	  $(MAKE) --no-print-directory -j $(VIEWS_SESSIONS) views-files || status=1; \
-	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+mute-layout:
+	$(MAKE) --no-print-directory mute-synth
+	$(MAKE) --no-print-directory mute-final
+	python3 scripts/bump_sources.py $(MUTE_LAYOUT)/final.def $(MUTE_LAYOUT)/bumps.toml
+	cmp -s $(MUTE_LAYOUT)/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not fit the ECO layout"; exit 1; }
 
 clean:
 	rm -rf build/*

@@ -6,6 +6,7 @@ export FLOW_HOME
 SIGNOFF ?= signoff
 CONFIG ?= signoff/charleston.toml
 SIGNOFF_JOBS ?= 8
+VIEWS_CONFIG ?= $(CONFIG)
 
 VIEWS_DIR ?= build/views
 VIEWS_DEF ?= build/flow/final.def
@@ -31,7 +32,7 @@ VIEWS_SMALL = $(VIEWS_DIR)/charleston.lef $(VIEWS_SDC) $(VIEWS_LIB)
 VIEWS_LARGE = $(VIEWS_DIR)/charleston.gds $(VIEWS_DIR)/charleston.v $(VIEWS_DIR)/charleston_physical.v \
   $(VIEWS_DIR)/charleston_SS.spef $(VIEWS_DIR)/charleston_FF.spef
 
-.PHONY: views views-files views-check views-figures views-update
+.PHONY: views views-files views-check views-figures views-update mute-views mute-views-check mute-views-update
 
 # at most VIEWS_SESSIONS timing sessions at once, each a few GB
 views:
@@ -47,7 +48,7 @@ $(VIEWS_DEF) $(VIEWS_GDS):
 # alone in a folder of its own, so that the views can be built, and then
 # compared by the full sign-off run, from one layout.
 $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) &: $(VIEWS_DEF) $(VIEWS_GDS)
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(VIEWS_EXTRACTION)
+	$(SIGNOFF) run $(VIEWS_CONFIG) -j $(SIGNOFF_JOBS) --only parasitics --out $(VIEWS_EXTRACTION)
 	test -s $(VIEWS_SPEF_SS) && test -s $(VIEWS_SPEF_FF)
 
 # copies
@@ -115,7 +116,7 @@ views-update: $(VIEWS_SMALL)
 views-check:
 	@mkdir -p $(VIEWS_CHECK); status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(VIEWS_SESSIONS) views-figures || status=1; \
-	python3 scripts/views_check.py pins --rtl rtl/charleston.sv --lef $(VIEWS_DIR)/charleston.lef --lib $(VIEWS_LIB) || status=1; \
+	python3 scripts/views_check.py pins --rtl $(SOURCE_PREFIX)rtl/charleston.sv --lef $(VIEWS_DIR)/charleston.lef --lib $(VIEWS_LIB) || status=1; \
 	python3 scripts/views_check.py sdc $(VIEWS_SDC) || status=1; \
 	python3 scripts/views_check.py compare --tolerance $(VIEWS_TOLERANCE) \
 	  --flat $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(mode)_$(corner)_flat.tsv)) \
@@ -127,10 +128,10 @@ views-check:
 views-figures: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(mode)_$(corner)_flat.tsv $(VIEWS_CHECK)/$(mode)_$(corner)_model.tsv))
 
 $(VIEWS_CHECK)/charleston_wrapper.v $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/wrapper_$(mode).sdc) &: $(VIEWS_SDC) \
-    rtl/charleston.sv scripts/views_check.py
+    $(SOURCE_PREFIX)rtl/charleston.sv scripts/views_check.py
 	mkdir -p $(VIEWS_CHECK)
 	for mode in $(VIEWS_MODES); do \
-	  python3 scripts/views_check.py wrapper --rtl rtl/charleston.sv --sdc $(VIEWS_DIR)/charleston_$$mode.sdc \
+	  python3 scripts/views_check.py wrapper --rtl $(SOURCE_PREFIX)rtl/charleston.sv --sdc $(VIEWS_DIR)/charleston_$$mode.sdc \
 	    --verilog $(VIEWS_CHECK)/charleston_wrapper.v --out-sdc $(VIEWS_CHECK)/wrapper_$$mode.sdc || exit 1; \
 	done
 
@@ -150,3 +151,20 @@ $(VIEWS_CHECK)/$(1)_$(2)_model.tsv: $(VIEWS_DIR)/charleston_$(1)_$(2).lib $(VIEW
 	  $(VIEWS_OPENROAD) scripts/views_timing.tcl > $$(@:.tsv=.log) 2>&1 || { tail -n 20 $$(@:.tsv=.log); exit 1; }
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views-figures,$(mode),$(corner)))))
+
+# Views of release 1.1, from the ECO layout and the ECO's own extraction.
+# The scan description of the ECO layout is one of them.
+MUTE_VIEWS_SETTINGS = $(MUTE_SETTINGS) VIEWS_DIR=$(MUTE_DIR)/views VIEWS_CONFIG=$(MUTE_CONFIG) \
+  VIEWS_DEF=$(MUTE_LAYOUT)/final.def VIEWS_GDS=$(MUTE_LAYOUT)/final.gds
+
+mute-views: mute-src
+	$(MAKE) --no-print-directory $(MUTE_VIEWS_SETTINGS) views
+	$(MAKE) --no-print-directory $(MUTE_CHECK_SETTINGS) scan-description
+	cp $(MUTE_DIR)/checks/scan/charleston.scan $(MUTE_DIR)/views/charleston.scan
+
+mute-views-check: mute-src
+	$(MAKE) --no-print-directory $(MUTE_VIEWS_SETTINGS) views-check
+
+mute-views-update: mute-views
+	$(MAKE) --no-print-directory $(MUTE_VIEWS_SETTINGS) views-update
+	cp $(MUTE_DIR)/views/charleston.scan views/

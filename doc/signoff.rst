@@ -86,6 +86,91 @@ A parasitics variable may also be ``estimate``, which estimates the wires from
 placement, for a layout that is not routed yet. The log then says so, and such
 a figure is not a sign-off figure.
 
+Both releases
+-------------
+
+Release 1.0 is built by the frozen RTL and layout scripts and is judged with
+``signoff/charleston.toml``. Release 1.1 adds the MUTE register as an ECO on
+release 1.0's final database and is judged with
+``signoff/charleston_mute.toml``, whose limits are the same. Its RTL, model
+and testbench changes are the patch ``eco/mute.patch``. ``make mute-src``
+copies the source folders (``rtl``, ``model``, ``tb``, ``tests``, ``sim``,
+``doc`` and ``design.json``) to ``build/mute/src``, applies the patch there
+and writes ``build/mute/design.json``, whose source paths point into the copy.
+The sign-off command, synthesis (``make mute-synth``) and the own checks of
+release 1.1 read that design file. The copy is made again only when the
+content of the patch or of an original changes, and a patch that does not
+apply without fuzz fails the target.
+
+``make signoff`` builds release 1.0's layout and then runs both releases side
+by side, each with its own log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Steps, in order
+     - Log
+   * - 1.0
+     - the sign-off command on ``signoff/charleston.toml``, then ``make checks``
+     - ``build/signoff/charleston.log``
+   * - 1.1
+     - ``make mute-synth``, ``make mute-final`` (the ECO layout in ``build/mute/flow``), ``make mute-views``, then the sign-off command on ``signoff/charleston_mute.toml`` with ``make mute-checks`` beside it
+     - ``build/signoff/charleston_mute.log``
+
+Both runs of the sign-off command take ``SIGNOFF_ARGS`` (``--record``) and
+``SIGNOFF_JOBS`` jobs. Each writes its record into ``runs/signoff.csv`` under
+the name of its configuration, ``charleston`` or ``charleston_mute``.
+
+The two runs of the sign-off command never overlap, because one run of the
+ECO's configuration held up to 31.7 GB at 8 jobs, and its own process alone
+up to 19.9 GB, which fewer jobs do not reduce. The ECO's layout and views are
+built during release 1.0's run. Its extraction then runs with
+``MUTE_EXTRACTION_JOBS`` (3) jobs and its views with ``MUTE_VIEWS_SESSIONS``
+(2) timing sessions, at about 2.4 GB each. The own checks of both releases
+run during the ECO's run. The ECO's checks there take their parasitics from
+the views' extraction, which is the sign-off command's extraction of the same
+layout: the same file as the one that its full run writes, but for the date
+line. Run alone, ``make mute-checks`` takes the full run's.
+
+The ECO's views are built before its run of the sign-off command, because its
+``rebuilt`` items compare them with the views under ``views/``, which are
+release 1.1's. ``make signoff`` therefore builds no views of release 1.0
+(``make views`` still does). ``make mute-views`` adds the scan description of
+the ECO layout to the views, ``make mute-views-check`` checks them as ``make
+views-check`` does, and ``make mute-views-update`` copies the small views and
+the scan description to ``views/``.
+
+The target fails when any part fails, and every part runs after an earlier
+failure. Only when the ECO layout cannot be built are release 1.1's runs left
+out, and the log says so.
+
+The own checks of release 1.1 are the targets of ``make checks`` with the
+inputs of the ECO. The four-state run, the scan protocol and the idle and
+workload runs for power then use the patched RTL and testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Release 1.0
+     - Release 1.1
+   * - ``CHECK_DEF``, ``OCC_DEF``
+     - ``build/flow/final.def``
+     - ``build/mute/flow/final.def``
+   * - ``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``, ``OCC_SPEF_SS``, ``OCC_SPEF_FF``
+     - ``build/signoff/charleston/parasitics/SS.spef``, ``FF.spef``
+     - ``build/signoff/charleston_mute/parasitics/SS.spef``, ``FF.spef`` (in ``make signoff``, ``build/mute/views/extraction/parasitics/``)
+   * - ``DESIGN_JSON``
+     - ``design.json``
+     - ``build/mute/design.json``
+   * - ``SOURCE_PREFIX``
+     - empty
+     - ``build/mute/src/``
+   * - ``CHECK_WORK``, ``OCC_BUILD``
+     - ``build/checks``, ``build/occ``
+     - ``build/mute/checks``, ``build/mute/occ``
+
 Clock trees
 -----------
 
