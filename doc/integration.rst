@@ -9,7 +9,9 @@ the Interface section, and the floorplan and grid in the Floorplan section.
 Views
 -----
 
-``make views`` writes the hand-off set into ``build/views``: the GDS of the
+From release 1.1 the hand-off set is built from the ECO layout by ``make
+mute-views`` into ``build/mute/views``, and ``make views`` builds release
+1.0's set from release 1.0's layout. Either set holds the GDS of the
 final layout, an abstract LEF, the final netlist with and without physical
 cells, the extracted SPEF of the slow and fast corners, one standalone SDC for
 each mode (func, shift, capture), and for each mode at SS and at FF a late
@@ -25,6 +27,20 @@ models, the SDCs and the scan description are committed under views/. The
 View chapter says how each file is made and read, and how far the models lie
 from flat timing. The timing of the macros in these models rests on
 typical-only views and is an estimate.
+
+Drive mute
+----------
+
+Release 1.1 adds MUTE (Interface, Drive mute), so that the SoC's amplifier
+protection can switch one branch's drive off without rewriting the tables.
+The drive of a branch is zero from the sample of the slot after the MUTE
+write. That sample reaches the drive port 18 cycles after its slot, so the
+first zero drive leaves the block 19 clk_dp cycles (16.9 ns) after the slot of
+the write. MUTE has no port of its own and is written through the
+configuration words of ``s_axis`` like every register, so a protection path
+that must act faster than the configuration stream allows has to sit outside
+the block. The capture and the solver do not see MUTE, and the host must not
+run an update on a capture that overlaps a mute.
 
 Placement in the row
 --------------------

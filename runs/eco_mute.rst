@@ -155,3 +155,70 @@ adds 38 ps and the extra load on the address registers 11 ps, on a path that
 keeps 54.6 ps. The worst slack of the whole layout stays where it was
 (clk_dp setup +27.5 ps, scan_clk hold +7.2 ps in the flow's view); clk_dp hold
 falls from +11.2 to +10.3 ps, on the mute pipeline's stage 3 to stage 4.
+
+Development sign-off (mute-1)
+-----------------------------
+
+The ECO layout of the work tree was judged with signoff/charleston_mute.toml
+in two parts: every group but the function group, with the patched RTL and
+release 1.0's testbench in the copy, and then the function group with the
+patched testbench. The first part::
+
+    PASS  structure    7 of 7 items passed, 132 s
+    PASS  crossings    9 of 9 items passed, 354 s
+    PASS  frozen       5 of 5 items passed, 679 s
+    PASS  equiv        6 of 6 items passed, 1261 s
+    PASS  lvs          7 of 7 items passed, 1353 s
+    PASS  power        4 of 4 items passed, 1615 s
+    PASS  drc          3 of 3 items passed, 2043 s
+    PASS  slack        63 of 63 items passed, 2225 s
+    PASS  ir           2 of 2 items passed, 2286 s
+    PASS  rtl          7 of 7 items passed, 2946 s
+    PASS  routing      5 of 5 items passed, 3711 s
+    ERROR goals        5 of 8 items passed, 0 s
+    figures: synth_cells=96669 ... power_mw=72.691 setup_slack_ns=0.036159 hold_slack_ns=0.003525
+
+The goals failed only on the three bench figures, which that part did not
+measure. The ECO's own goals passed: cells_moved 0, cells_removed 0,
+cells_added 206 (at most 220), nets_rerouted 395 (at most 400), and frozen
+found no change of ports, pins, pin order, outline or placement. equiv proved
+the hand-built ECO equal, register by register, to the synthesis of the
+patched RTL. The second part passed design, bench (17 of 17), coverage,
+gatesim (24 of 24, both netlists) and mutants, with the same four survivors
+as release 1.0, none in the MUTE logic.
+
+Of the 395 rerouted nets, 206 are new and 161 are start nets that the script
+took apart. The other 28 are neighbours that the detailed router moved on its
+own, among them one clock leaf of the register file's branch
+(clknet_leaf_29__2357_); the script lists its own nets in
+reports/.../mute/touched_nets.txt, and the rest is the difference of the two
+DEFs. Hold moved in two places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - ECO
+     - Path
+   * - hold, shift, FF
+     - +4.9 ps
+     - +3.5 ps
+     - obs_tdata[25] to u_obs_capture.write_data[25], a path that the ECO does not touch
+   * - hold, func and capture, FF
+     - +11.1 ps
+     - +7.8 ps
+     - u_segment.mute_late_car[3] to mute_late_car[4], a new pipeline stage on one clock leaf
+
+The first moved by 1.4 ps with no change of its cells or nets in the ECO's
+list, which points at the coupling of the rerouted neighbours. Both stay
+positive, and the script's repair, which sees every endpoint with positive
+slack, had nothing to do.
+
+The own checks on this layout, with the parasitics of the first part: clock
+tree (insertion and skew as in release 1.0 to 0.2 ps; the 51 new flops at
+288.7 to 296.7 ps on clk_dp and 300.2 to 308.1 ps on scan_clk at SS, against
+327.1 and 348.8 ps for the latest sink of each domain), SLVT 8.31%, four-state
+run clean, scan shift through all sixteen chains clean, scan_en margin 256.0
+ps, idle over full-load power 12.37%, and the routed controllers at 48.2% SS
+and 49.2% FF with the faulty copy failing at both corners.

@@ -140,6 +140,26 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 0
      - 113,806
      - 17,568
+   * - ``mute-1``
+     - release 1.0 layout with the MUTE ECO (eco/mute.tcl), work tree
+     - ECO layout; sign-off of the ECO configuration in two parts, SIGNOFF FAIL on goals only (bench figures not in that part)
+     - +36.2
+     - 0
+     - +3.5 (shift, FF)
+     - 0
+     - 0
+     - 114,012
+     - 17,599
+   * - ``signoff-6``
+     - release 1.0 and release 1.1 (MUTE ECO), clean checkout
+     - see runs/release.rst
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.
@@ -151,3 +171,4 @@ between signoff-1 and route-9 are in the closure record.
    signoff
    closure
    release
+   eco_mute
