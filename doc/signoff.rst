@@ -122,16 +122,17 @@ Both runs of the sign-off command take ``SIGNOFF_ARGS`` (``--record``) and
 ``SIGNOFF_JOBS`` jobs. Each writes its record into ``runs/signoff.csv`` under
 the name of its configuration, ``charleston`` or ``charleston_mute``.
 
-The two runs of the sign-off command never overlap, because one run of the
-ECO's configuration held up to 31.7 GB at 8 jobs, and its own process alone
-up to 19.9 GB, which fewer jobs do not reduce. The ECO's layout and views are
-built during release 1.0's run. Its extraction then runs with
-``MUTE_EXTRACTION_JOBS`` (3) jobs and its views with ``MUTE_VIEWS_SESSIONS``
-(2) timing sessions, at about 2.4 GB each. The own checks of both releases
-run during the ECO's run. The ECO's checks there take their parasitics from
-the views' extraction, which is the sign-off command's extraction of the same
-layout: the same file as the one that its full run writes, but for the date
-line. Run alone, ``make mute-checks`` takes the full run's.
+The two full runs of the sign-off command never overlap, because one run of
+the ECO's configuration without the function checks held up to 31.7 GB at 8
+jobs, and its own process alone up to 19.9 GB, which fewer jobs do not reduce.
+The ECO's layout and views are built during release 1.0's run. Its extraction
+then runs with ``MUTE_EXTRACTION_JOBS`` (3) jobs and its views with
+``MUTE_VIEWS_SESSIONS`` (2) timing sessions, each of which takes up to 4 GB.
+The own checks of both releases run during the ECO's run. The ECO's checks
+there take their parasitics from the views' extraction, which is the sign-off
+command's extraction of the same layout: the same file as the one that its
+full run writes, but for the date line. Run alone, ``make mute-checks`` takes
+the full run's.
 
 The ECO's views are built before its run of the sign-off command, because its
 ``rebuilt`` items compare them with the views under ``views/``, which are
