@@ -148,5 +148,14 @@ mute-layout:
 	python3 scripts/bump_sources.py $(MUTE_LAYOUT)/final.def $(MUTE_LAYOUT)/bumps.toml
 	cmp -s $(MUTE_LAYOUT)/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not fit the ECO layout"; exit 1; }
 
+# the README's picture: the release 1.1 layout, 640 pixels wide
+.PHONY: readme-image
+readme-image:
+	mkdir -p $(MUTE_DIR)/readme
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(MUTE_LAYOUT)/final.def LAYOUT_IMAGE_DIR=$(MUTE_DIR)/readme LAYOUT_IMAGE_WIDTH=640 \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 4 flow/layout_image.tcl > $(MUTE_DIR)/readme/layout_image.log 2>&1 \
+	  || { tail -n 20 $(MUTE_DIR)/readme/layout_image.log; exit 1; }
+	cp $(MUTE_DIR)/readme/layout.png runs/layout.png
+
 clean:
 	rm -rf build/*

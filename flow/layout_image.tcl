@@ -10,9 +10,13 @@ foreach lef [glob $platform/lef/fake*.lef] {
 }
 read_def $::env(LAYOUT_DEF)
 
-# about 1,600 pixels across the long side
+# about 1,600 pixels across the long side, or LAYOUT_IMAGE_WIDTH
+set width 1600.0
+if { [info exists ::env(LAYOUT_IMAGE_WIDTH)] } {
+  set width $::env(LAYOUT_IMAGE_WIDTH)
+}
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr { [ord::dbu_to_microns [$die dx]] / 1600.0 }]
+set resolution [expr { [ord::dbu_to_microns [$die dx]] / double($width) }]
 
 # whole layout without the supply grid, which hides the cells
 set hidden {}
