@@ -13,6 +13,14 @@ the full sign-off run compares those copies with the build (``rebuilt``).
 The GDS, the netlists and the parasitics stay in the build, and the release
 notes name them by the sums in ``build/views/checksums.txt``.
 
+From release 1.1 the views come from the ECO layout: ``make mute-views``
+builds them in ``build/mute/views`` with the same scripts, from the ECO's
+configuration and its extraction, and adds the scan description of the ECO's
+netlist; ``make mute-views-update`` copies them to ``views/`` and ``make
+mute-views-check`` checks them as below. ``make signoff`` builds only these,
+and the ECO's sign-off run compares them. ``make views`` still builds release
+1.0's views from release 1.0's layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -209,10 +217,12 @@ The tolerance is 5 ps (``VIEWS_TOLERANCE``).
 Measured deviations
 ~~~~~~~~~~~~~~~~~~~
 
-The views of the release run (signoff-5: ``make views-check`` on its build)
+The views of release 1.0 (signoff-5: ``make views-check`` on its build)
 pass the check. Of 164 judged figures the largest deviation is 3.8 ps; the
 earliest clock-to-output of the early models lies within 1.4 ps of flat
-timing.
+timing. The views of release 1.1 (signoff-6: ``make mute-views-check`` on
+its build) pass as well, with the largest of 164 deviations 3.8 ps. The table
+gives release 1.0's figures.
 
 .. list-table::
    :header-rows: 1
