@@ -1,5 +1,123 @@
+Releases
+========
+
+Each release is one layout that ``make signoff`` builds from a clean
+checkout and signs off. Release 1.1 is release 1.0's routed layout with a
+functional ECO, so one run builds and judges both.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with the MUTE register
+(Interface, Drive mute) added as a functional ECO. The frozen RTL and the
+scripts that build release 1.0 are unchanged; the RTL, model and testbench
+change is eco/mute.patch, which ``make mute-src`` applies to a copy, and the
+layout change is eco/mute.tcl, a script on release 1.0's final database
+(runs/eco_mute.rst). The ECO is judged by signoff/charleston_mute.toml, which
+includes the same locked limits, names the patched design and freezes
+release 1.0's ports, pins, pin order, outline and placement, with goals on
+the cells that the ECO moves, removes and adds and the nets that it routes
+again. The release run (runs/release.rst, run signoff-6) was ``make
+signoff`` on a clean checkout of commit a59581e. It built release 1.0 and the
+ECO on it and judged both.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own checks
+   * - signoff/charleston.toml (release 1.0)
+     - SIGNOFF PASS, 28 passed, none failed; the same layout and figures as signoff-5
+     - 0 failed (eight checks)
+   * - signoff/charleston_mute.toml (release 1.1)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 5 of 5, goals 8 of 8, rebuilt 16 of 16
+     - 0 failed (eight checks, on the ECO layout with the patched testbench)
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - die
+     - 251.910 x 167.940 um (42,305.8 um2), as release 1.0
+   * - cells
+     - 96,669 synthesized from the patched RTL; release 1.0's 113,806 and 206 added by the ECO in the layout without fill
+   * - ECO
+     - 0 cells moved, 0 removed, 0 resized, 206 added, 395 nets rerouted (206 new); ports, pins, pin order, outline and placement unchanged
+   * - worst setup slack
+     - +36.2 ps (clk_dp, func, SS)
+   * - worst hold slack
+     - +3.5 ps (shift, FF), 1.4 ps less than release 1.0 on a path that the ECO does not touch
+   * - static drop
+     - 1.46% on VDD, 1.83% on VSS
+   * - power, workload at SS
+     - 72.7 mW in the sign-off, of which 44.7 mW are the macros as estimated from their typical-only views; 28.0 mW standard cells; 16.1 mW for the macros at the requirements' figures
+   * - new registers on the clock trees
+     - 288.7 to 296.7 ps (clk_dp) and 300.2 to 308.1 ps (scan_clk) at SS, against 350 ps; the latest sinks of each domain are unchanged
+
+Views
+~~~~~
+
+The release run built the hand-off set from the ECO layout and the sign-off
+command's extraction of it (``make mute-views``), and the ECO's sign-off run
+found the committed LEF, Liberty models and SDCs equal to the built ones
+(``rebuilt``). The scan description that the run wrote from the ECO's netlist
+equals views/charleston.scan. ``make mute-views-check`` passed on that
+build: 164 port figures of the late and early models within 3.8 ps of flat
+timing (tolerance 5 ps), and the pins equal the patched RTL's ports, which
+are release 1.0's. The sha256 sums of the views, as the release run's build
+gave them (the GDS and SPEF carry their write dates, so their sums change
+with each build):
+
+::
+
+    e805325c9bb3ca26494bf5777510190b3a89129d1d230e8e67955777ba97fbf4  charleston.gds
+    795f18772e230351336792d271ea53fdff0f61d6cb0dd8f4b0565e444499e03d  charleston.v
+    f4f4849e0ef2f18b6903a2f37bf3919d2cb4fba2a4035372f008698dfe87307a  charleston_physical.v
+    423f5dfed2cdc3616ef651cde98e547514558ec4532574a02a1769c7faddd495  charleston_SS.spef
+    423f5dfed2cdc3616ef651cde98e547514558ec4532574a02a1769c7faddd495  charleston_FF.spef
+    8e8b3ff8cc8846030b6afe02defb4c41aa0cc76c311172f3acd5b9bfa30b7401  charleston.lef
+    66b11905e868ca985024ded5758ab4f7cf0607faf37ea48a250d089424669fdf  charleston_func.sdc
+    df430a79bac91e8e54669b5b37c97b5c7299b762d382cd3c6f20445c83b81eb4  charleston_shift.sdc
+    8c5dfab74bda1279d8fd93e5c18d3ba2a9e752c0ead4304a7861dbb93c52d293  charleston_capture.sdc
+    d20324a77040bdf0fbd767dbb85faa8dfefb10c3b60a0d449644cdf5ed70b567  charleston_func_SS.lib
+    a703acae5cbf855ba40293d37d99c06058f2611fa387b5f1456af04b7167d0f3  charleston_func_SS_early.lib
+    79346d1b6ff0429e5576dce64c963be70dd9ff0acfc56e95e948b39d026e2961  charleston_func_FF.lib
+    a2731c310c67dd03871ce073ab405e906529c95901bd08c7bfa6a11301405084  charleston_func_FF_early.lib
+    82ae0909d48ae95c58ca4a1e68e4e3ab1342cfa2f41464be2986a06ead2492ce  charleston_shift_SS.lib
+    8b0f9f263bb9fa623a635de14b6986467e203d2888f6f7203ecc52e88314a8cf  charleston_shift_SS_early.lib
+    a68166adf8ae9d04b812e9e0626020806c0add95258135b876b07b7e68d7a18f  charleston_shift_FF.lib
+    1d15adc9dd9ca5101df0d404a0c3e6097729e92c6000d450297a2dbc9b58a4ba  charleston_shift_FF_early.lib
+    51ca73852ad10701f22f381d932397f5fbabf0f5a4476e01446ee127061f9cc6  charleston_capture_SS.lib
+    4e0d83729d3af0ec043e8ca1bd5de82c783661c3d598e42a87d1ceb5dac7ee7d  charleston_capture_SS_early.lib
+    a2519004829f11b772162e4bf90abfb830dba97b267f22194d54d8dde050248a  charleston_capture_FF.lib
+    62f162fa7ccce2d5f74846071636151c49666964a35fc2741ce5feccd783ae58  charleston_capture_FF_early.lib
+
+Open items
+~~~~~~~~~~
+
+- scan_clk's insertion delay at SS is still 348.8 ps, 1.2 ps inside the 350
+  ps limit; the ECO's new flops are on clk_dp leaves and do not move it.
+- Hold at shift FF fell from +4.9 to +3.5 ps on an input path that the ECO
+  does not touch, after the router moved neighbouring wires.
+- The mute pipeline has one stage more than it needs: stages 16 and 17 of a
+  sample always hold the same bit (Verification section).
+- Macro timing and power rest on typical-only views and are estimates.
+- The cell count is 1.86 times the requirements' estimate of about 52,000
+  (the locked limits plan 104,000).
+- The four mutants of release 1.0 that are unobservable at the ports survive
+  the patched testbench as well; none of the draw fell in the MUTE logic.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Charleston-DSE is the layout that ``make signoff`` builds from
 commit 26ab78e: the frozen RTL of commit 5b84a8d, synthesized, placed and
@@ -12,7 +130,7 @@ layout is the same as that of the first release run, signoff-4 (commit
 9ac5caa), byte for byte in its DEF.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -37,18 +155,19 @@ Figures
      - all passed: clock tree (insertion 348.8 ps at most, scan_clk at SS), SLVT 8.33%, four-state run, scan shift, scan_en timing, power ratio 12.40%, routed clock controllers (shortest phase 48.2% SS, 49.2% FF) and their faulty copy
 
 Views
------
+~~~~~
 
 The release run built the hand-off set from the release layout and the
 sign-off command's extraction of it, and ``make views-check`` passed on that
 build: 164 port figures of the late and early Liberty models within 3.8 ps of
 flat timing (tolerance 5 ps), and the LEF's and models' pins equal the RTL's
 ports. The LEF, the twelve Liberty models (late and early for each mode and
-corner), the three SDCs and the scan description are committed under views/,
-and the sign-off command compared the first sixteen with the build
-(``rebuilt``); the scan description that the run wrote equals the committed
-one. The large files are built by ``make views``; their sha256 sums, as the
-release run's build gave them:
+corner), the three SDCs and the scan description were committed under views/
+at commit 26ab78e, and the sign-off command compared the first sixteen with
+the build (``rebuilt``); the scan description that the run wrote equals the
+committed one. views/ now holds release 1.1's set, and ``make views`` at
+commit 26ab78e builds release 1.0's again. The sha256 sums of release 1.0's
+views, as the release run's build gave them:
 
 ::
 
@@ -80,7 +199,7 @@ their sums change with every build; the netlists, the LEF, the models and the
 SDCs do not.
 
 Open items
-----------
+~~~~~~~~~~
 
 - scan_clk's insertion delay at SS is 348.8 ps, 1.2 ps inside the 350 ps
   limit: the thinnest margin of the release.

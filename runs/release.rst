@@ -1,5 +1,140 @@
-Release run
-===========
+Release runs
+============
+
+signoff-6: releases 1.0 and 1.1
+-------------------------------
+
+The release run of release 1.1 is ``make signoff`` on a clean checkout of
+commit a59581e (build folder empty, ``build`` a link to an empty folder),
+with eight layout threads and eight sign-off jobs. In one go it synthesized
+the frozen RTL and built release 1.0's layout (00:57 to 01:05), then ran the
+sign-off command on signoff/charleston.toml with ``--record`` (01:06 to
+02:27, 4,937 s) while it applied eco/mute.patch to a copy, synthesized the
+patched RTL, built the ECO layout on release 1.0's database, and built the
+ECO's views from the sign-off command's extraction of it. It then ran the
+sign-off command on signoff/charleston_mute.toml with ``--record`` (02:27 to
+03:25) beside the own checks of both layouts. ``make mute-views-check`` ran
+on the same build while the ECO was judged.
+
+Release 1.0 came out as in signoff-5: the final DEF is the same file byte for
+byte as signoff-4's and signoff-5's, every figure is the same, and
+``--record`` left its rows of runs/signoff.csv unchanged. Its configuration
+no longer lists [[rebuilt]] views, since views/ holds release 1.1's, so it
+passed 28 checks where signoff-5 passed 29.
+
+::
+
+    SIGNOFF PASS charleston: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS 0.036153 ns, u_pk2.g_filter.u_filter.delay[0][16]$_DFF_P_/QN to u_pk2.g_filter.u_filter.low_q[1][23]$_DFF_P_/D
+    hold/shift/FF 0.004949 ns, obs_tdata[25] to u_obs_capture.write_data[25]$_DFF_P_/D
+    drop/VDD 1.459 %, drop/VSS 1.8281 %
+
+Release 1.1 passed every check of its configuration, its frozen table and
+goals among them, and ``--record`` added its 20 figures to runs/signoff.csv
+under ``charleston_mute``. ``make signoff`` exited 0 after 2 hours 28
+minutes (00:57 to 03:25)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      16 of 16 items passed, 2 s
+    PASS  size         2 of 2 items passed, 65 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 120 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  design       14 of 14 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 192 s
+    PASS  crossings    9 of 9 items passed, 308 s
+    PASS  frozen       5 of 5 items passed, 573 s
+    PASS  equiv        6 of 6 items passed, 858 s
+    PASS  placement    4 of 4 items passed, 971 s
+    PASS  lvs          7 of 7 items passed, 1070 s
+    PASS  grid         7 of 7 items passed, 1361 s
+    PASS  gatesim      24 of 24 items passed, 1556 s
+    PASS  macros       19 of 19 items passed, 1727 s
+    PASS  electrical   19 of 19 items passed, 1729 s
+    PASS  parasitics   3 of 3 items passed, 1734 s
+    PASS  slack        63 of 63 items passed, 1744 s
+    PASS  corners      14 of 14 items passed, 1746 s
+    PASS  power        4 of 4 items passed, 1796 s
+    PASS  drc          3 of 3 items passed, 2178 s
+    PASS  rtl          7 of 7 items passed, 2310 s
+    PASS  mutants      2 of 2 items passed, 2317 s
+    PASS  ir           2 of 2 items passed, 2860 s
+    PASS  exceptions   3 of 3 items passed, 2980 s
+    PASS  clocks       21 of 21 items passed, 2980 s
+    PASS  sdc          31 of 31 items passed, 2981 s
+    PASS  constrained  26 of 26 items passed, 2981 s
+    PASS  routing      5 of 5 items passed, 3414 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS charleston_mute: 30 passed; not applicable: antenna, levels, faults, record
+    FAIL at 418.253 ns: timing check failed in u_occ_dp.g_branch[2].u_gate.u_cell
+    FAIL at 418.294 ns: timing check failed in u_occ_dp.g_branch[1].u_gate.u_cell
+    FAIL at 418.294 ns: timing check failed in u_occ_dp.g_branch[0].u_gate.u_cell
+    FAIL at 418.366 ns: u_occ_dp.g_branch[2].u_gate.u_cell/GCLK high for 90.9 ps only
+    FAIL at 418.416 ns: u_occ_dp.g_branch[1].u_gate.u_cell/GCLK high for 96.5 ps only
+    FAIL at 529.316 ns: timing check failed in u_occ_dp.g_branch[2].u_gate.u_cell
+    FAIL at 529.371 ns: u_occ_dp.g_branch[2].u_gate.u_cell/GCLK high for 42.9 ps only
+    FAIL at 529.401 ns: u_occ_dp.g_branch[1].u_gate.u_cell/GCLK high for 43.4 ps only
+    FAIL at 529.401 ns: u_occ_dp.g_branch[0].u_gate.u_cell/GCLK high for 43.3 ps only
+    FAIL at 529.453 ns: u_pk2.high_ii_9[1]$_DFF_P_/CLK high for 45.5 ps only
+
+    setup/func/SS 0.036159 ns, u_pk2.g_filter.u_filter.delay[0][16]$_DFF_P_/QN to u_pk2.g_filter.u_filter.low_q[1][23]$_DFF_P_/D
+    hold/shift/FF 0.003525 ns, obs_tdata[25] to u_obs_capture.write_data[25]$_DFF_P_/D
+    hold/func/FF  0.007773 ns, u_segment.mute_late_car[3]$_DFF_P_/QN to u_segment.mute_late_car[4]$_DFF_P_/D
+    goals cells_moved 0, cells_removed 0, cells_added 206 (at most 220), nets_rerouted 395 (at most 400)
+    frozen ports, pins, pin_order, outline, placement: 0 changes
+    rebuilt 16 of 16: LEF, 12 Liberty models (0 entries differ), 3 SDCs equal
+    drop/VDD 1.4595 %, drop/VSS 1.8289 %, power 72.69 mW (macros 44.72 mW)
+
+The ECO layout is the same file as that of the development run mute-1
+(runs/eco_mute.rst), and the views that the run built equal the committed
+ones, the scan description included. ``make mute-views-check`` on the build:
+164 figures judged, largest deviation 3.8 ps, passed.
+
+Own checks in the same run, both 0 failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.0
+   * - insertion at SS, clk_dp, clk_obs, scan_clk (ps)
+     - 327.1, 194.3, 348.8
+     - 327.1, 194.3, 348.8
+   * - skew at SS (ps)
+     - 47.7, 21.1, 57.9
+     - 47.9, 21.1, 58.1
+   * - SLVT share
+     - 8.31%
+     - 8.33%
+   * - four-state run
+     - 3,414 checks, no unknown
+     - 3,414 checks, no unknown
+   * - scan shift, 16 chains
+     - longest 1,345, 673,312 values, 21,054 capture checks, no mismatch
+     - longest 1,312, 671,680 values, 21,003 capture checks, no mismatch
+   * - scan_en margin, shift SS
+     - 256.0 ps
+     - 263.1 ps
+   * - idle over full-load standard-cell power
+     - 12.37% (3.46 / 27.96 mW)
+     - 12.40% (3.46 / 27.87 mW)
+   * - routed controllers, shortest phase SS and FF, faulty copy
+     - 48.2%, 49.2%, fails at both corners
+     - 48.2%, 49.2%, fails at both corners
+
+Release 1.1's own checks took their parasitics from the views' extraction
+run, the sign-off command's extraction of the same layout. During the first
+minutes of the ECO's sign-off run the two clock-tree checks (six timing
+sessions each) and the sign-off command together left 1.3 GB of memory
+available; nothing was stopped or killed, but the schedule leaves little
+room there.
+
+signoff-5: release 1.0
+----------------------
 
 The release run is ``make signoff views`` on a clean checkout of commit
 26ab78e (build folder empty, ``build`` a link to an empty folder), with eight
@@ -20,7 +155,7 @@ runs/signoff.csv unchanged. The GDS and SPEF files differ only in the write
 dates that they carry.
 
 signoff-5: SIGNOFF PASS
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -70,7 +205,7 @@ equal to the ones built in this run. Figures: setup +36.2 ps (func, SS), hold
 power 72.6 mW at SS, 96,428 synthesized cells.
 
 Worst paths
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The three worst paths of each report of signoff-5 (equal to signoff-4's),
 slack at the mode's clock (setup at SS and FF, hold at SS and FF)::
@@ -113,7 +248,7 @@ slack at the mode's clock (setup at SS and FF, hold at SS and FF)::
     capture FF hold      11.3 ps  u_ingress.target_i[15]$_SDFFE_PP0P_ -> u_ingress.target_i[2]$_SDFFE_PP0P_
 
 Global routing
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 ::
 
@@ -134,7 +269,7 @@ violation. The ECO round added 424 hold buffers and rerouted 917 nets; the
 layout has 113,806 cells without fill (``make layout-cells``).
 
 Static drop
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Sign-off's analysis with the SoC's bumps (45 VDD and 36 VSS feed points) and
 the workload's power (72.6 mW in all):
@@ -176,7 +311,7 @@ the same build. signoff-5 repeats the release in one go with the views
 compared by the sign-off command.
 
 signoff-3: the same commit less the ECO round
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run before, from a clean checkout of commit 5d98324, built the same layout
 without the ECO round (its DEF equals that of run route-9). Sign-off failed
@@ -193,7 +328,7 @@ locked copy to compare and was N/A. The flow had read those paths at
 repairs hold to 7 ps on a fresh extraction.
 
 Own checks on the release layout
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make checks`` ran after the sign-off command in the same ``make signoff``
 and ended with "own checks: 0 failed". Clock tree, from the pin to every sink
@@ -273,7 +408,7 @@ at both corners, as it must: 10,273 failed checks at SS and 4,588 at FF, with
 gate outputs high for 21.5 to 42.9 ps only.
 
 Views check
------------
+~~~~~~~~~~~
 
 ``make views-check`` on the release run's build: the pins of the LEF and of
 the twelve models equal the RTL's ports, the three SDCs stand alone with a

@@ -151,15 +151,15 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 114,012
      - 17,599
    * - ``signoff-6``
-     - release 1.0 and release 1.1 (MUTE ECO), clean checkout
-     - see runs/release.rst
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+     - release 1.0 and release 1.1 (MUTE ECO), clean checkout of a59581e
+     - SIGNOFF PASS for both; figures of release 1.1
+     - +36.2
+     - 0
+     - +3.5 (shift, FF)
+     - 0
+     - 0
+     - 114,012
+     - 17,599
 
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.

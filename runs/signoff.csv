@@ -19,3 +19,23 @@ charleston,setup_slack_ns,0.036153
 charleston,synth_cells,96428
 charleston,timed_endpoints,130493
 charleston,wire_length_um,743894
+charleston_mute,bench_drive_latency_cycles,18
+charleston_mute,bench_drive_per_kcycle,1000
+charleston_mute,bench_idle_end_ns,3893
+charleston_mute,bench_idle_start_ns,1168
+charleston_mute,bench_load_end_ns,12938
+charleston_mute,bench_load_start_ns,1044
+charleston_mute,bench_update_cycles,9504
+charleston_mute,cell_area_um2,17598.7
+charleston_mute,core_area_um2,41403.6
+charleston_mute,die_area_um2,42305.8
+charleston_mute,excepted_endpoints,168
+charleston_mute,exceptions,26
+charleston_mute,hold_slack_ns,0.003525
+charleston_mute,max_delays_ns,2.66667
+charleston_mute,period_ns,0.888889
+charleston_mute,power_mw,72.6908
+charleston_mute,setup_slack_ns,0.036159
+charleston_mute,synth_cells,96669
+charleston_mute,timed_endpoints,130799
+charleston_mute,wire_length_um,745906
