@@ -88,6 +88,26 @@ minutes (00:57 to 03:25)::
     rebuilt 16 of 16: LEF, 12 Liberty models (0 entries differ), 3 SDCs equal
     drop/VDD 1.4595 %, drop/VSS 1.8289 %, power 72.69 mW (macros 44.72 mW)
 
+Worst path of each mode and corner in release 1.1's run (slack at the
+mode's clock)::
+
+    func     SS setup     36.2 ps  u_pk2.g_filter.u_filter.delay[0][16]$_DFF_P_/QN to u_pk2.g_filter.u_filter.low_q[1][23]$_DFF_P_/D
+    func     SS hold      33.0 ps  u_car.term_qi_10[23]$_DFF_P_/QN to u_car.term_qi_10[28]$_DFF_P_/SI
+    func     FF setup    275.9 ps  u_solver.u_acc_odd.u_macro/rd_out[69] to u_solver.u_side_odd.lane[1][63]$_DFFE_PP_/D
+    func     FF hold       7.8 ps  u_segment.mute_late_car[3]$_DFF_P_/QN to u_segment.mute_late_car[4]$_DFF_P_/D
+    shift    SS setup    659.0 ps  u_occ_dp.u_sync.stage2_q$_DFF_P_/QN to u_occ_dp.pulse_hold$_DFF_P_/D
+    shift    SS hold      33.0 ps  u_car.term_qi_10[23]$_DFF_P_/QN to u_car.term_qi_10[28]$_DFF_P_/SI
+    shift    FF setup    763.8 ps  u_occ_dp.u_sync.stage2_q$_DFF_P_/QN to u_occ_dp.pulse_hold$_DFF_P_/D
+    shift    FF hold       3.5 ps  obs_tdata[25] to u_obs_capture.write_data[25]$_DFF_P_/D
+    capture  SS setup     36.2 ps  u_pk2.g_filter.u_filter.delay[0][16]$_DFF_P_/QN to u_pk2.g_filter.u_filter.low_q[1][23]$_DFF_P_/D
+    capture  SS hold      33.0 ps  u_car.term_qi_10[23]$_DFF_P_/QN to u_car.term_qi_10[28]$_DFF_P_/SI
+    capture  FF setup    275.9 ps  u_solver.u_acc_odd.u_macro/rd_out[69] to u_solver.u_side_odd.lane[1][63]$_DFFE_PP_/D
+    capture  FF hold       7.8 ps  u_segment.mute_late_car[3]$_DFF_P_/QN to u_segment.mute_late_car[4]$_DFF_P_/D
+
+Against release 1.0, only the hold figures at FF moved: func and capture to
+the new pipeline's stage 3 to 4 (+7.8 ps, from +11.1 ps), shift on an
+untouched port path (+3.5 ps, from +4.9 ps), as the ECO record explains.
+
 The ECO layout is the same file as that of the development run mute-1
 (runs/eco_mute.rst), and the views that the run built equal the committed
 ones, the scan description included. ``make mute-views-check`` on the build:
