@@ -22,5 +22,5 @@ set_case_analysis 0 [get_ports scan_in*]
 # outside reads, so it gets a bound of one clk_dp period instead of a budget.
 # Before the scan flops are swapped in, scan_out is tied low and has no path.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]]} {
-    set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $clk_dp_period -ignore_clock_latency -to [get_ports scan_out*]
 }

@@ -1,9 +1,11 @@
-create_clock -name clk_dp -period 888.889 [get_ports clk_dp]
-set_clock_uncertainty -setup 27 [get_clocks clk_dp]
+source constraints/periods.sdc
+
+create_clock -name clk_dp -period $clk_dp_period [get_ports clk_dp]
+set_clock_uncertainty -setup $clk_dp_setup_uncertainty [get_clocks clk_dp]
 set_clock_uncertainty -hold 8 [get_clocks clk_dp]
 
-create_clock -name clk_obs -period 1777.778 [get_ports clk_obs]
-set_clock_uncertainty -setup 53 [get_clocks clk_obs]
+create_clock -name clk_obs -period $clk_obs_period [get_ports clk_obs]
+set_clock_uncertainty -setup $clk_obs_setup_uncertainty [get_clocks clk_obs]
 set_clock_uncertainty -hold 8 [get_clocks clk_obs]
 
 # on-chip variation

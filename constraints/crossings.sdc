@@ -2,8 +2,8 @@
 # two-stage synchronizer or carries data that is held until a synchronized
 # toggle has passed, so it gets a bound of one clk_dp period instead of a
 # check, and no hold check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_obs]
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_dp]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_obs]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks clk_obs]
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 
@@ -11,14 +11,14 @@ set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 # synchronizers. Their pins get a bound of one period of their own clock,
 # which keeps the forced-low valids and the synchronizers' asynchronous pins
 # well inside the 20 ns minimum reset, and no hold check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_dp_n]
-set_max_delay 1777.778 -ignore_clock_latency -from [get_ports rst_obs_n]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_ports rst_dp_n]
+set_max_delay $clk_obs_period -ignore_clock_latency -from [get_ports rst_obs_n]
 set_false_path -hold -from [get_ports {rst_dp_n rst_obs_n}]
 
 # test_capture_sel changes only while scan_en is high, so it is static while
 # the controllers read it. It gets a bound of one clk_dp period and no hold
 # check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports test_capture_sel]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_ports test_capture_sel]
 set_false_path -hold -from [get_ports test_capture_sel]
 
 # The drive and status valids are gated by the asynchronous copy of the

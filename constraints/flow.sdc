@@ -28,5 +28,5 @@ set_input_delay {*}$tester -min 0 [get_ports scan_en]
 
 # test_mode is set before a test starts and held through it, so it is static
 # while any clock runs. It gets a bound of one clk_dp period and no hold check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports test_mode]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

@@ -26,6 +26,6 @@ source constraints/crossings.sdc
 # gates that scan_clk drives in this mode. Those gates are held open by their
 # test enable, so the enables are not sampled while shifting. They get a
 # bound of one period of their own clock and no hold check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks scan_clk]
-set_max_delay 1777.778 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks scan_clk]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks scan_clk]
+set_max_delay $clk_obs_period -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks {clk_dp clk_obs}] -to [get_clocks scan_clk]

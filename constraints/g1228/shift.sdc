@@ -1,0 +1,4 @@
+# Scan shift of speed grade G1228: the grade's clock figures, then
+# the constraints of the mode, which every grade shares.
+source constraints/g1228/periods.sdc
+source constraints/shift.sdc
