@@ -5,6 +5,8 @@ LAYOUT_WORK ?= $(LAYOUT_ROOT)/build/layout
 LAYOUT_NETLIST ?= build/synth/charleston.v
 LAYOUT_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/flow.sdc
 LAYOUT_THREADS ?= 8
+# a layout whose pins stand where they are in this DEF (a speed grade's)
+LAYOUT_PIN_DEF ?=
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/charleston/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/charleston/base
 
@@ -17,7 +19,7 @@ LAYOUT_HOOKS = $(LAYOUT_WORK)/hooks
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_HOOKS)/config.mk WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
-  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_CONSTRAINTS) \
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_CONSTRAINTS) PIN_POSITIONS_DEF=$(LAYOUT_PIN_DEF) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-hooks
@@ -42,7 +44,8 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_CONSTRAINTS) tools-always
 # the sha256 of its scripts and settings; the stamp is rewritten only when
 # that content changes, and then the stage's databases are removed.
 LAYOUT_FLOORPLAN_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,config.mk floorplan.tcl geometry.tcl pins.tcl \
-  scan_swap.tcl macros.tcl blockages.tcl pdn.tcl) $(wildcard $(LAYOUT_ROOT)/constraints/*.sdc)
+  scan_swap.tcl macros.tcl blockages.tcl pdn.tcl) \
+  $(sort $(wildcard $(LAYOUT_ROOT)/constraints/*.sdc) $(wildcard $(dir $(LAYOUT_CONSTRAINTS))*.sdc)) $(LAYOUT_PIN_DEF)
 LAYOUT_PLACE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl fronts.tcl fronts_clear.tcl timing_report.tcl)
 LAYOUT_CTS_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,clock_tree.tcl repair.tcl clock_report.tcl timing_report.tcl)
 LAYOUT_ROUTE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,global_route.tcl timing_report.tcl)
@@ -210,3 +213,17 @@ layout-ir-breakdown:
 	  done; \
 	done; \
 	python3 scripts/ir_breakdown.py $(IR_WORK)/breakdown "$(foreach group,$(IR_GROUPS),$(firstword $(subst :, ,$(group))))"
+
+# Endpoint slack by unit and path class at the slow corner, for closure plans:
+# SLACK_DB (a stage's database), SLACK_SDC, optional SLACK_SPEF.
+SLACK_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+SLACK_SDC ?= constraints/func.sdc
+SLACK_SPEF ?=
+SLACK_MARGIN ?= 30
+SLACK_REPORT ?= $(basename $(SLACK_DB))_slack.rpt
+.PHONY: layout-slack
+layout-slack:
+	SLACK_DB=$(SLACK_DB) SLACK_LIBS="$(SLOW_LIBS)" SLACK_SDC=$(SLACK_SDC) SLACK_SPEF=$(SLACK_SPEF) SLACK_MARGIN=$(SLACK_MARGIN) \
+	  SLACK_REPORT=$(SLACK_REPORT) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -no_splash -threads 4 flow/slack_by_unit.tcl \
+	  > $(SLACK_REPORT:.rpt=.log) 2>&1 || { tail -n 20 $(SLACK_REPORT:.rpt=.log); exit 1; }
+	head -n 60 $(SLACK_REPORT)

@@ -75,7 +75,8 @@ foreach parameter $parameters {
 }
 read_rtl -top $top -ignore_assertions {*}$includes {*}$sources
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# a grade's constraint files source the shared ones in constraints/
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 synthesize -stages $out_dir/stages
 

@@ -47,11 +47,12 @@ tools-always:
 
 # synthesis
 SYNTH_DIR ?= build/synth
-SYNTH_SDC := constraints/func.sdc
-SYNTH_FLOW_SDC := constraints/flow.sdc
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_FLOW_SDC ?= constraints/flow.sdc
 SYNTH_PARAMETERS ?=
 SYNTH_SLVT ?= 0
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcard constraints/*.sdc))
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcard constraints/*.sdc)) \
+  $(filter-out $(wildcard constraints/*.sdc),$(wildcard $(dir $(SYNTH_SDC))*.sdc))
 
 $(SYNTH_DIR)/inputs.sha256: tools-always
 	$(call content-stamp,$(SYNTH_INPUTS),"$(RTL_FILES) $(RTL_INCLUDES) $(SYNTH_SLVT) $(SYNTH_PARAMETERS) $(shell $(SYNTH) --version)")
