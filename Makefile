@@ -100,6 +100,50 @@ MUTE_CHECK_SETTINGS = $(MUTE_SETTINGS) CHECK_WORK=$(MUTE_DIR)/checks OCC_BUILD=$
 mute-checks: mute-src
 	$(MAKE) --no-print-directory $(MUTE_CHECK_SETTINGS) checks
 
+# Speed grade G1228: release 1.1's function at clk_dp 1.2288 GHz and clk_obs
+# 614.4 MHz (Architecture, Speed grade G1228). Its clock figures come from
+# constraints/g1228/periods.sdc alone; its design file is release 1.1's with
+# those periods and the testbench's period plusarg. It is synthesized from
+# release 1.1's patched sources at its own clocks and laid out afresh with the
+# release flow in a build folder of its own, in release 1.1's outline and
+# with every pin where release 1.1's final DEF has it.
+G1228_DIR := build/g1228
+G1228_CONSTRAINTS := constraints/g1228
+G1228_PERIODS := $(G1228_CONSTRAINTS)/periods.sdc
+G1228_DESIGN := $(G1228_DIR)/design.json
+G1228_CONFIG := signoff/charleston_g1228.toml
+G1228_LAYOUT ?= $(G1228_DIR)/flow
+G1228_PIN_DEF := $(MUTE_LAYOUT)/final.def
+G1228_SETTINGS := DESIGN_JSON=$(G1228_DESIGN) SOURCE_PREFIX=$(MUTE_SOURCES)/
+G1228_LAYOUT_SETTINGS := LAYOUT_WORK=$(CURDIR)/$(G1228_DIR)/layout LAYOUT_NETLIST=$(G1228_DIR)/synth/$(TOP).v \
+  LAYOUT_CONSTRAINTS=$(CURDIR)/$(G1228_CONSTRAINTS)/flow.sdc LAYOUT_OUT=$(CURDIR)/$(G1228_LAYOUT) \
+  LAYOUT_PIN_DEF=$(CURDIR)/$(G1228_PIN_DEF)
+
+.PHONY: g1228-src g1228-synth g1228-place g1228-route g1228-final g1228-bench
+
+$(G1228_DESIGN): $(MUTE_DESIGN) $(G1228_PERIODS) scripts/grade.py
+	python3 scripts/grade.py design $(MUTE_DESIGN) $(G1228_PERIODS) $@
+
+g1228-src: $(G1228_DESIGN)
+
+g1228-synth: g1228-src
+	$(MAKE) --no-print-directory $(G1228_SETTINGS) SYNTH_DIR=$(G1228_DIR)/synth \
+	  SYNTH_SDC=$(G1228_CONSTRAINTS)/func.sdc SYNTH_FLOW_SDC=$(G1228_CONSTRAINTS)/flow.sdc synth
+
+g1228-bench: g1228-src
+	$(SIGNOFF) run $(G1228_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/g1228-bench
+
+# The pins come from release 1.1's final layout, which make mute-layout builds.
+g1228-place: g1228-synth
+	@test -f $(G1228_PIN_DEF) || { echo "$(G1228_PIN_DEF) is missing: make mute-layout first"; exit 1; }
+	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) layout-place
+
+g1228-route: g1228-place
+	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) layout-route
+
+g1228-final: g1228-route
+	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) final
+
 # The whole sign-off from a clean checkout: release 1.0's layout, then both
 # releases side by side, each with its own log. Every part runs even when an
 # earlier one failed, except where the ECO layout could not be built.

@@ -1,15 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 # The tester's budgets on every data port in shift mode, where scan_clk
 # clocks all registers.
 [[timing.port]]
@@ -44,11 +32,6 @@ reason = "scan flops, lockup latches and chain wiring are added after the floorp
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another"
-
-[power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
 
 # clock-domain crossings of the plan's crossing table
 

@@ -1,4 +1,4 @@
-include = ["signoff/charleston.limits.toml", "signoff/bumps.toml", "signoff/charleston.common.toml"]
+include = ["signoff/charleston.limits.toml", "signoff/bumps.toml", "signoff/charleston.common.toml", "signoff/charleston.modes.toml"]
 design = "design.json"
 
 [files]

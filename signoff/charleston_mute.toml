@@ -1,6 +1,6 @@
 # Release 1.1: the MUTE register as a functional ECO on the release 1.0 layout.
 # The patched sources are eco/mute.patch applied to a copy (make mute-src).
-include = ["signoff/charleston.limits.toml", "signoff/bumps.toml", "signoff/charleston.common.toml"]
+include = ["signoff/charleston.limits.toml", "signoff/bumps.toml", "signoff/charleston.common.toml", "signoff/charleston.modes.toml"]
 design = "build/mute/design.json"
 
 [files]
