@@ -7,6 +7,9 @@ LAYOUT_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/flow.sdc
 LAYOUT_THREADS ?= 8
 # a layout whose pins stand where they are in this DEF (a speed grade's)
 LAYOUT_PIN_DEF ?=
+# a speed grade's own settings, flow/GRADE.mk
+LAYOUT_GRADE ?=
+LAYOUT_GRADE_SETTINGS = $(if $(LAYOUT_GRADE),$(LAYOUT_ROOT)/flow/$(LAYOUT_GRADE).mk)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/charleston/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/charleston/base
 
@@ -19,13 +22,13 @@ LAYOUT_HOOKS = $(LAYOUT_WORK)/hooks
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_HOOKS)/config.mk WORK_HOME=$(LAYOUT_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
-  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_CONSTRAINTS) PIN_POSITIONS_DEF=$(LAYOUT_PIN_DEF) \
+  SYNTH_NETLIST_FILES=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_CONSTRAINTS) PIN_POSITIONS_DEF=$(LAYOUT_PIN_DEF) FLOW_GRADE=$(LAYOUT_GRADE) \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-hooks
 layout-hooks:
 	@mkdir -p $(LAYOUT_HOOKS)
-	@for file in $(LAYOUT_ROOT)/flow/config.mk $(wildcard $(LAYOUT_ROOT)/flow/*.tcl); do \
+	@for file in $(wildcard $(LAYOUT_ROOT)/flow/*.mk) $(wildcard $(LAYOUT_ROOT)/flow/*.tcl); do \
 	  cmp -s $$file $(LAYOUT_HOOKS)/$$(basename $$file) || cp $$file $(LAYOUT_HOOKS)/; \
 	done
 
@@ -45,9 +48,10 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_CONSTRAINTS) tools-always
 # that content changes, and then the stage's databases are removed.
 LAYOUT_FLOORPLAN_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,config.mk floorplan.tcl geometry.tcl pins.tcl \
   scan_swap.tcl macros.tcl blockages.tcl pdn.tcl) \
-  $(sort $(wildcard $(LAYOUT_ROOT)/constraints/*.sdc) $(wildcard $(dir $(LAYOUT_CONSTRAINTS))*.sdc)) $(LAYOUT_PIN_DEF)
+  $(sort $(wildcard $(LAYOUT_ROOT)/constraints/*.sdc) $(wildcard $(dir $(LAYOUT_CONSTRAINTS))*.sdc)) $(LAYOUT_PIN_DEF) \
+  $(LAYOUT_GRADE_SETTINGS)
 LAYOUT_PLACE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,scan_stitch.tcl fronts.tcl fronts_clear.tcl timing_report.tcl)
-LAYOUT_CTS_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,clock_tree.tcl repair.tcl clock_report.tcl timing_report.tcl)
+LAYOUT_CTS_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,clock_tree.tcl repair.tcl scan_clock.tcl clock_report.tcl timing_report.tcl)
 LAYOUT_ROUTE_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,global_route.tcl timing_report.tcl)
 LAYOUT_FINAL_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,layer_rc.tcl final_report.tcl clock_report.tcl timing_report.tcl)
 
