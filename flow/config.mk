@@ -80,3 +80,8 @@ override export FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flav
 # reports
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl
+
+# a speed grade's own settings
+ifneq ($(FLOW_GRADE),)
+include $(LAYOUT_DIR)/$(FLOW_GRADE).mk
+endif

@@ -44,7 +44,8 @@ proc tree_stages { root } {
 # buffer is fed from an open net of its own tree whose depth, with the new
 # buffer, matches the median depth of the tree's registers, and that lies
 # near the pin. Behind leaf gates the open nets end above the leaves, so the
-# depth and not the nearest leaf decides.
+# depth and not the nearest leaf decides. MACRO_CLOCK_EARLY hangs the macros
+# that many stages higher, where their own latency sets a domain's insertion.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set stage_um 50.0
 set macro_nets {}
@@ -73,6 +74,9 @@ dict for {key pins} $macro_nets {
   set target [lindex $register_depths [expr { [llength $register_depths] / 2 }]]
   if { $target == "" } {
     set target 1
+  }
+  if { [info exists ::env(MACRO_CLOCK_EARLY)] } {
+    set target [expr { max(1, $target - $::env(MACRO_CLOCK_EARLY)) }]
   }
 
   set feed $root
@@ -114,6 +118,10 @@ dict for {key pins} $macro_nets {
   incr count
 }
 global_connect
+
+if { [info exists ::env(SCAN_CLOCK_CHAIN)] && $::env(SCAN_CLOCK_CHAIN) } {
+  source [file join $flow_dir scan_clock.tcl]
+}
 
 # the rule on every clock net above the leaves
 set trunk 0
