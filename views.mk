@@ -18,6 +18,8 @@ VIEWS_SPEF_FF ?= $(VIEWS_EXTRACTION)/parasitics/FF.spef
 VIEWS_OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 VIEWS_SESSIONS ?= 3
 VIEWS_TOLERANCE ?= 5.0
+# the mode constraints of the views' grade
+VIEWS_CONSTRAINTS ?= constraints
 
 VIEWS_MODES := func shift capture
 VIEWS_CORNERS := SS FF
@@ -74,10 +76,10 @@ $(VIEWS_DIR)/charleston.lef $(VIEWS_DIR)/charleston.v $(VIEWS_DIR)/charleston_ph
 	python3 scripts/views_lef.py $(VIEWS_WORK)/occupied.lef $(VIEWS_WORK)/shapes.lef $(VIEWS_DIR)/charleston.lef
 
 # standalone constraints of each mode
-$(VIEWS_DIR)/charleston_%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(VIEWS_DEF) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) \
+$(VIEWS_DIR)/charleston_%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc $(wildcard constraints/*.sdc $(VIEWS_CONSTRAINTS)/*.sdc) $(VIEWS_DEF) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) \
     scripts/views_sdc.tcl $(VIEWS_COMMON)
 	mkdir -p $(VIEWS_WORK)
-	VIEWS_MODE=$* VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF_SS=$(VIEWS_SPEF_SS) VIEWS_SPEF_FF=$(VIEWS_SPEF_FF) VIEWS_SDC_OUT=$@ \
+	VIEWS_MODE=$* VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF_SS=$(VIEWS_SPEF_SS) VIEWS_SPEF_FF=$(VIEWS_SPEF_FF) VIEWS_SDC_OUT=$@ \
 	  $(VIEWS_OPENROAD) scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
@@ -107,9 +109,10 @@ $(VIEWS_DIR)/checksums.txt: $(VIEWS_LARGE) $(VIEWS_SMALL)
 	mv $@.tmp $@
 
 # the small views, copied for a commit
+VIEWS_COPY ?= views
 views-update: $(VIEWS_SMALL)
-	mkdir -p views
-	cp $(VIEWS_SMALL) views/
+	mkdir -p $(VIEWS_COPY)
+	cp $(VIEWS_SMALL) $(VIEWS_COPY)/
 
 # Checks of the views against the RTL and the layout. Every step runs, and
 # the target fails if any of them failed.
@@ -168,3 +171,23 @@ mute-views-check: mute-src
 mute-views-update: mute-views
 	$(MAKE) --no-print-directory $(MUTE_VIEWS_SETTINGS) views-update
 	cp $(MUTE_DIR)/views/charleston.scan views/
+
+# Views of speed grade G1228, from its own layout and extraction, in a folder
+# of their own (views/g1228), with the grade's constraints.
+G1228_VIEWS_SETTINGS = $(G1228_SETTINGS) VIEWS_DIR=$(G1228_DIR)/views VIEWS_CONFIG=$(G1228_CONFIG) \
+  VIEWS_CONSTRAINTS=$(G1228_CONSTRAINTS) VIEWS_DEF=$(G1228_LAYOUT)/final.def VIEWS_GDS=$(G1228_LAYOUT)/final.gds
+
+.PHONY: g1228-views g1228-views-check g1228-views-update
+
+g1228-views: g1228-src
+	$(MAKE) --no-print-directory $(G1228_VIEWS_SETTINGS) views
+	$(MAKE) --no-print-directory $(G1228_CHECK_SETTINGS) scan-description
+	cp $(G1228_DIR)/checks/scan/charleston.scan $(G1228_DIR)/views/charleston.scan
+
+g1228-views-check: g1228-src
+	$(MAKE) --no-print-directory $(G1228_VIEWS_SETTINGS) views-check
+
+g1228-views-update: g1228-views
+	mkdir -p views/g1228
+	$(MAKE) --no-print-directory $(G1228_VIEWS_SETTINGS) views-update VIEWS_COPY=views/g1228
+	cp $(G1228_DIR)/views/charleston.scan views/g1228/

@@ -2,7 +2,8 @@ cd [file dirname [file dirname [file normalize [info script]]]]
 source scripts/views_common.tcl
 
 set mode $::env(VIEWS_MODE)
-set source_sdc constraints/$mode.sdc
+set folder [expr { [info exists ::env(VIEWS_CONSTRAINTS)] ? $::env(VIEWS_CONSTRAINTS) : "constraints" }]
+set source_sdc $folder/$mode.sdc
 set output $::env(VIEWS_SDC_OUT)
 
 # both corners, so that a reference pin is the register nearest the mean
