@@ -13,10 +13,13 @@ set work [file normalize [setting CHECK_DIR $project/build/checks/clock_tree]]
 set platform [setting CHECK_PLATFORM $::env(FLOW_HOME)/platforms/asap7]
 set modes [setting CHECK_MODES {func shift capture}]
 set corners {SS FF}
+set constraints [setting CHECK_CONSTRAINTS constraints]
+set periods_file [setting CHECK_PERIODS constraints/periods.sdc]
+source [file join [file dirname [file normalize [info script]]] periods.tcl]
 
 # one session for each mode and corner
 proc run_scene { mode corner } {
-  global project work platform
+  global project work platform constraints periods_file
 
   set libraries {}
   set dated {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
@@ -82,9 +85,18 @@ proc run_scene { mode corner } {
 
   set_thread_count 1
   cd $project
-  read_sdc constraints/$mode.sdc
+  set sdc $constraints/$mode.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -max > /dev/null
+  set results [open $work/$mode.$corner.tsv w]
+
+  set differences [period_differences [grade_periods $periods_file] [timer_periods]]
+  if { [llength $differences] } {
+    puts $results "error\t$sdc disagrees with $periods_file: [join $differences {, }]"
+  } else {
+    puts $results "period\t$sdc"
+  }
 
   # The timer passes no rising edge through a clock gate whose enable or test
   # enable is held at 1, which case analysis does to the root gates in shift
@@ -105,7 +117,6 @@ proc run_scene { mode corner } {
   }
 
   set scale [expr { [sta::time_ui_sta 1.0] / 1e-12 }]
-  set results [open $work/$mode.$corner.tsv w]
 
   # clock-path slew limits as the timer holds them
   set limits {}
@@ -270,6 +281,13 @@ file mkdir $work
 set script [file normalize [info script]]
 set timeout [setting CHECK_TIMEOUT 1800]
 
+if { [catch { grade_periods $periods_file } expected] } {
+  puts "FAIL period: cannot read $periods_file: $expected"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+puts "period: [period_text $expected] from $periods_file"
+
 # three sessions at a time, one corner after the other
 set failures {}
 foreach corner $corners {
@@ -296,6 +314,7 @@ set sinks {}
 set reached {}
 set slews {}
 set slew_pins {}
+set agreeing {}
 foreach corner $corners {
   foreach mode $modes {
     if { [file exists $work/$mode.$corner.log] } {
@@ -339,6 +358,9 @@ foreach corner $corners {
           lassign $fields - count limited
           dict set slew_pins [list $mode $corner] [list $count $limited]
         }
+        period {
+          dict set agreeing [lindex $fields 1] 1
+        }
         error {
           lappend failures "$mode $corner: [lindex $fields 1]"
         }
@@ -348,6 +370,10 @@ foreach corner $corners {
       }
     }
   }
+}
+
+if { [dict size $agreeing] } {
+  puts "period: the same in [join [dict keys $agreeing] {, }]"
 }
 
 # insertion and skew for each clock and corner, the worst mode taken

@@ -11,6 +11,9 @@ set project [file normalize [setting CHECK_PROJECT [pwd]]]
 set work [file normalize [setting CHECK_POWER_DIR $project/build/checks/power]]
 set platform [setting CHECK_PLATFORM $::env(FLOW_HOME)/platforms/asap7]
 set limits_file [setting CHECK_LIMITS $project/signoff/charleston.limits.toml]
+set constraints [setting CHECK_CONSTRAINTS constraints]
+set periods_file [setting CHECK_PERIODS constraints/periods.sdc]
+source [file join [file dirname [file normalize [info script]]] periods.tcl]
 set passed 0
 set failed 0
 
@@ -56,6 +59,7 @@ if { $corner eq "" || [dict size $macro_mw] == 0 } {
 
 # window of a run, from the FIGURE lines of its full run
 proc window { log name } {
+  global expected periods_file
   if { ![file exists $log] } {
     give_up "no log $log"
   }
@@ -65,6 +69,17 @@ proc window { log name } {
   if { ![regexp -line {^BENCH PASS$} $text] } {
     give_up "the run in $log did not pass"
   }
+
+  # the bench's one period plusarg, which make writes first into the log
+  if { ![regexp -line {^plusarg \+period_ns=(\S+)$} $text -> period_ns] || ![string is double -strict $period_ns] } {
+    give_up "period: $log gives no period plusarg"
+  }
+  set ran [dict create clk_dp [expr { 1000.0 * $period_ns }] clk_obs [expr { 2000.0 * $period_ns }]]
+  set differences [period_differences $expected $ran]
+  if { [llength $differences] } {
+    give_up "period: the run in $log disagrees with $periods_file: [join $differences {, }]"
+  }
+  puts "period: [period_text $ran] in $log"
   if { ![regexp -line "^FIGURE ${name}_start_ns (\\d+)\$" $text -> start]
        || ![regexp -line "^FIGURE ${name}_end_ns (\\d+)\$" $text -> end] } {
     give_up "no ${name} window in $log"
@@ -196,8 +211,19 @@ if { $parasitics eq "estimate" } {
 
 set_thread_count 4
 cd $project
-read_sdc constraints/func.sdc
+read_sdc $constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# the activity runs had the grade's clk_dp period, and the constraints must agree
+if { [catch { grade_periods $periods_file } expected] } {
+  give_up "period: cannot read $periods_file: $expected"
+}
+puts "period: [period_text $expected] from $periods_file"
+set differences [period_differences $expected [timer_periods]]
+if { [llength $differences] } {
+  give_up "period: $constraints/func.sdc disagrees with $periods_file: [join $differences {, }]"
+}
+puts "period: the same in $constraints/func.sdc"
 
 set net_pins {}
 foreach net [get_nets *] {

@@ -2,10 +2,20 @@
 
 module scan_protocol_tb;
 
-  localparam real DP_PERIOD_NS = 0.888889;
-  localparam real OBS_PERIOD_NS = 1.777778;
   localparam int CAPTURES = 48;
   localparam int MAX_EDGES = 64;
+
+  // The grade's periods come from +dp_period_ns and +obs_period_ns. They are
+  // read when the variables are initialized, before the clocks start.
+  function automatic real plusarg_period(input string name, input real default_ns);
+    real value;
+    value = default_ns;
+    void'($value$plusargs({name, "=%f"}, value));
+    return value;
+  endfunction
+
+  real dp_period_ns = plusarg_period("dp_period_ns", 0.888889);
+  real obs_period_ns = plusarg_period("obs_period_ns", 1.777778);
 
   logic clk_dp = 1'b0;
   logic clk_obs = 1'b0;
@@ -49,11 +59,14 @@ module scan_protocol_tb;
     .scan_out(scan_out)
   );
 
-  always #(DP_PERIOD_NS / 2.0) clk_dp = ~clk_dp;
-  always #(OBS_PERIOD_NS / 2.0) clk_obs = ~clk_obs;
+  always #(dp_period_ns / 2.0) clk_dp = ~clk_dp;
+  always #(obs_period_ns / 2.0) clk_obs = ~clk_obs;
 
   // domain 0 is clk_dp, domain 1 is clk_obs
-  localparam real PERIOD [2] = '{DP_PERIOD_NS, OBS_PERIOD_NS};
+  function automatic real period_ns(input int domain);
+    return domain == 0 ? dp_period_ns : obs_period_ns;
+  endfunction
+
   localparam int BRANCHES [2] = '{4, 2};
   localparam string CLOCK [2] = '{"clk_dp", "clk_obs"};
   localparam string CONTROLLER [2] = '{"u_occ_dp", "u_occ_obs"};
@@ -148,9 +161,9 @@ module scan_protocol_tb;
     end
     window = 1'b1;
     scan_en = 1'b0;
-    #(10 * PERIOD[domain]);
+    #(10 * period_ns(domain));
     scan_en = 1'b1;
-    #(2 * OBS_PERIOD_NS);
+    #(2 * obs_period_ns);
     window = 1'b0;
 
     // the select register loads the fall on the first falling edge after it
@@ -209,6 +222,10 @@ module scan_protocol_tb;
   endtask
 
   initial begin
+    $display("period: clk_dp %0.3f ps, clk_obs %0.3f ps", 1000.0 * dp_period_ns, 1000.0 * obs_period_ns);
+    if (dp_period_ns <= 0.0 || obs_period_ns <= 0.0) begin
+      $fatal(1, "clock periods %0.6f and %0.6f ns", dp_period_ns, obs_period_ns);
+    end
     #20;
     rst_dp_n = 1'b1;
     rst_obs_n = 1'b1;
@@ -224,8 +241,8 @@ module scan_protocol_tb;
       string line;
       real period;
       period = 2.0 * half_period[domain];
-      line = $sformatf("PROTOCOL capture %s test_capture_sel %0d controller %s branches %0d", CLOCK[domain], domain,
-                       CONTROLLER[domain], BRANCHES[domain]);
+      line = $sformatf("PROTOCOL capture %s test_capture_sel %0d controller %s branches %0d period_ns %0.6f", CLOCK[domain],
+                       domain, CONTROLLER[domain], BRANCHES[domain], period_ns(domain));
       line = {line, $sformatf(" first_edge %0d pulses %0d", first_edge[domain], pulse_count[domain])};
       line = {line, $sformatf(" first_pulse_min_cycles %.2f first_pulse_max_cycles %.2f last_pulse_end_cycles %.2f",
                               earliest[domain] / period, latest[domain] / period, last_end[domain] / period)};

@@ -39,6 +39,25 @@ if { [dict size $captures] == 0 } {
   fault "no capture figures in $protocol_log"
 }
 
+# the protocol run must have had the grade's periods
+source [file join [file dirname [file normalize [info script]]] periods.tcl]
+set periods_file [setting CHECK_PERIODS ""]
+if { $periods_file eq "" || [catch { grade_periods $periods_file } expected] } {
+  fault "no periods file at '$periods_file'"
+}
+set protocol_periods {}
+dict for {clock fields} $captures {
+  if { [llength $fields] % 2 || ![dict exists $fields period_ns] || ![string is double -strict [dict get $fields period_ns]] } {
+    fault "the capture of $clock in $protocol_log gives no period"
+  }
+  dict set protocol_periods $clock [expr { 1000.0 * [dict get $fields period_ns] }]
+}
+set differences [period_differences $expected $protocol_periods]
+if { [llength $differences] } {
+  fault "the protocol run in $protocol_log disagrees with $periods_file: [join $differences {, }]"
+}
+puts "period: [period_text $expected] from $periods_file"
+
 # the final layout
 if { ![file exists $def] } {
   fault "no layout at '$def'"

@@ -10,6 +10,9 @@ set work [file normalize [setting CHECK_DIR $project/build/checks/scan_enable]]
 set platform [setting CHECK_PLATFORM $::env(FLOW_HOME)/platforms/asap7]
 set budget_ps [setting CHECK_SCAN_EN_BUDGET 2000]
 set corners {SS FF}
+set constraints [setting CHECK_CONSTRAINTS constraints]
+set periods_file [setting CHECK_PERIODS constraints/periods.sdc]
+source [file join [file dirname [file normalize [info script]]] periods.tcl]
 
 # scan_en and the scan enable pins behind its buffer tree
 proc scan_enable_loads {} {
@@ -77,7 +80,7 @@ proc measure { results scenario clock pins transition } {
 }
 
 proc run_scene { mode corner } {
-  global project work platform budget_ps
+  global project work platform budget_ps constraints periods_file
 
   set dated {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
   foreach flavour {LVT RVT SLVT} {
@@ -117,11 +120,20 @@ proc run_scene { mode corner } {
 
   set_thread_count 2
   cd $project
-  read_sdc constraints/$mode.sdc
+  set sdc $constraints/$mode.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
 
   set results [open $work/$mode.$corner.tsv w]
+  set differences [period_differences [grade_periods $periods_file] [timer_periods]]
+  if { [llength $differences] } {
+    puts $results "error\t$sdc disagrees with $periods_file: [join $differences {, }]"
+    puts $results "end"
+    close $results
+    return
+  }
+  puts $results "period\t$sdc"
   lassign [scan_enable_loads] buffers loads
   set pins {}
   set others {}
@@ -197,7 +209,14 @@ if { [info exists ::env(SCAN_EN_SCENE)] } {
   exit 0
 }
 
-# the protocol of the scan description
+if { [catch { grade_periods $periods_file } expected] } {
+  puts "FAIL period: cannot read $periods_file: $expected"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+puts "period: [period_text $expected] from $periods_file"
+
+# the protocol of the scan description, at the grade's periods
 set description [setting CHECK_SCAN_DESCRIPTION ""]
 if { ![file exists $description] } {
   puts "FAIL no scan description at '$description'"
@@ -208,6 +227,7 @@ set channel [open $description r]
 set text [read $channel]
 close $channel
 set captures {}
+set described {}
 set gap_ns ""
 foreach line [split $text "\n"] {
   set words [split [string trim $line] " "]
@@ -215,6 +235,9 @@ foreach line [split $text "\n"] {
     set fields [lrange $words 2 end]
     if { [dict exists $fields controller] && [dict exists $fields first_edge] } {
       lappend captures [lindex $words 1] [dict get $fields controller] [dict get $fields first_edge]
+    }
+    if { [dict exists $fields period_ns] && [string is double -strict [dict get $fields period_ns]] } {
+      dict set described [lindex $words 1] [expr { 1000.0 * [dict get $fields period_ns] }]
     }
   } elseif { [lindex $words 0] eq "shift" && [llength $words] % 2 == 1 } {
     set fields [lrange $words 1 end]
@@ -225,6 +248,12 @@ foreach line [split $text "\n"] {
 }
 if { [llength $captures] == 0 || $gap_ns eq "" } {
   puts "FAIL no capture or shift protocol in $description"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+set differences [period_differences $expected $described]
+if { [llength $differences] } {
+  puts "FAIL period: $description disagrees with $periods_file: [join $differences {, }]"
   puts "0 passed, 1 failed"
   exit 1
 }
@@ -256,6 +285,7 @@ foreach corner $corners {
 # gather
 set passed 0
 set failed 0
+set agreeing {}
 foreach corner $corners {
   set worst {}
   set counts {}
@@ -299,6 +329,12 @@ foreach corner $corners {
         pins {
           lassign $fields - scenario clock count
           dict incr counts $scenario $count
+        }
+        period {
+          dict set agreeing [lindex $fields 1] 1
+        }
+        error {
+          lappend failures "$mode $corner: [lindex $fields 1]"
         }
         default {
           lappend failures "$mode $corner: unread result line: $line"
@@ -350,6 +386,9 @@ foreach corner $corners {
   }
 }
 
+if { [dict size $agreeing] } {
+  puts "period: the same in $description and [join [dict keys $agreeing] {, }]"
+}
 foreach failure $failures {
   puts "FAIL $failure"
   incr failed

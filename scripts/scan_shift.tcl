@@ -1,8 +1,8 @@
-# usage: tclsh scripts/scan_shift.tcl DESCRIPTION BENCH
+# usage: tclsh scripts/scan_shift.tcl DESCRIPTION BENCH PERIODS
 
-lassign $argv description_file bench_file
-if { $description_file eq "" || $bench_file eq "" } {
-  puts stderr "usage: tclsh scan_shift.tcl DESCRIPTION BENCH"
+lassign $argv description_file bench_file periods_file
+if { $description_file eq "" || $bench_file eq "" || $periods_file eq "" } {
+  puts stderr "usage: tclsh scan_shift.tcl DESCRIPTION BENCH PERIODS"
   exit 2
 }
 if { ![file exists $description_file] } {
@@ -161,6 +161,25 @@ dict for {root clock} $roots {
   }
 }
 
+# the fast clocks run at the periods of the capture lines, which must be the grade's
+source [file join [file dirname [file normalize [info script]]] periods.tcl]
+if { [catch { grade_periods $periods_file } expected] } {
+  fault "no periods from '$periods_file': $expected"
+}
+set described {}
+foreach clock $domains {
+  set period [field [dict get $captures $clock] period_ns "capture $clock"]
+  if { ![string is double -strict $period] || $period <= 0.0 } {
+    fault "capture $clock: period_ns $period"
+  }
+  dict set described $clock [expr { 1000.0 * $period }]
+}
+set differences [period_differences $expected $described]
+if { [llength $differences] } {
+  fault "$description_file disagrees with $periods_file: [join $differences {, }]"
+}
+puts "period: [period_text $expected] in $description_file, as in $periods_file"
+
 set longest [tcl::mathfunc::max {*}[dict values $lengths]]
 set pattern 128
 set snapshots 32
@@ -238,6 +257,8 @@ module scan_tb;
   localparam int LENGTH [CHAINS] = '{@LENGTHS@};
   localparam bit OUTPUT_INVERSION [CHAINS] = '{@INVERSIONS@};
   localparam real SCAN_PERIOD_NS = @SCAN_PERIOD@;
+  localparam real DP_PERIOD_NS = @DP_PERIOD@;
+  localparam real OBS_PERIOD_NS = @OBS_PERIOD@;
   localparam real SCAN_EN_GAP_NS = @SCAN_EN_GAP@;
   localparam int DOMAINS = @DOMAINS@;
   localparam bit CAPTURE_SELECT [DOMAINS] = '{@SELECTS@};
@@ -294,8 +315,8 @@ module scan_tb;
   );
 
   // the fast clocks keep running through the shift
-  always #0.444 clk_dp = ~clk_dp;
-  always #0.889 clk_obs = ~clk_obs;
+  always #(DP_PERIOD_NS / 2.0) clk_dp = ~clk_dp;
+  always #(OBS_PERIOD_NS / 2.0) clk_obs = ~clk_obs;
 
   wire [DOMAINS-1:0] raw_clock = {@RAW_CLOCKS@};
 
@@ -473,6 +494,8 @@ module scan_tb;
       register = {register[0] ^ register[1], register[14:1]};
     end
 
+    $display("period: clk_dp %0.3f ps, clk_obs %0.3f ps", 1000.0 * DP_PERIOD_NS, 1000.0 * OBS_PERIOD_NS);
+
     // resets, then time for the select registers to take the scan side
     #20;
     rst_dp_n = 1'b1;
@@ -545,6 +568,8 @@ set bench [string map [list \
   @LENGTHS@ [join [lmap index [lsort -integer [dict keys $lengths]] { dict get $lengths $index }] ", "] \
   @INVERSIONS@ [join [lmap index [lsort -integer [dict keys $lengths]] { dict get $output_inversions $index }] ", "] \
   @SCAN_PERIOD@ $scan_period \
+  @DP_PERIOD@ [dict get $captures clk_dp period_ns] \
+  @OBS_PERIOD@ [dict get $captures clk_obs period_ns] \
   @SCAN_EN_GAP@ $scan_en_gap \
   @DOMAINS@ [llength $domains] \
   @SELECTS@ [join $select_list ", "] \

@@ -5,8 +5,6 @@ module occ_routed_tb;
     // probe table of the netlist cut, written with it
     `include "occ_probes.svh"
 
-    localparam real DP_PERIOD = 0.888889;
-    localparam real OBS_PERIOD = 1.777778;
     localparam real SCAN_PERIOD = 10.0;
     localparam real SHIFT_WAIT = 4.0;
     localparam real WIDTH_LIMIT = 0.45;
@@ -94,8 +92,12 @@ module occ_routed_tb;
         return branch < 4 ? 0 : 1;
     endfunction
 
+    // the grade's periods, from +dp_period_ns and +obs_period_ns
+    real dp_period = 0.888889;
+    real obs_period = 1.777778;
+
     function automatic real fast_period(input int domain);
-        return domain == 0 ? DP_PERIOD : OBS_PERIOD;
+        return domain == 0 ? dp_period : obs_period;
     endfunction
 
     function automatic real round_ps(input real value);
@@ -555,6 +557,12 @@ module occ_routed_tb;
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
+        void'($value$plusargs("dp_period_ns=%f", dp_period));
+        void'($value$plusargs("obs_period_ns=%f", obs_period));
+        if (dp_period <= 0.0 || obs_period <= 0.0) begin
+            $fatal(1, "clock periods %0.6f and %0.6f ns", dp_period, obs_period);
+        end
+        $display("period: clk_dp %0.3f ps, clk_obs %0.3f ps", 1000.0 * dp_period, 1000.0 * obs_period);
         corner = "MAXIMUM";
         void'($value$plusargs("sdf_mtm=%s", corner));
         if (!$value$plusargs("sdf=%s", sdf)) begin

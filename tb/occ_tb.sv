@@ -2,8 +2,6 @@
 
 module occ_tb;
 
-    localparam real DP_PERIOD = 0.888889;
-    localparam real OBS_PERIOD = 1.777778;
     localparam real SCAN_PERIOD = 10.0;
     localparam real WIDTH_LIMIT = 0.45;
     localparam int TEST_SESSIONS = 4;
@@ -124,7 +122,10 @@ module occ_tb;
         return $floor(value * 1000.0 + 0.5) / 1000.0;
     endfunction
 
-    // fast clocks, free running at random phases
+    // fast clocks, free running at random phases, with the grade's periods
+    // from +dp_period_ns and +obs_period_ns
+    real     dp_period = 0.888889;
+    real     obs_period = 1.777778;
     real     fast_phase [2];
     real     fast_rise [2] = '{-1.0, -1.0};
     real     fast_fall [2] = '{-1.0, -1.0};
@@ -133,7 +134,7 @@ module occ_tb;
     bit      clocks_go = 1'b0;
 
     function automatic real fast_period(input int domain);
-        return domain == 0 ? DP_PERIOD : OBS_PERIOD;
+        return domain == 0 ? dp_period : obs_period;
     endfunction
 
     function automatic real period_of(input int source, input int domain);
@@ -662,6 +663,11 @@ module occ_tb;
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
+        void'($value$plusargs("dp_period_ns=%f", dp_period));
+        void'($value$plusargs("obs_period_ns=%f", obs_period));
+        if (dp_period <= 0.0 || obs_period <= 0.0) begin
+            $fatal(1, "clock periods %0.6f and %0.6f ns", dp_period, obs_period);
+        end
         for (int branch = 0; branch < BRANCHES; branch++) begin
             fall_time[branch] = -1.0;
             last_fall_source[branch] = NONE;
@@ -678,6 +684,7 @@ module occ_tb;
         end
         fast_phase[0] = random_between(0.1, 0.8);
         fast_phase[1] = random_between(0.1, 1.7);
+        $display("period: clk_dp %0.3f ps, clk_obs %0.3f ps", 1000.0 * dp_period, 1000.0 * obs_period);
         $display("seed %0d, clk_dp phase %0.3f ns, clk_obs phase %0.3f ns", seed, fast_phase[0], fast_phase[1]);
         clocks_go = 1'b1;
 

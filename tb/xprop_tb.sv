@@ -2,10 +2,20 @@
 
 module xprop_tb;
 
-  localparam real DP_PERIOD_NS = 0.888889;
-  localparam real OBS_PERIOD_NS = 1.777778;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam real RESET_NS = 20.0;
+
+  // The grade's periods come from +dp_period_ns and +obs_period_ns. They are
+  // read when the variables are initialized, before the clocks start.
+  function automatic real plusarg_period(input string name, input real default_ns);
+    real value;
+    value = default_ns;
+    void'($value$plusargs({name, "=%f"}, value));
+    return value;
+  endfunction
+
+  real dp_period_ns = plusarg_period("dp_period_ns", 0.888889);
+  real obs_period_ns = plusarg_period("obs_period_ns", 1.777778);
 
   logic clk_dp = 1'b0;
   logic clk_obs = 1'b0;
@@ -53,8 +63,8 @@ module xprop_tb;
     .scan_out(scan_out)
   );
 
-  always #(DP_PERIOD_NS / 2.0) clk_dp = ~clk_dp;
-  always #(OBS_PERIOD_NS / 2.0) clk_obs = ~clk_obs;
+  always #(dp_period_ns / 2.0) clk_dp = ~clk_dp;
+  always #(obs_period_ns / 2.0) clk_obs = ~clk_obs;
   always #(SCAN_PERIOD_NS / 2.0) scan_clk = ~scan_clk;
 
   // The valids are forced low by the asserted reset, so they are checked from
@@ -121,6 +131,10 @@ module xprop_tb;
   endtask
 
   initial begin
+    $display("period: clk_dp %0.3f ps, clk_obs %0.3f ps", 1000.0 * dp_period_ns, 1000.0 * obs_period_ns);
+    if (dp_period_ns <= 0.0 || obs_period_ns <= 0.0) begin
+      $fatal(1, "clock periods %0.6f and %0.6f ns", dp_period_ns, obs_period_ns);
+    end
     void'($urandom(1));
 
     // Both resets fall from X just after time zero, so that the asynchronous
