@@ -57,7 +57,7 @@ set input $port_net
 set chain {}
 set count 0
 foreach place $places {
-  set inst [odb::dbInst_create $block $master scan_clk_chain_$count]
+  set inst [odb::dbInst_create $block $master scan_clk_buf_$count]
   set net [odb::dbNet_create $block scan_clk_chain_$count]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
