@@ -50,7 +50,7 @@ place: layout-place
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss; the last line counts them. A step whose name is a key of
 # signoff/pending is still run and printed, and counts as open, not failed.
-CI_STEPS := bench mute-bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
+CI_STEPS := bench mute-bench g1228-bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -117,9 +117,9 @@ G1228_PIN_DEF := $(MUTE_LAYOUT)/final.def
 G1228_SETTINGS := DESIGN_JSON=$(G1228_DESIGN) SOURCE_PREFIX=$(MUTE_SOURCES)/
 G1228_LAYOUT_SETTINGS := LAYOUT_WORK=$(CURDIR)/$(G1228_DIR)/layout LAYOUT_NETLIST=$(G1228_DIR)/synth/$(TOP).v \
   LAYOUT_CONSTRAINTS=$(CURDIR)/$(G1228_CONSTRAINTS)/flow.sdc LAYOUT_OUT=$(CURDIR)/$(G1228_LAYOUT) \
-  LAYOUT_PIN_DEF=$(CURDIR)/$(G1228_PIN_DEF)
+  LAYOUT_PIN_DEF=$(CURDIR)/$(G1228_PIN_DEF) LAYOUT_GRADE=g1228
 
-.PHONY: g1228-src g1228-synth g1228-place g1228-route g1228-final g1228-bench
+.PHONY: g1228-src g1228-synth g1228-place g1228-route g1228-final g1228-bench g1228-slack
 
 $(G1228_DESIGN): $(MUTE_DESIGN) $(G1228_PERIODS) scripts/grade.py
 	python3 scripts/grade.py design $(MUTE_DESIGN) $(G1228_PERIODS) $@
@@ -138,48 +138,99 @@ g1228-place: g1228-synth
 	@test -f $(G1228_PIN_DEF) || { echo "$(G1228_PIN_DEF) is missing: make mute-layout first"; exit 1; }
 	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) layout-place
 
+# endpoint slack by unit at the slow corner of the placed grade
+g1228-slack:
+	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) layout-slack SLACK_SDC=$(G1228_CONSTRAINTS)/func.sdc \
+	  SLACK_DB=$(CURDIR)/$(G1228_DIR)/layout/results/asap7/charleston/base/3_place.odb
+
 g1228-route: g1228-place
 	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) layout-route
 
 g1228-final: g1228-route
 	$(MAKE) --no-print-directory $(G1228_LAYOUT_SETTINGS) final
 
-# The whole sign-off from a clean checkout: release 1.0's layout, then both
-# releases side by side, each with its own log. Every part runs even when an
-# earlier one failed, except where the ECO layout could not be built.
+# the grade's layout from a clean checkout, and its bumps against the sign-off's
+g1228-layout: mute-layout
+	$(MAKE) --no-print-directory g1228-final
+	python3 scripts/bump_sources.py $(G1228_LAYOUT)/final.def $(G1228_LAYOUT)/bumps.toml
+	cmp -s $(G1228_LAYOUT)/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not fit the grade's layout"; exit 1; }
+
+# own checks of the grade's layout at the grade's periods, with the parasitics
+# of its sign-off run
+G1228_PARASITICS ?= build/signoff/charleston_g1228/parasitics
+G1228_CHECK_SETTINGS = $(G1228_SETTINGS) CHECK_WORK=$(G1228_DIR)/checks OCC_BUILD=$(G1228_DIR)/occ \
+  CHECK_PERIODS=$(G1228_PERIODS) CHECK_CONSTRAINTS=$(G1228_CONSTRAINTS) CHECK_LIMITS=signoff/charleston_g1228.limits.toml \
+  OCC_PERIODS=$(G1228_PERIODS) OCC_CONSTRAINTS=$(G1228_CONSTRAINTS) \
+  CHECK_DEF=$(G1228_LAYOUT)/final.def CHECK_SPEF_SS=$(G1228_PARASITICS)/SS.spef CHECK_SPEF_FF=$(G1228_PARASITICS)/FF.spef \
+  OCC_DEF=$(G1228_LAYOUT)/final.def OCC_SPEF_SS=$(G1228_PARASITICS)/SS.spef OCC_SPEF_FF=$(G1228_PARASITICS)/FF.spef
+
+.PHONY: g1228-layout g1228-checks
+g1228-checks: g1228-src
+	$(MAKE) --no-print-directory $(G1228_CHECK_SETTINGS) checks
+
+# The whole sign-off from a clean checkout: release 1.0, release 1.1 and speed
+# grade G1228, each with its own log under build/signoff. Every part runs even
+# when an earlier one failed, except where a layout could not be built.
 #
-# The two sign-off runs never overlap: one run holds up to 32 GB, most of it
-# in the command's own process, which fewer jobs do not shrink. The ECO's
-# layout and views are built during release 1.0's run, the views with fewer
-# extraction jobs and timing sessions to stay within the memory. The ECO's
-# own checks take their parasitics from the views' extraction, which is the
-# sign-off command's extraction of the same layout, so they run beside the
-# ECO's sign-off run together with release 1.0's own checks.
+# One sign-off run holds up to 32 GB, most of it in the command's own process,
+# which fewer jobs do not shrink, so the three runs follow each other in the
+# foreground. Each has one chain of companions in the background, each step of
+# which holds far less: layouts and views beside release 1.0's run, release
+# 1.0's own checks and the grade's views beside release 1.1's, and the own
+# checks of release 1.1 and of the grade beside the grade's. The own checks of
+# release 1.1 and of the grade take their parasitics from their views'
+# extraction, which is the sign-off command's extraction of the same layout.
+# build/signoff/memory.log samples the memory in use every 10 s, and the run
+# ends with each phase's peak.
 MUTE_EXTRACTION_JOBS ?= 3
 MUTE_VIEWS_SESSIONS ?= 2
 MUTE_VIEWS_PARASITICS := $(MUTE_DIR)/views/extraction/parasitics
+G1228_VIEWS_PARASITICS := $(G1228_DIR)/views/extraction/parasitics
+MEMORY_LOG := build/signoff/memory.log
+MARK = python3 scripts/memory_log.py mark $(MEMORY_LOG)
 
 signoff: final
 	mkdir -p build/signoff
-	@echo "release 1.0 logs to build/signoff/charleston.log, release 1.1 to build/signoff/charleston_mute.log"
-	@release=build/signoff/charleston.log; mute=build/signoff/charleston_mute.log; status=0; \
-	{ $(MAKE) --no-print-directory mute-layout || exit 3; \
-	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) mute-views || exit 1; \
-	} > $$mute 2>&1 & prepare=$$!; \
-	$(MAKE) --no-print-directory signoff-release > $$release 2>&1 || status=1; \
-	$(MAKE) --no-print-directory checks >> $$release 2>&1 & checks=$$!; \
-	wait $$prepare; prepared=$$?; mute_checks=; \
+	rm -f $(MEMORY_LOG)
+	@echo "logs: build/signoff/charleston.log, charleston_mute.log, charleston_g1228.log; memory: $(MEMORY_LOG)"
+	@release=build/signoff/charleston.log; mute=build/signoff/charleston_mute.log; grade=build/signoff/charleston_g1228.log; \
+	python3 scripts/memory_log.py sample $(MEMORY_LOG) 10 & sampler=$$!; status=0; \
+	{ $(MARK) mute-layout start; $(MAKE) --no-print-directory mute-layout > $$mute 2>&1 || exit 3; $(MARK) mute-layout end; \
+	  $(MARK) g1228-layout start; $(MAKE) --no-print-directory g1228-layout > $$grade 2>&1 || exit 4; $(MARK) g1228-layout end; \
+	  $(MARK) mute-views start; \
+	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) mute-views >> $$mute 2>&1 || exit 1; \
+	  $(MARK) mute-views end; \
+	} & prepare=$$!; \
+	$(MARK) signoff-1.0 start; $(MAKE) --no-print-directory signoff-release > $$release 2>&1 || status=1; $(MARK) signoff-1.0 end; \
+	wait $$prepare; prepared=$$?; \
+	test $$prepared -eq 0 || status=1; \
+	{ $(MARK) checks-1.0 start; $(MAKE) --no-print-directory checks >> $$release 2>&1 || exit 1; $(MARK) checks-1.0 end; \
+	  if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then :; else exit 0; fi; \
+	  $(MARK) g1228-views start; \
+	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) g1228-views >> $$grade 2>&1 || exit 1; \
+	  $(MARK) g1228-views end; \
+	} & companions=$$!; \
 	if [ $$prepared -eq 3 ]; then \
-	  echo "the ECO layout was not built, so release 1.1 was not judged" >> $$mute; status=1; \
+	  echo "the ECO layout was not built, so release 1.1 and the grade were not judged" >> $$mute; status=1; \
 	else \
-	  test $$prepared -eq 0 || status=1; \
-	  $(MAKE) --no-print-directory MUTE_PARASITICS=$(MUTE_VIEWS_PARASITICS) mute-checks > $$mute.checks 2>&1 & mute_checks=$$!; \
-	  $(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >> $$mute 2>&1 || status=1; \
+	  $(MARK) signoff-1.1 start; $(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >> $$mute 2>&1 || status=1; $(MARK) signoff-1.1 end; \
 	fi; \
+	wait $$companions || status=1; \
+	{ if [ $$prepared -ne 3 ]; then $(MARK) checks-1.1 start; \
+	    $(MAKE) --no-print-directory MUTE_PARASITICS=$(MUTE_VIEWS_PARASITICS) mute-checks > $$mute.checks 2>&1 || failed=1; $(MARK) checks-1.1 end; fi; \
+	  if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then $(MARK) checks-g1228 start; \
+	    $(MAKE) --no-print-directory G1228_PARASITICS=$(G1228_VIEWS_PARASITICS) g1228-checks > $$grade.checks 2>&1 || failed=1; $(MARK) checks-g1228 end; fi; \
+	  exit $${failed:-0}; \
+	} & checks=$$!; \
+	if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then \
+	  $(MARK) signoff-g1228 start; $(SIGNOFF) run $(G1228_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >> $$grade 2>&1 || status=1; $(MARK) signoff-g1228 end; \
+	elif [ $$prepared -eq 4 ]; then echo "the grade's layout was not built, so the grade was not judged" >> $$grade; status=1; fi; \
 	wait $$checks || status=1; \
-	if [ -n "$$mute_checks" ]; then wait $$mute_checks || status=1; cat $$mute.checks >> $$mute; fi; \
-	echo "== release 1.0"; cat $$release; echo "== release 1.1"; cat $$mute; \
-	if [ $$status -eq 0 ]; then echo "signoff: both releases passed"; else echo "signoff: FAILED"; fi; exit $$status
+	kill $$sampler; \
+	test -f $$mute.checks && cat $$mute.checks >> $$mute; test -f $$grade.checks && cat $$grade.checks >> $$grade; \
+	echo "== release 1.0"; cat $$release; echo "== release 1.1"; cat $$mute; echo "== G1228"; cat $$grade; \
+	echo "== memory"; python3 scripts/memory_log.py summary $(MEMORY_LOG) || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: all three passed"; else echo "signoff: FAILED"; fi; exit $$status
 
 signoff-release:
 	python3 scripts/bump_sources.py build/flow/final.def build/flow/bumps.toml

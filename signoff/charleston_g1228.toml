@@ -24,8 +24,8 @@ sdc = ["constraints/g1228/shift.sdc"]
 name = "capture"
 sdc = ["constraints/g1228/capture.sdc"]
 
+# the workload run, which the design file gives the grade's period
 [power]
-workload = "test=workload +period_ns=0.813802"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
@@ -36,3 +36,21 @@ to_ns = "load_end_ns"
 start = "build/mute/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade takes release 1.1's slot in the SoC's floorplan and bump map"
+
+# hand-off views of the grade, as make g1228-views writes them
+[[rebuilt]]
+committed = "views/g1228/charleston.lef"
+built = "build/g1228/views/charleston.lef"
+
+[[rebuilt]]
+committed = "views/g1228/charleston_*.lib"
+built = "build/g1228/views/charleston_*.lib"
+
+[[rebuilt]]
+committed = "views/g1228/charleston_*.sdc"
+built = "build/g1228/views/charleston_*.sdc"
+
+# the grade's abstract is release 1.1's, so the SoC keeps its slot
+[[rebuilt]]
+committed = "views/charleston.lef"
+built = "build/g1228/views/charleston.lef"
