@@ -341,8 +341,9 @@ Controller testbench
 
 The testbench (``occ_tb``, run by ``make occ-sim``, and in Verilator by
 ``make occ-sim-verilator``) instantiates both controllers and both reset
-synchronizers as the top level does, with clk_dp at 888.889 ps and clk_obs at
-1777.778 ps at random phases, and scan_clk pulses at 10 ns. After a functional start it runs four test sessions of 100 captures,
+synchronizers as the top level does, with clk_dp and clk_obs at the grade's
+periods (888.889 and 1777.778 ps, or 813.802 and 1627.604 ps in G1228) at
+random phases, and scan_clk pulses at 10 ns. After a functional start it runs four test sessions of 100 captures,
 with a functional period of 400 ns before and after each. test_capture_sel
 alternates, and each shift sends one to five scan edges. Every change of
 scan_en is placed either at random or within 5 ps of an edge of one of the

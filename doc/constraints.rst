@@ -46,25 +46,36 @@ declared. scan_clk exists only where shift paths are timed.
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, 1.125 GHz grade
+     - Period, G1228
      - Setup uncertainty
      - Hold uncertainty
      - Sets
    * - clk_dp
      - 888.889
-     - 27
+     - 813.802
+     - 27 (G1228: 25)
      - 8
      - every mode, flow
    * - clk_obs
      - 1777.778
-     - 53
+     - 1627.604
+     - 53 (G1228: 49)
      - 8
      - every mode, flow
    * - scan_clk
      - 10000
+     - 10000
      - 300
      - 8
      - shift, flow
+
+The periods and setup uncertainties of clk_dp and clk_obs are variables that
+``constraints/periods.sdc`` sets for the 1.125 GHz grade. G1228's mode files
+in ``constraints/g1228/`` set them from ``constraints/g1228/periods.sdc``
+first and then source the shared mode files, so that both grades have the
+same constraints apart from these four figures. Every bound below that is
+written as one period follows the grade.
 
 On-chip variation is a derate of 5% early and late on every cell and net
 delay. The four memory macros have a typical Liberty view only, so their
@@ -194,30 +205,38 @@ Budgets
 ~~~~~~~
 
 A path between two clk_dp registers has the period less the setup uncertainty,
-888.889 - 27 = 861.9 ps. With the 5% late derate this leaves about 821 ps of
-delay, counted before the derate, for clock-to-output, logic and setup. The
-port budgets leave the following to the logic inside the block, before derates.
+888.889 - 27 = 861.9 ps in the 1.125 GHz grade and 813.802 - 25 = 788.8 ps in
+G1228. With the 5% late derate this leaves about 821 and 751 ps of delay,
+counted before the derate, for clock-to-output, logic and setup. The port
+budgets are the same in both grades and leave the following to the logic
+inside the block, before derates.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Derivation
+     - Derivation, 1.125 GHz grade
      - Time left
+     - Time left, G1228
    * - west input to its first register
      - 888.889 - 400 - 27
      - 461.9
+     - 388.8
    * - last register to a west output
      - 888.889 - 400 - 27
      - 461.9
+     - 388.8
    * - last register to an east output
      - 888.889 - 450 - 27
      - 411.9
+     - 338.8
    * - south input to its first register
      - 1777.778 - 800 - 53
      - 924.8
+     - 778.6
    * - ``scan_in`` to the first scan flop, last scan flop to ``scan_out``
      - 10000 - 2000 - 300
+     - 7700
      - 7700
 
 The scan budget of 2000 on each side gives the tester a strobe window of a
@@ -241,28 +260,28 @@ covers a whole clock, and every path between unrelated clocks keeps a bound.
    * - case analysis on ``test_mode``, ``scan_en`` and the select registers' Q
      - func, shift, capture
      - defines the mode, as in the Modes table
-   * - ``set_max_delay 888.889 -ignore_clock_latency`` between clk_dp and clk_obs, both ways, and no hold check
+   * - ``set_max_delay`` of one clk_dp period ``-ignore_clock_latency`` between clk_dp and clk_obs, both ways, and no hold check
      - every set
      - The clocks are asynchronous. Every path between them ends at a two-stage synchronizer or carries data that is held until a synchronized toggle has passed.
-   * - ``set_max_delay 888.889`` from ``rst_dp_n`` and 1777.778 from ``rst_obs_n``, no hold check
+   * - ``set_max_delay`` of one clk_dp period from ``rst_dp_n`` and one clk_obs period from ``rst_obs_n``, no hold check
      - every set
      - The resets are asserted asynchronously and released through their synchronizers, whose asynchronous pins are the only loads.
-   * - ``set_max_delay 888.889`` from ``test_capture_sel``, no hold check
+   * - ``set_max_delay`` of one clk_dp period from ``test_capture_sel``, no hold check
      - every set
      - The pin changes only while scan_en is high and is static while the controllers read it.
    * - case analysis 0 on ``scan_in``
      - func, capture
      - Outside shift the chain inputs reach only the scan flops' SI pins, which scan_en deselects, and the tester holds them low.
-   * - ``set_max_delay 888.889 -ignore_clock_latency`` to ``scan_out``
+   * - ``set_max_delay`` of one clk_dp period ``-ignore_clock_latency`` to ``scan_out``
      - func, capture
      - Outside shift each ``scan_out`` shows the last flop of its chain, which nothing outside reads.
-   * - ``set_max_delay 888.889`` from clk_dp and 1777.778 from clk_obs to scan_clk, no hold check
+   * - ``set_max_delay`` of one period of clk_dp or clk_obs from that clock to scan_clk, no hold check
      - shift
      - The pulse enables launched by the raw clocks reach root gates that scan_clk drives in this mode, and those gates are held open by their test enable.
    * - ``set_clock_groups -physically_exclusive`` of clk_dp and of clk_obs against scan_clk
      - flow
      - The fast clocks and scan_clk meet only at the controllers' muxes, whose select register holds one side for a whole mode.
-   * - ``set_max_delay 888.889`` from ``test_mode``, no hold check
+   * - ``set_max_delay`` of one clk_dp period from ``test_mode``, no hold check
      - flow
      - The pin is set before a test and held through it, so it is static while any clock runs.
 

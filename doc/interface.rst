@@ -53,7 +53,7 @@ Ports
      - ``clk_obs``
      - in
      -
-     - observation receiver clock, 562.5 MHz, asynchronous to clk_dp
+     - observation receiver clock, 562.5 MHz (G1228: 614.4 MHz), asynchronous to clk_dp
    * - south
      - ``obs_tdata[63:0]``, ``obs_tvalid``
      - in
@@ -63,7 +63,7 @@ Ports
      - ``clk_dp``
      - in
      -
-     - transmit clock, 1.125 GHz
+     - transmit clock, 1.125 GHz (G1228: 1.2288 GHz)
    * - north
      - ``rst_dp_n``, ``rst_obs_n``
      - in

@@ -325,6 +325,71 @@ by the asynchronously asserted reset, so nothing leaves the block while its
 clock is stopped in reset. Each reset must be held for at least 20 ns with
 both clocks running. The Interface section states what each reset alone does.
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL. Releases 1.0 and
+1.1 are the 1.125 GHz grade. Release 1.2 is speed grade G1228, for transmit
+chains whose DACs run at 1228.8 MS/s: it has release 1.1's function, ports,
+macros, outline, pin placement and pin order, so the SoC places it in the
+slot of the 1.125 GHz grade without a change to its floorplan or bump map.
+Only the clocks and the figures that follow from them differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade
+     - G1228
+   * - clk_dp
+     - 888.889 ps (1.125 GHz)
+     - 813.802 ps (1.2288 GHz)
+   * - clk_obs, asynchronous to clk_dp
+     - 1777.778 ps (562.5 MHz)
+     - 1627.604 ps (614.4 MHz)
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+   * - Setup uncertainty, clk_dp and clk_obs
+     - 27 and 53 ps
+     - 25 and 49 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - Edge budgets: west input and output, east output, south input
+     - 400, 400, 450, 800 ps
+     - 400, 400, 450, 800 ps
+   * - Time inside the block after uncertainty: west input, east output, south input
+     - 462, 412, 925 ps
+     - 389, 339, 779 ps
+   * - Macro power for the drop analysis: tables, observation, reference, accumulators
+     - 1.2, 1.5, 2.5, 3.5 mW
+     - 1.32, 1.64, 2.74, 3.83 mW
+   * - Clock figures of the constraints
+     - ``constraints/periods.sdc``
+     - ``constraints/g1228/periods.sdc``
+   * - Sign-off configuration
+     - ``charleston`` (1.0), ``charleston_mute`` (1.1)
+     - ``charleston_g1228``
+
+The edge budgets stay as they are, because the SoC's floorplan and the routes
+across the row to the neighbours do not change with the clock. The macro
+figures scale with the clock (times 1.0923). Every other target holds in both
+grades: setup and hold in all three modes at SS 0.63 V 100 C with OCV, hold
+also at FF, skew at most 80 ps and insertion at most 350 ps per domain, idle
+standard-cell power at most 15% of full load, SLVT at most 35% of cells,
+static drop at most 3%, drive latency at most 20 cycles and equal on all
+branches, one update within 12,000 cycles, one drive per cycle on each branch,
+and signals on M1 to M7. Cycle counts are the same in both grades, so the
+update takes 9,504 cycles in each (7.7 us in G1228).
+
+Each grade's periods and setup uncertainties stand in its one file of clock
+figures. Its mode constraints source that file first, and the build reads
+the periods from it for the testbench's ``+period_ns`` plusarg, the power
+runs, the clock controller simulations, the scan description and every own
+check. Figures in this specification that depend on the period belong to the
+1.125 GHz grade unless they name G1228.
+
 Clock-domain crossings
 ----------------------
 

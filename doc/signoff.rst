@@ -311,8 +311,9 @@ Four-state run
 --------------
 
 ``tb/xprop_tb.sv`` runs the RTL in the simulator's four states, so every
-register starts unknown. The clocks run at their periods throughout (clk_dp
-888.889 ps, clk_obs 1777.778 ps, scan_clk 10 ns) with test_mode and scan_en
+register starts unknown. The clocks run at the grade's periods throughout
+(clk_dp 888.889 ps and clk_obs 1777.778 ps, or 813.802 and 1627.604 ps in
+G1228, scan_clk 10 ns) with test_mode and scan_en
 low. The run applies the resets as follows.
 
 .. list-table::

@@ -14,7 +14,10 @@ Set-up
 ------
 
 clk_dp runs at 0.888889 ns and clk_obs at 1.777778 ns in every run, with a
-phase between the two that each run draws from its own seed. ``scan_en``,
+phase between the two that each run draws from its own seed. The
+``+period_ns`` plusarg sets clk_dp's period and clk_obs at twice it; speed
+grade G1228's design file gives every run ``+period_ns=0.813802``, and the
+twelve runs pass there with the same figures. ``scan_en``,
 ``test_mode``, ``test_capture_sel`` and ``scan_in`` are held at 0 except in
 the ``scan`` run, which also runs scan_clk at 10 ns in functional mode. Both
 resets are asserted at time zero and released together after at least 30 ns,
