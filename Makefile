@@ -204,11 +204,11 @@ signoff: final
 	$(MARK) signoff-1.0 start; $(MAKE) --no-print-directory signoff-release > $$release 2>&1 || status=1; $(MARK) signoff-1.0 end; \
 	wait $$prepare; prepared=$$?; \
 	test $$prepared -eq 0 || status=1; \
-	{ $(MARK) checks-1.0 start; $(MAKE) --no-print-directory checks >> $$release 2>&1 || exit 1; $(MARK) checks-1.0 end; \
-	  if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then :; else exit 0; fi; \
-	  $(MARK) g1228-views start; \
-	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) g1228-views >> $$grade 2>&1 || exit 1; \
-	  $(MARK) g1228-views end; \
+	{ $(MARK) checks-1.0 start; $(MAKE) --no-print-directory checks >> $$release 2>&1 || failed=1; $(MARK) checks-1.0 end; \
+	  if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then $(MARK) g1228-views start; \
+	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) g1228-views >> $$grade 2>&1 || failed=1; \
+	    $(MARK) g1228-views end; fi; \
+	  exit $${failed:-0}; \
 	} & companions=$$!; \
 	if [ $$prepared -eq 3 ]; then \
 	  echo "the ECO layout was not built, so release 1.1 and the grade were not judged" >> $$mute; status=1; \

@@ -124,7 +124,7 @@ the registers off the chains.
    * - ``shift``
      - pairs of key and value: ``test_mode``, ``scan_en``, ``clock`` (the shift clock port), ``period_ns``, ``first_edge_after_scan_en_rise_ns``
    * - ``capture CLOCK``
-     - one line for each capture domain, then pairs of key and value: ``test_mode``, ``scan_en``, ``test_capture_sel`` (its value for this domain), ``controller``, ``branches``, ``first_edge``, ``pulses``, ``first_pulse_min_cycles``, ``first_pulse_max_cycles``, ``last_pulse_end_cycles``, ``scan_en_low_cycles``
+     - one line for each capture domain, then pairs of key and value: ``test_mode``, ``scan_en``, ``test_capture_sel`` (its value for this domain), ``controller``, ``branches``, ``period_ns`` (the captured clock's period in the grade), ``first_edge``, ``pulses``, ``first_pulse_min_cycles``, ``first_pulse_max_cycles``, ``last_pulse_end_cycles``, ``scan_en_low_cycles``
    * - ``chain INDEX SCAN_IN SCAN_OUT LENGTH LOCKUPS OUTPUT_INVERSION``
      - ``LENGTH`` counts scan flops only. ``OUTPUT_INVERSION`` is 1 when ``scan_out`` carries the complement of the bit shifted in.
    * - ``segment INDEX FIRST LAST CLOCK ROOT_GATE``
@@ -135,6 +135,12 @@ the registers off the chains.
      - a latch in front of the flop at ``POSITION``, on the clock of the segment before it, with the inversion of the bit at its data input
    * - ``unscanned INSTANCE MASTER CLOCK``
      - a register off the chains and its clock port
+
+``period_ns`` is written from the scan protocol run, which runs the fast
+clocks at the grade's periods, and the scan checks refuse a description whose
+periods differ from the grade's. Release 1.1's committed description
+(``views/charleston.scan``) was written before the key was added and has none;
+every description built since has it.
 
 ``first_edge`` is the number of rising edges of the captured clock from the
 falling edge that loads the select register up to the first capture pulse,
@@ -166,8 +172,8 @@ An excerpt of the present description::
   unscanned 16
 
   shift test_mode 1 scan_en 1 clock scan_clk period_ns 10 first_edge_after_scan_en_rise_ns 4
-  capture clk_dp test_mode 1 scan_en 0 test_capture_sel 0 controller u_occ_dp branches 4 first_edge 4 pulses 2 first_pulse_min_cycles 3.51 first_pulse_max_cycles 4.49 last_pulse_end_cycles 5.99 scan_en_low_cycles 8
-  capture clk_obs test_mode 1 scan_en 0 test_capture_sel 1 controller u_occ_obs branches 2 first_edge 4 pulses 2 first_pulse_min_cycles 3.52 first_pulse_max_cycles 4.49 last_pulse_end_cycles 5.99 scan_en_low_cycles 8
+  capture clk_dp test_mode 1 scan_en 0 test_capture_sel 0 controller u_occ_dp branches 4 period_ns 0.888889 first_edge 4 pulses 2 first_pulse_min_cycles 3.51 first_pulse_max_cycles 4.49 last_pulse_end_cycles 5.99 scan_en_low_cycles 8
+  capture clk_obs test_mode 1 scan_en 0 test_capture_sel 1 controller u_occ_obs branches 2 period_ns 1.777778 first_edge 4 pulses 2 first_pulse_min_cycles 3.52 first_pulse_max_cycles 4.49 last_pulse_end_cycles 5.99 scan_en_low_cycles 8
 
   chain 0 scan_in[0] scan_out[0] 1312 1 0
   segment 0 0 101 clk_dp u_occ_dp.g_branch[0].u_gate.u_cell

@@ -81,6 +81,25 @@ root.
    * - ``CHECK_WORK``
      - ``build/checks``
      - logs, generated benches and activity files
+   * - ``CHECK_PERIODS``, ``OCC_PERIODS``
+     - ``constraints/periods.sdc``
+     - the grade's clock figures, the one source of both fast periods
+   * - ``CHECK_CONSTRAINTS``, ``OCC_CONSTRAINTS``
+     - ``constraints``
+     - the folder of the grade's mode constraints (``func.sdc``, ``shift.sdc``, ``capture.sdc``)
+   * - ``CHECK_LIMITS``
+     - ``signoff/charleston.limits.toml``
+     - the grade's limits, for the power corner and the macro figures
+
+Every check prints the periods that it used, as ``period: clk_dp 888.889 ps,
+clk_obs 1777.778 ps from constraints/periods.sdc``, and fails when they differ
+from the clocks of the constraints that it reads. The timing checks compare
+after reading the mode constraints. The simulations get the periods as
+plusargs (``+dp_period_ns``, ``+obs_period_ns``, and the testbench's
+``+period_ns`` for the power runs), are compared with each mode's
+constraints before they start, and afterwards with the period line that the
+bench printed. The scan checks also compare the capture periods of the scan
+description.
 
 A parasitics variable may also be ``estimate``, which estimates the wires from
 placement, for a layout that is not routed yet. The log then says so, and such
