@@ -105,8 +105,8 @@ A parasitics variable may also be ``estimate``, which estimates the wires from
 placement, for a layout that is not routed yet. The log then says so, and such
 a figure is not a sign-off figure.
 
-Both releases
--------------
+Releases and grades
+-------------------
 
 Release 1.0 is built by the frozen RTL and layout scripts and is judged with
 ``signoff/charleston.toml``. Release 1.1 adds the MUTE register as an ECO on
@@ -116,58 +116,61 @@ and testbench changes are the patch ``eco/mute.patch``. ``make mute-src``
 copies the source folders (``rtl``, ``model``, ``tb``, ``tests``, ``sim``,
 ``doc`` and ``design.json``) to ``build/mute/src``, applies the patch there
 and writes ``build/mute/design.json``, whose source paths point into the copy.
-The sign-off command, synthesis (``make mute-synth``) and the own checks of
-release 1.1 read that design file. The copy is made again only when the
-content of the patch or of an original changes, and a patch that does not
-apply without fuzz fails the target.
+The copy is made again only when the content of the patch or of an original
+changes, and a patch that does not apply without fuzz fails the target.
 
-``make signoff`` builds release 1.0's layout and then runs both releases side
-by side, each with its own log.
+Speed grade G1228 (release 1.2) is release 1.1's function at its own clocks,
+judged with ``signoff/charleston_g1228.toml`` and the grade's locked limits.
+``make g1228-src`` writes ``build/g1228/design.json`` from release 1.1's with
+the periods of ``constraints/g1228/periods.sdc`` and the bench's
+``+period_ns`` plusarg. The grade is synthesized and laid out afresh in
+``build/g1228`` (runs/g1228.rst), with every pin where release 1.1's final DEF
+has it, and its views stand in ``views/g1228``.
+
+``make signoff`` builds release 1.0's layout and then runs the three sign-off
+runs one after another, because one run holds up to 32 GB of the machine's
+48 GB, most of it in the command's own process, which fewer jobs do not
+reduce. Each run has one chain of companions in the background, whose steps
+follow each other:
 
 .. list-table::
    :header-rows: 1
 
-   * - Release
-     - Steps, in order
-     - Log
-   * - 1.0
-     - the sign-off command on ``signoff/charleston.toml``, then ``make checks``
-     - ``build/signoff/charleston.log``
-   * - 1.1
-     - ``make mute-synth``, ``make mute-final`` (the ECO layout in ``build/mute/flow``), ``make mute-views``, then the sign-off command on ``signoff/charleston_mute.toml`` with ``make mute-checks`` beside it
-     - ``build/signoff/charleston_mute.log``
+   * - Phase
+     - Foreground
+     - Companions, in order
+   * - 1
+     - the sign-off command on ``signoff/charleston.toml`` (release 1.0)
+     - ``make mute-layout`` (the ECO layout), ``make g1228-layout`` (the grade's synthesis and layout), ``make mute-views``
+   * - 2
+     - the sign-off command on ``signoff/charleston_mute.toml`` (release 1.1)
+     - ``make checks`` (release 1.0), ``make g1228-views``
+   * - 3
+     - the sign-off command on ``signoff/charleston_g1228.toml`` (G1228)
+     - ``make mute-checks``, ``make g1228-checks``
 
-Both runs of the sign-off command take ``SIGNOFF_ARGS`` (``--record``) and
-``SIGNOFF_JOBS`` jobs. Each writes its record into ``runs/signoff.csv`` under
-the name of its configuration, ``charleston`` or ``charleston_mute``.
+The views' extraction runs with ``MUTE_EXTRACTION_JOBS`` (3) jobs and their
+timing with ``MUTE_VIEWS_SESSIONS`` (2) sessions, each of which takes up to
+4 GB. The own checks of release 1.1 and of the grade take their parasitics
+from their views' extraction, which is the sign-off command's extraction of
+the same layout: the same file as the one that the full run writes, but for
+the date line. Run alone, ``make mute-checks`` and ``make g1228-checks`` take
+the full runs'. Each configuration's views are built before its sign-off run,
+because its ``rebuilt`` items compare them with the committed ones.
+``build/signoff/memory.log`` samples the memory in use every 10 s, and the
+run ends with the peak of each phase and step (runs/release.rst gives the
+figures of the release run).
 
-The two full runs of the sign-off command never overlap, because one run of
-the ECO's configuration without the function checks held up to 31.7 GB at 8
-jobs, and its own process alone up to 19.9 GB, which fewer jobs do not reduce.
-The ECO's layout and views are built during release 1.0's run. Its extraction
-then runs with ``MUTE_EXTRACTION_JOBS`` (3) jobs and its views with
-``MUTE_VIEWS_SESSIONS`` (2) timing sessions, each of which takes up to 4 GB.
-The own checks of both releases run during the ECO's run. The ECO's checks
-there take their parasitics from the views' extraction, which is the sign-off
-command's extraction of the same layout: the same file as the one that its
-full run writes, but for the date line. Run alone, ``make mute-checks`` takes
-the full run's.
+Every run of the sign-off command takes ``SIGNOFF_ARGS`` (``--record``) and
+``SIGNOFF_JOBS`` jobs, and writes its record into ``runs/signoff.csv`` under
+the name of its configuration. The logs are ``build/signoff/charleston.log``,
+``charleston_mute.log`` and ``charleston_g1228.log``. The target fails when
+any part fails, and every part runs after an earlier failure. Only when a
+layout cannot be built are the runs that need it left out, and the log says
+so.
 
-The ECO's views are built before its run of the sign-off command, because its
-``rebuilt`` items compare them with the views under ``views/``, which are
-release 1.1's. ``make signoff`` therefore builds no views of release 1.0
-(``make views`` still does). ``make mute-views`` adds the scan description of
-the ECO layout to the views, ``make mute-views-check`` checks them as ``make
-views-check`` does, and ``make mute-views-update`` copies the small views and
-the scan description to ``views/``.
-
-The target fails when any part fails, and every part runs after an earlier
-failure. Only when the ECO layout cannot be built are release 1.1's runs left
-out, and the log says so.
-
-The own checks of release 1.1 are the targets of ``make checks`` with the
-inputs of the ECO. The four-state run, the scan protocol and the idle and
-workload runs for power then use the patched RTL and testbench.
+The own checks of release 1.1 and of the grade are the targets of ``make
+checks`` with these inputs:
 
 .. list-table::
    :header-rows: 1
@@ -175,21 +178,35 @@ workload runs for power then use the patched RTL and testbench.
    * - Variable
      - Release 1.0
      - Release 1.1
+     - G1228
    * - ``CHECK_DEF``, ``OCC_DEF``
      - ``build/flow/final.def``
      - ``build/mute/flow/final.def``
+     - ``build/g1228/flow/final.def``
    * - ``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``, ``OCC_SPEF_SS``, ``OCC_SPEF_FF``
-     - ``build/signoff/charleston/parasitics/SS.spef``, ``FF.spef``
-     - ``build/signoff/charleston_mute/parasitics/SS.spef``, ``FF.spef`` (in ``make signoff``, ``build/mute/views/extraction/parasitics/``)
+     - ``build/signoff/charleston/parasitics/``
+     - ``build/signoff/charleston_mute/parasitics/`` (in ``make signoff``, ``build/mute/views/extraction/parasitics/``)
+     - ``build/signoff/charleston_g1228/parasitics/`` (in ``make signoff``, ``build/g1228/views/extraction/parasitics/``)
    * - ``DESIGN_JSON``
      - ``design.json``
      - ``build/mute/design.json``
+     - ``build/g1228/design.json``
    * - ``SOURCE_PREFIX``
      - empty
      - ``build/mute/src/``
+     - ``build/mute/src/``
+   * - ``CHECK_PERIODS``, ``OCC_PERIODS``
+     - ``constraints/periods.sdc``
+     - ``constraints/periods.sdc``
+     - ``constraints/g1228/periods.sdc``
+   * - ``CHECK_CONSTRAINTS``, ``OCC_CONSTRAINTS``, ``CHECK_LIMITS``
+     - ``constraints``, ``signoff/charleston.limits.toml``
+     - the same
+     - ``constraints/g1228``, ``signoff/charleston_g1228.limits.toml``
    * - ``CHECK_WORK``, ``OCC_BUILD``
      - ``build/checks``, ``build/occ``
      - ``build/mute/checks``, ``build/mute/occ``
+     - ``build/g1228/checks``, ``build/g1228/occ``
 
 Clock trees
 -----------

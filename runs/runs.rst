@@ -161,6 +161,37 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 114,012
      - 17,599
 
+   * - ``g1228-place-1``
+     - G1228: release 1.1's RTL synthesized at 813.8 ps
+     - placement, release flow settings
+     - -16.1 (flow)
+     - -204
+     -
+     -
+     -
+     - 96,543 (synthesis)
+     -
+   * - ``g1228-1``
+     - the same, release flow settings
+     - GDS; sign-off of frozen, slack, clocks, electrical and sdc
+     - +21.0
+     - 0
+     - +3.8 (shift, FF)
+     - 0
+     - 0
+     -
+     -
+   * - ``g1228-4``
+     - repair to 15 ps, scan_clk chain of five buffers, macros one stage earlier
+     - GDS, full sign-off (run g1228-signoff-1)
+     - +18.4 (flow)
+     - 0
+     - +7.6 (flow)
+     - 0
+     - 0
+     -
+     -
+
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.
 
@@ -172,3 +203,4 @@ between signoff-1 and route-9 are in the closure record.
    closure
    release
    eco_mute
+   g1228
