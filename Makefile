@@ -122,6 +122,7 @@ G1228_LAYOUT_SETTINGS := LAYOUT_WORK=$(CURDIR)/$(G1228_DIR)/layout LAYOUT_NETLIS
 .PHONY: g1228-src g1228-synth g1228-place g1228-route g1228-final g1228-bench g1228-slack
 
 $(G1228_DESIGN): $(MUTE_DESIGN) $(G1228_PERIODS) scripts/grade.py
+	mkdir -p $(@D)
 	python3 scripts/grade.py design $(MUTE_DESIGN) $(G1228_PERIODS) $@
 
 g1228-src: $(G1228_DESIGN)
