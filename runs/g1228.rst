@@ -198,3 +198,50 @@ Run ``g1228-1`` already met setup and hold at sign-off (``--only
 frozen,slack,clocks,electrical,sdc``: 5 checks passed, [frozen] 4 of 4),
 which confirmed that the grade needs no RTL change. The later runs bought
 margin: setup from the repair target, and insertion from the tree plan.
+
+Threshold-voltage mix and idle power
+------------------------------------
+
+SLVT share from the own check on each run's final DEF (logic cells, taps and
+fill left out), and idle over full-load standard-cell power from the own power
+check at 813.802 ps on the sign-off's parasitics of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - SLVT
+     - Idle / full load (mW)
+     - Idle ratio
+   * - ``g1228-place-1`` (placed)
+     - 7.34%
+     - not measured (no routed layout)
+     -
+   * - ``g1228-1``
+     - 12.39%
+     - 3.82 / 31.07, leakage 2.69
+     - 12.30%
+   * - ``g1228-2``
+     - not measured: the run's layout was replaced by the next run before it was read
+     -
+     -
+   * - ``g1228-3``
+     - 14.28%
+     - not measured (no extraction of this layout)
+     -
+   * - ``g1228-4``, ``g1228-5``
+     - 13.65%
+     - see the release run
+     -
+
+Release 1.1 stood at 8.31% SLVT and an idle ratio of 12.37% at 888.9 ps.
+Repair at the grade's period spends SLVT mostly on active datapath cells, and
+at the shorter period the full-load power rises with the clock, so the ratio
+of run ``g1228-1`` came out slightly lower than release 1.1's although its
+leakage rose from 2.31 to 2.66 mW at full load.
+
+Run ``g1228-5`` is ``g1228-4`` with the scan clock chain's buffers renamed
+apart from their nets (``scan_clk_buf_N``): the first full sign-off of
+``g1228-4`` stopped its equivalence, structure, crossings, frozen, gate-level
+and power checks at the netlist reader, which refuses an instance and a net of
+the same name. The two DEFs are the same but for that name.
