@@ -253,5 +253,15 @@ readme-image:
 	  || { tail -n 20 $(MUTE_DIR)/readme/layout_image.log; exit 1; }
 	cp $(MUTE_DIR)/readme/layout.png runs/layout.png
 
+# the grade's layout picture for its run record, 640 pixels wide
+.PHONY: g1228-image
+g1228-image:
+	mkdir -p $(G1228_DIR)/readme
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(G1228_LAYOUT)/final.def LAYOUT_IMAGE_DIR=$(G1228_DIR)/readme LAYOUT_IMAGE_WIDTH=640 \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 4 flow/layout_image.tcl > $(G1228_DIR)/readme/layout_image.log 2>&1 \
+	  || { tail -n 20 $(G1228_DIR)/readme/layout_image.log; exit 1; }
+	cp $(G1228_DIR)/readme/layout.png runs/g1228_layout.png
+	cp $(G1228_DIR)/readme/layout_clock.png runs/g1228_layout_clock.png
+
 clean:
 	rm -rf build/*
