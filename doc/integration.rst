@@ -28,6 +28,14 @@ View chapter says how each file is made and read, and how far the models lie
 from flat timing. The timing of the macros in these models rests on
 typical-only views and is an estimate.
 
+Speed grade G1228 (release 1.2) has its own set in ``views/g1228``, built by
+``make g1228-views`` from the grade's layout and constraints in the same way.
+Its LEF is release 1.1's byte for byte, since the grade keeps release 1.1's
+outline, pins, pin order and grid, so the SoC's floorplan and bump map take
+either grade. The grade's models and SDCs carry its own clocks and must not be
+mixed with release 1.1's: an SoC that builds both grades times each with its
+own set.
+
 Drive mute
 ----------
 
@@ -144,6 +152,29 @@ latest sink, and the spread between sinks:
      - 348.8
      - 223.4
      - 58.1
+
+Speed grade G1228's layout (run g1228-5, own clock-tree check on the
+sign-off command's extraction) gives at its own clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (modes)
+     - Insertion SS (ps)
+     - Insertion FF (ps)
+     - Skew SS (ps)
+   * - clk_dp (func, capture)
+     - 318.5
+     - 207.7
+     - 64.4
+   * - clk_obs (func, capture)
+     - 197.0
+     - 120.4
+     - 20.7
+   * - scan_clk (shift)
+     - 328.2
+     - 211.2
+     - 69.4
 
 Port registers are balanced to the mean clock arrival of their
 domain, and the specification's port budgets (400 ps west, 450 ps east,

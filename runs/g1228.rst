@@ -157,6 +157,38 @@ estimated wires).
      - 258.9 to 323.5 (64.6)
      - kept
 
+The own clock-tree check on the final layout (run ``g1228-5``, the sign-off
+command's extraction, ``make g1228-checks``) reads:
+
+.. list-table:: G1228 at SS (FF in brackets)
+   :header-rows: 1
+
+   * - Domain
+     - Sinks, earliest to latest (ps)
+     - Insertion (ps)
+     - Margin to 350 ps
+     - Skew (ps)
+   * - clk_dp
+     - 254.1 to 318.5
+     - 318.5 (207.7)
+     - 31.5
+     - 64.4 (47.2)
+   * - clk_obs
+     - 176.3 to 197.0
+     - 197.0 (120.4)
+     - 153.0
+     - 20.7 (10.8)
+   * - scan_clk
+     - 258.8 to 328.2; behind the clk_dp controller 258.8 to 323.2, behind the clk_obs controller 290.9 to 328.2
+     - 328.2 (211.2)
+     - 21.8
+     - 69.4 (47.3)
+
+Every domain keeps more than the planned 15 ps of insertion margin. The skew
+rose against release 1.1 (clk_dp from 47.7 to 64.4 ps, scan_clk from 57.9 to
+69.4 ps) because the macros now come earlier than the registers; it stays
+inside 80 ps with 10.6 ps to spare on scan_clk.
+
 Closure runs
 ------------
 
