@@ -263,14 +263,16 @@ check at 813.802 ps on the sign-off's parasitics of that layout.
      -
    * - ``g1228-4``, ``g1228-5``
      - 13.65%
-     - see the release run
-     -
+     - 3.91 / 31.28, leakage 2.74
+     - 12.50%
 
 Release 1.1 stood at 8.31% SLVT and an idle ratio of 12.37% at 888.9 ps.
 Repair at the grade's period spends SLVT mostly on active datapath cells, and
 at the shorter period the full-load power rises with the clock, so the ratio
 of run ``g1228-1`` came out slightly lower than release 1.1's although its
-leakage rose from 2.31 to 2.66 mW at full load.
+leakage rose from 2.31 to 2.66 mW at full load. The final run's 1.3 points of
+SLVT more than ``g1228-1`` added 0.06 mW of leakage and took the ratio to
+12.50%, 2.5 points inside the limit.
 
 Run ``g1228-5`` is ``g1228-4`` with the scan clock chain's buffers renamed
 apart from their nets (``scan_clk_buf_N``): the first full sign-off of
