@@ -115,15 +115,15 @@ requirements' figures (1.2 mW each table, 1.5 mW each observation memory,
      - 0.17
      - 0.24
 
+Idle standard-cell power is 12.40% of full load (limit 15%). The sign-off's
+power check, which estimates the macros from the workload's activity instead,
+gives 72.6 mW in all, and its drop analysis uses that figure.
+
 Speed grade G1228 at its own clocks (run g1228-5, own power check at
 813.802 ps on the sign-off command's extraction, macros at the grade's
 figures of 1.32, 1.64, 2.74 and 3.83 mW): standard cells 3.91 mW idle and
 31.28 mW at full load, of which leakage 2.74 and 2.72 mW, macros 17.64 mW,
 in all 21.55 and 48.92 mW. Its idle ratio is 12.50%.
-
-Idle standard-cell power is 12.40% of full load (limit 15%). The sign-off's
-power check, which estimates the macros from the workload's activity instead,
-gives 72.6 mW in all, and its drop analysis uses that figure.
 
 Clocks and test
 ---------------
