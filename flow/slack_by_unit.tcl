@@ -10,9 +10,14 @@ read_db $::env(SLACK_DB)
 foreach lib $::env(SLACK_LIBS) {
   read_liberty $lib
 }
+# a routed database has its tree, and port budgets then count from the
+# registers' mean arrival; before the tree the clocks stay ideal
+set routed [expr { [info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne "" }]
+if { $routed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SLACK_SDC)
-# a routed database has its tree; before the tree the clocks stay ideal
-if { [info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne "" } {
+if { $routed } {
   set_propagated_clock [all_clocks]
   read_spef $::env(SLACK_SPEF)
   set wires "extracted"

@@ -231,6 +231,45 @@ frozen,slack,clocks,electrical,sdc``: 5 checks passed, [frozen] 4 of 4),
 which confirmed that the grade needs no RTL change. The later runs bought
 margin: setup from the repair target, and insertion from the tree plan.
 
+Path classes after closure
+--------------------------
+
+The same report on the final layout (``g1228-5``) with the sign-off
+command's extraction, at SS in func mode, finds no endpoint below 30 ps and
+150 below 50 ps. The classes of the placed run all cleared; the worst of
+them, the gain copy into the regression, stands at +48.0 ps.
+
+.. list-table:: Endpoints below 50 ps after closure, by path class
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - WNS (ps)
+   * - even accumulator read data to the side lanes
+     - 3
+     - +34.7
+   * - peak 2 fractional-delay filter
+     - 36
+     - +36.0
+   * - odd accumulator read data to the side lanes
+     - 6
+     - +37.1
+   * - lag search to the divider
+     - 2
+     - +37.3
+   * - peak 1 fractional-delay filter
+     - 43
+     - +38.0
+   * - CMAC 1 and CMAC 0 partial products
+     - 20
+     - +40.6, +41.0
+   * - carrier branch, regression, segment
+     - 24
+     - +40.7 to +42.5
+   * - gain copy to the regression (worst class after placement)
+     - 3
+     - +48.0
+
 Threshold-voltage mix and idle power
 ------------------------------------
 
