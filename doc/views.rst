@@ -21,6 +21,15 @@ mute-views-check`` checks them as below. ``make signoff`` builds only these,
 and the ECO's sign-off run compares them. ``make views`` still builds release
 1.0's views from release 1.0's layout.
 
+Speed grade G1228 (release 1.2) has its own set: ``make g1228-views`` builds
+it in ``build/g1228/views`` from the grade's layout, extraction and
+constraints (``constraints/g1228``, so the SDCs and models carry the grade's
+clocks), ``make g1228-views-update`` copies it to ``views/g1228`` and ``make
+g1228-views-check`` checks it. The grade's sign-off run compares it, and
+compares the grade's LEF with release 1.1's in ``views/`` as well. The models
+of the grade, checked against flat timing on run g1228-5's layout, lie within
+3.4 ps in all 164 figures.
+
 .. list-table::
    :header-rows: 1
 
