@@ -169,9 +169,10 @@ any part fails, and every part runs after an earlier failure. Only when a
 layout cannot be built are the runs that need it left out, and the log says
 so.
 
-Because the recipe starts the sign-off command and the sub-makes in one
-shell line, ``make -n signoff`` runs them too (make runs every line that
-calls make again): a dry run of this target is a full run.
+The recipe is one shell line that calls make again, and make runs such a
+line even under ``-n``: ``make -n signoff`` prints the sub-makes' commands but
+really runs the sign-off command on releases 1.1 and G1228, so it is no dry
+run.
 
 The own checks of release 1.1 and of the grade are the targets of ``make
 checks`` with these inputs:
