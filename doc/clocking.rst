@@ -128,7 +128,8 @@ pulse. Counting from the first falling edge F after scan_en falls:
      - second capture pulse, ``pulse_enable`` loads 0
 
 The two pulses are consecutive cycles of the raw clock. The last ends at most
-6 cycles after scan_en falls (5.3 ns on clk_dp, 10.7 ns on clk_obs).
+6 cycles after scan_en falls (5.3 ns on clk_dp, 10.7 ns on clk_obs, and
+4.9 and 9.8 ns in G1228).
 ``pulse_start`` needs ``shift_seen``, which is set only after scan_en has been
 high at a rising edge, so a controller is re-armed only by the next shift.
 
@@ -151,11 +152,12 @@ The controller is glitch-free only under these rules.
    counted at the pins, is not enough (a run of the routed controllers with
    that bound gave a 258 ps pulse at a clk_obs gate).
 #. scan_en stays low for at least eight cycles of the selected clock
-   (7.1 ns for clk_dp, 14.2 ns for clk_obs).
+   (7.1 ns for clk_dp, 14.2 ns for clk_obs; 6.5 and 13.0 ns in G1228).
 #. test_capture_sel changes only while scan_en is high, at or after the
    first shift edge. The controller that was not selected can read it for up
    to about 7 ns after scan_en falls, close to the shortest capture of
-   clk_dp (7.1 ns), so it must not change together with scan_en.
+   clk_dp (7.1 ns, or 6.5 ns in G1228), so it must not change together with
+   scan_en.
 #. test_mode changes only while scan_clk is low. It may change together with
    scan_en, at any phase of the fast clocks. The gate enables follow test_mode
    without a register, so the registers' contents are not kept across the

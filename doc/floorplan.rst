@@ -497,7 +497,8 @@ Results by stage
 ~~~~~~~~~~~~~~~~
 
 The flow runs at 1.125 GHz with the flow constraints (scan_en and test_mode
-left free). Setup is judged at the slow corner and hold at the fast one.
+left free); the figures below are release 1.0's, and G1228's are in its run
+record (runs/g1228.rst). Setup is judged at the slow corner and hold at the fast one.
 Before the tree, clocks are ideal, and hold is repaired only after it. The
 timing columns are those of clk_dp, the binding clock. clk_obs and scan_clk
 meet setup and hold from the tree on, and at placement clk_obs misses hold by

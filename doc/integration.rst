@@ -43,8 +43,8 @@ Release 1.1 adds MUTE (Interface, Drive mute), so that the SoC's amplifier
 protection can switch one branch's drive off without rewriting the tables.
 The drive of a branch is zero from the sample of the slot after the MUTE
 write. That sample reaches the drive port 18 cycles after its slot, so the
-first zero drive leaves the block 19 clk_dp cycles (16.9 ns) after the slot of
-the write. MUTE has no port of its own and is written through the
+first zero drive leaves the block 19 clk_dp cycles (16.9 ns, or 15.5 ns in
+G1228) after the slot of the write. MUTE has no port of its own and is written through the
 configuration words of ``s_axis`` like every register, so a protection path
 that must act faster than the configuration stream allows has to sit outside
 the block. The capture and the solver do not see MUTE, and the host must not
