@@ -3,7 +3,24 @@ Releases
 
 Each release is one layout that ``make signoff`` builds from a clean
 checkout and signs off. Release 1.1 is release 1.0's routed layout with a
-functional ECO, so one run builds and judges both.
+functional ECO, and release 1.2 is speed grade G1228, laid out afresh in
+release 1.1's footprint, so one run builds and judges all three.
+
+Release 1.2: speed grade G1228
+------------------------------
+
+Release 1.2 is speed grade G1228 (Specification, Speed grades): release
+1.1's function, RTL, ports and macros at clk_dp 813.802 ps and clk_obs
+1627.604 ps, synthesized and laid out afresh in release 1.1's outline, with
+every pin where release 1.1's final DEF has it (runs/g1228.rst). It is judged
+by signoff/charleston_g1228.toml, which includes the grade's locked limits,
+names the grade's design file (release 1.1's patched sources with the
+grade's clocks and the bench's period plusarg), reads the grade's
+constraints and freezes ports, pins, pin order and outline against release
+1.1's final DEF. Its views stand in views/g1228.
+
+The release run of commit 755baf9 had not judged the grade when this was
+written; the grade's figures so far are in the README and its run record.
 
 Release 1.1
 -----------
