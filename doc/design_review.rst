@@ -264,20 +264,20 @@ the run or test that covers it.
    * - G-1
      - Pins are placed by region, so a netlist synthesized at 813.8 ps can come out with another pin order than release 1.1's, and the limits check only the die area: a reordered east bus, or a square die of the same area, would pass.
      - The flow's pin script places every signal pin where release 1.1's final DEF has it (``PIN_POSITIONS_DEF``), and the grade's configuration freezes ports, pins, pin order and outline against that DEF. The grade's LEF equals release 1.1's.
-     - ``frozen`` of ``charleston_g1228`` (4 of 4 items), and its ``rebuilt`` item that compares the grade's LEF with ``views/charleston.lef``
+     - ``frozen`` of ``charleston_g1228`` (4 of 4 items, 0 changes) and its ``rebuilt`` item that compares the grade's LEF with ``views/charleston.lef`` (equal), run signoff-7
    * - G-2
      - Edge budgets scaled with the period would leave the route across the row to the DAC interface without the time it needs.
      - The budgets stay 400, 450 and 800 ps; the block keeps 389, 339 and 779 ps after uncertainty (Constraints, Budgets).
-     - ``slack`` of ``charleston_g1228`` in func and capture at SS with these budgets, and the port figures of the grade's Liberty models against flat timing (``make g1228-views-check``)
+     - ``slack`` of ``charleston_g1228`` in func and capture at SS with these budgets (+36.3 ps, run signoff-7), and the port figures of the grade's Liberty models against flat timing (``make g1228-views-check``, 164 figures within 3.4 ps)
    * - G-3
      - The controller simulations, the scan protocol and the power runs fixed their periods at the 1.125 GHz grade's, so a controller pulse of 44.8% of 813.8 ps would pass as 45.3% of 888.9 ps.
      - Both periods come from ``constraints/g1228/periods.sdc`` and reach the constraints, the testbench's ``+period_ns``, the power runs, the controller simulations, the scan description and every own check, which prints the period used and fails when it differs from the constraints'.
-     - ``occ-sim-routed`` at SS and FF at 813.802 and 1627.604 ps on the grade's layout with its faulty copy failing (``make g1228-checks``), and the idle and workload power runs at the grade's period
+     - ``occ-sim-routed`` at SS and FF at 813.802 and 1627.604 ps on the grade's layout (48.1% and 49.2%) with its faulty copy failing, and the idle and workload power runs at the grade's period (``make g1228-checks`` in run signoff-7)
    * - G-4
      - The grade's views under release 1.1's fixed names in ``views/`` would overwrite release 1.1's, or time the grade with release 1.1's models.
      - The grade's views stand in ``views/g1228`` with their own ``[[rebuilt]]`` items.
-     - ``rebuilt`` of ``charleston_mute`` and of ``charleston_g1228``
+     - ``rebuilt`` of ``charleston_mute`` (16 of 16) and of ``charleston_g1228`` (17 of 17), run signoff-7
    * - G-5
      - A third sign-off run beside another runs out of memory, and in series adds over an hour.
      - ``make signoff`` runs the three sign-off runs one after another with a chain of companions beside each, and logs the memory in use by phase (Own sign-off checks, Releases and grades).
-     - the timed release run with ``build/signoff/memory.log``
+     - the timed release run signoff-7 with ``build/signoff/memory.log``: 4 hours 14 minutes, peaks 44.4, 37.7 and 40.2 GB by phase (runs/release.rst)

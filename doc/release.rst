@@ -19,8 +19,105 @@ grade's clocks and the bench's period plusarg), reads the grade's
 constraints and freezes ports, pins, pin order and outline against release
 1.1's final DEF. Its views stand in views/g1228.
 
-The release run of commit 755baf9 had not judged the grade when this was
-written; the grade's figures so far are in the README and its run record.
+The release run (runs/release.rst, run signoff-7) was ``make signoff`` on a
+clean checkout of commit 755baf9. It built and judged releases 1.0, 1.1 and
+G1228, and releases 1.0 and 1.1 came out as in signoff-6.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own checks
+   * - signoff/charleston_g1228.toml (release 1.2, G1228)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 4 of 4, goals 4 of 4, rebuilt 17 of 17
+     - 0 failed (eight checks, at 813.802 and 1627.604 ps)
+   * - signoff/charleston_mute.toml (release 1.1)
+     - SIGNOFF PASS, 30 passed, none failed, as in signoff-6
+     - 0 failed
+   * - signoff/charleston.toml (release 1.0)
+     - SIGNOFF PASS, 28 passed, none failed, as in signoff-6
+     - 0 failed
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - G1228
+   * - clocks
+     - clk_dp 813.802 ps (1.2288 GHz), clk_obs 1627.604 ps (614.4 MHz), scan_clk 10 ns
+   * - die
+     - 251.910 x 167.940 um (42,305.8 um2); ports, pins, pin order and outline as release 1.1's final DEF
+   * - cells
+     - 96,535 synthesized from release 1.1's RTL at the grade's clocks; 113,744 in the layout without fill; cell area 17,576 um2
+   * - worst setup slack
+     - +36.3 ps (clk_dp, func and capture, SS)
+   * - worst hold slack
+     - +5.6 ps (shift, FF), +11.0 ps (func and capture, FF)
+   * - static drop
+     - 1.55% on VDD, 2.49% on VSS
+   * - power, workload at SS
+     - 80.1 mW in the sign-off, of which 48.8 mW are the macros as estimated from their typical-only views; 31.3 mW standard cells at full load and 3.9 mW idle (12.50%); 17.6 mW for the macros at the grade's figures
+   * - clock trees at SS
+     - insertion clk_dp 318.5, clk_obs 197.0, scan_clk 328.2 ps; skew 64.4, 20.7, 69.4 ps
+   * - SLVT share
+     - 13.65%
+
+Views
+~~~~~
+
+The release run built the grade's hand-off set from its layout, its
+extraction and its constraints (``make g1228-views``), and the grade's
+sign-off run found the committed views/g1228 (LEF, twelve Liberty models,
+three SDCs) equal to the built ones and the grade's LEF equal to release
+1.1's views/charleston.lef. The scan description that the run wrote equals
+views/g1228/charleston.scan. ``make g1228-views-check`` on the same layout in
+a development build: 164 port figures of the late and early models within
+3.4 ps of flat timing (tolerance 5 ps), pins equal to the RTL's ports. The
+sha256 sums of the views as the release run's build gave them (the GDS and
+SPEF carry their write dates):
+
+::
+
+    0cb290ca4c13992ea4acb6cfe2615124eb1b5fa227553e9c3c3c4278138d2569  charleston.gds
+    bf849aba23fcc64884fb99ebe9b1ce2c7de81c961425936d3c2d46917550a9dc  charleston.v
+    fb180d9c9064649ddb4b970cdb100ab3573da9bcdf1ef522cd0057ba02163cb6  charleston_physical.v
+    fc89703aa4ed5b80f3212ec99c0f01c04518d9d8367e6aa7fa671dcf6fc6f452  charleston_SS.spef
+    fc89703aa4ed5b80f3212ec99c0f01c04518d9d8367e6aa7fa671dcf6fc6f452  charleston_FF.spef
+    8e8b3ff8cc8846030b6afe02defb4c41aa0cc76c311172f3acd5b9bfa30b7401  charleston.lef
+    ac034bc2f213abc610618bd2b811f9d805f85c2388c2223cb109474bbcbac984  charleston_func.sdc
+    dfc7bd1c13a022ffc611aa5ca8963ac682423fac0d2ef3263fad8ec44ff14b3b  charleston_shift.sdc
+    bbbec553da9f63108962e14e800739408640d2e49c3e3c47f02959b0a64d4de8  charleston_capture.sdc
+    7ffc1e8f7911e3b8f84a311b0c86549404322cf5d80dfd6febb7bed663ab8d87  charleston_func_SS.lib
+    54e31528fe550505db6ce881858fc042cb6a2c34ebe2b12eb00925de875335e2  charleston_func_SS_early.lib
+    057952fc1bcfc8aafcbf398cef7edc5103846bc7c581d9b0ef93de026416e01a  charleston_func_FF.lib
+    0de2b888202d149b7ca6e715e2e860e0aa8e6376d0ba07d3f18d3ea2bcda0a21  charleston_func_FF_early.lib
+    8e841b5517f5ef93cea568e9907b1751a3923aac5aea5fa6c6db837f240b2ec1  charleston_shift_SS.lib
+    e1d37d09dc39cc9c6fbf079367f491ae1771cdf178b34632b05bc49d34f45a01  charleston_shift_SS_early.lib
+    8efeaf4d845e3ea5e00e003452f90fe4f6bb6d25b6b70873c0ee69181f228dda  charleston_shift_FF.lib
+    ee4e4d6fcb0411dc4547cf8fc33fb277c360921abd6d5d6523531135732e8696  charleston_shift_FF_early.lib
+    00961ce30eaf4b7020a84c1b03c1b2c92f9847f34b59a4d73ffe5f8666016e6d  charleston_capture_SS.lib
+    bbf9c93ae5179895807e8b538b7601d1cd1add53321ac49e1d2f2eee63298131  charleston_capture_SS_early.lib
+    38a1510cd5f8490e7da88788f3073d2a006442bff7e8afe567ca063df6c2c9c9  charleston_capture_FF.lib
+    9fb3850c829d6bc86ade89363c376e81319bfd6042d69d2969a73d277a173e61  charleston_capture_FF_early.lib
+
+Open items
+~~~~~~~~~~
+
+- scan_clk's skew at SS is 69.4 ps, 10.6 ps inside the 80 ps limit, because
+  the macros are clocked one stage earlier than the registers.
+- The static drop on VSS is 2.49%, 0.51 points inside the 3% limit.
+- Macro timing and power rest on typical-only views and are estimates.
+- The cell count is 1.86 times the requirements' estimate of about 52,000
+  (the locked limits plan 104,000).
+- The RTL is release 1.1's, so release 1.1's open items on it stand: four
+  unobservable mutants and one redundant mute pipeline stage.
 
 Release 1.1
 -----------

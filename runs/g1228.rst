@@ -318,3 +318,20 @@ apart from their nets (``scan_clk_buf_N``): the first full sign-off of
 ``g1228-4`` stopped its equivalence, structure, crossings, frozen, gate-level
 and power checks at the netlist reader, which refuses an instance and a net of
 the same name. The two DEFs are the same but for that name.
+
+Sign-off
+--------
+
+The release run signoff-7 (runs/release.rst) rebuilt run ``g1228-5``'s
+layout from a clean checkout, byte for byte in its DEF, and ended in SIGNOFF
+PASS for the grade with 30 checks passed: setup +36.3 ps (func SS, the peak 2
+fractional-delay filter), hold +5.6 ps (shift FF, ``obs_tdata[32]`` into the
+observation capture) and +11.0 ps (func FF), drop 1.55% on VDD and 2.49% on
+VSS, 0 routing violations, DRC and LVS passed. Its [frozen] table found 0
+changes to ports, pins, pin order and outline against release 1.1's final
+DEF, and it counted, for the record, 7,978 cells added, 8,246 removed, 67,143
+resized and 100,868 moved against that DEF, as a layout made afresh does.
+The worst path of each mode and corner is in the release record.
+
+.. image:: g1228_layout.png
+   :width: 480

@@ -1,6 +1,166 @@
 Release runs
 ============
 
+signoff-7: releases 1.0, 1.1 and 1.2 (G1228)
+---------------------------------------------
+
+The release run of speed grade G1228 is ``make signoff`` on a clean checkout
+of commit 755baf9 (``build`` a link to an empty folder), with eight layout
+threads and eight sign-off jobs. It built release 1.0's layout (06:43 to
+06:50) and then ran the three sign-off runs one after another with
+``--record``, each with its chain of companions (times from
+build/signoff/memory.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Foreground
+     - Companions
+     - Span
+     - Peak in use
+   * - 1
+     - release 1.0, 56.6 min
+     - ECO layout 2.8 min, G1228 synthesis and layout 10.5 min, release 1.1's views 55.5 min
+     - 06:50 to 07:59
+     - 44.4 GB (2.8 GB free)
+   * - 2
+     - release 1.1, 57.9 min
+     - release 1.0's own checks 37.6 min, G1228's views 59.5 min
+     - 07:59 to 09:37
+     - 37.7 GB
+   * - 3
+     - G1228, 63.7 min
+     - release 1.1's own checks 40.1 min, G1228's own checks 40.2 min
+     - 09:37 to 10:57
+     - 40.2 GB
+
+The companion chains, not the sign-off runs, set the length of phases 2 and
+3: the views' timing with two sessions takes about an hour. Phase 1's peak
+includes the grade's own checks and views check of the development build,
+which ran on the same machine from 06:55 to 07:37; phases 2 and 3 ran alone.
+``make signoff`` exited 0 after 4 hours 14 minutes (15,225 s, 06:43 to 10:57), within the five hours that the plan allows, and printed ``signoff: all three passed``.
+
+Releases 1.0 and 1.1 came out as in signoff-6: their final DEFs are the same
+files byte for byte, and ``--record`` left their rows of runs/signoff.csv
+unchanged::
+
+    SIGNOFF PASS charleston: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS charleston_mute: 30 passed; not applicable: antenna, levels, faults, record
+    setup/func/SS 36.2 ps (both), hold/shift/FF 4.9 ps (1.0) and 3.5 ps (1.1)
+
+G1228 passed every check of its configuration, and ``--record`` added its 20
+figures to runs/signoff.csv under ``charleston_g1228``. Its layout is the
+same DEF as run g1228-5 (runs/g1228.rst), and the views that the run built
+equal the committed views/g1228, the scan description included::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      17 of 17 items passed, 2 s
+    PASS  size         2 of 2 items passed, 71 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 123 s
+    PASS  placement    4 of 4 items passed, 137 s
+    PASS  structure    7 of 7 items passed, 150 s
+    PASS  design       14 of 14 items passed, 199 s
+    PASS  coverage     3 of 3 items passed, 244 s
+    PASS  frozen       4 of 4 items passed, 539 s
+    PASS  equiv        6 of 6 items passed, 1007 s
+    PASS  lvs          7 of 7 items passed, 1275 s
+    PASS  grid         7 of 7 items passed, 1294 s
+    PASS  crossings    9 of 9 items passed, 1465 s
+    PASS  power        4 of 4 items passed, 1895 s
+    PASS  parasitics   3 of 3 items passed, 1913 s
+    PASS  electrical   19 of 19 items passed, 1913 s
+    PASS  slack        63 of 63 items passed, 1926 s
+    PASS  corners      14 of 14 items passed, 1927 s
+    PASS  macros       19 of 19 items passed, 2021 s
+    PASS  gatesim      24 of 24 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2419 s
+    PASS  mutants      2 of 2 items passed, 2592 s
+    PASS  rtl          7 of 7 items passed, 3016 s
+    PASS  ir           2 of 2 items passed, 3170 s
+    PASS  exceptions   3 of 3 items passed, 3224 s
+    PASS  constrained  26 of 26 items passed, 3224 s
+    PASS  clocks       21 of 21 items passed, 3224 s
+    PASS  sdc          31 of 31 items passed, 3225 s
+    PASS  routing      5 of 5 items passed, 3750 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS charleston_g1228: 30 passed; not applicable: antenna, levels, faults, record
+
+    frozen ports, pins, pin_order, outline: 0 changes against release 1.1's final DEF
+    rebuilt 17 of 17: the grade's LEF, 12 models (0 entries differ), 3 SDCs; the grade's LEF equals views/charleston.lef
+    drop/VDD 1.5532 % at u_car.u_table.u_macro, drop/VSS 2.4868 % at clkbuf_macro_0 (68.5, 164.7)
+    power 80.11 mW (macros 48.76 mW from typical-only views), router violations 0
+
+Worst path of each mode and corner of G1228 (slack at the grade's clocks)::
+
+    func     SS setup     36.3 ps  u_pk2.g_filter.u_filter.delay[0][1]$_DFF_P_/QN to u_pk2.g_filter.u_filter.low_i[1][20]$_DFF_P_/D
+    func     SS hold      32.9 ps  u_pk1.low_qq_9[0]$_DFF_P_/QN to u_pk1.term_ii_10[0]$_DFF_P_/D
+    func     FF setup    216.4 ps  s_axis_tvalid to u_control.sample_count[1]$_SDFF_PP0_/D
+    func     FF hold      11.0 ps  u_ingress.reciprocal_width[0][7]$_SDFFE_PP0P_/QN to u_ingress.reciprocal_width[2][13]$_SDFFE_PP0P_/D
+    shift    SS setup    538.7 ps  test_capture_sel to u_occ_obs.pulse_enable$_DFF_P_/D
+    shift    SS hold      32.9 ps  u_pk1.low_qq_9[0]$_DFF_P_/QN to u_pk1.term_ii_10[0]$_DFF_P_/D
+    shift    FF setup    677.4 ps  test_capture_sel to u_occ_obs.pulse_enable$_DFF_P_/D
+    shift    FF hold       5.6 ps  obs_tdata[32] to u_obs_capture.write_data[32]$_DFF_P_/D
+    capture  SS setup     36.3 ps  (as func)
+    capture  SS hold      32.9 ps  (as func)
+    capture  FF setup    216.4 ps  (as func)
+    capture  FF hold      11.0 ps  (as func)
+
+At 813.8 ps with 25 ps of uncertainty the grade keeps the setup margin that
+release 1.1 has at 888.9 ps (+36.3 against +36.2 ps). Its static drop on VSS
+rose from 1.83% to 2.49%, since the sign-off's power rose from 72.7 to
+80.1 mW with the clock (macros from 44.7 to 48.8 mW as it estimates them);
+the worst point is the buffer that feeds the carrier table's clock pin,
+near the north edge between two bump columns.
+
+Own checks in the same run, 0 failed on each layout, each at its grade's
+periods (G1228's print 813.802 and 1627.604 ps and agree with its
+constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - G1228
+     - Release 1.1
+     - Release 1.0
+   * - insertion at SS, clk_dp, clk_obs, scan_clk (ps)
+     - 318.5, 197.0, 328.2
+     - 327.1, 194.3, 348.8
+     - 327.1, 194.3, 348.8
+   * - skew at SS (ps)
+     - 64.4, 20.7, 69.4
+     - 47.7, 21.1, 57.9
+     - 47.9, 21.1, 58.1
+   * - SLVT share
+     - 13.65%
+     - 8.31%
+     - 8.33%
+   * - idle over full-load standard-cell power
+     - 12.50% (3.91 / 31.28 mW)
+     - 12.37%
+     - 12.40%
+   * - four-state run
+     - 3,443 checks, no unknown
+     - 3,414 checks, no unknown
+     - 3,414 checks, no unknown
+   * - scan shift, 16 chains
+     - 673,312 values, 21,054 capture checks, no mismatch
+     - 673,312 values, 21,054 capture checks, no mismatch
+     - 671,680 values, 21,003 capture checks, no mismatch
+   * - scan_en margin, shift SS
+     - 225.9 ps
+     - 256.0 ps
+     - 263.1 ps
+   * - routed controllers, shortest fast phase SS / FF
+     - 48.1% / 49.2% of 813.8 ps; faulty copy fails at both
+     - 48.2% / 49.2% of 888.9 ps; faulty copy fails at both
+     - the same as release 1.1
+
 signoff-6: releases 1.0 and 1.1
 -------------------------------
 

@@ -183,7 +183,7 @@ violations after detailed routing. Area is standard-cell area without fill.
      -
    * - ``g1228-4``
      - repair to 15 ps, scan_clk chain of five buffers, macros one stage earlier
-     - GDS, full sign-off (run g1228-signoff-1)
+     - GDS; its sign-off run stopped at the netlist reader on a name and ran out of memory
      - +18.4 (flow)
      - 0
      - +7.6 (flow)
@@ -191,6 +191,26 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 0
      -
      -
+   * - ``g1228-5``
+     - g1228-4 with the chain's buffers renamed
+     - GDS, views, own checks
+     - +18.4 (flow)
+     - 0
+     - +7.6 (flow)
+     - 0
+     - 0
+     - 113,744
+     - 17,576
+   * - ``signoff-7``
+     - releases 1.0, 1.1 and G1228, clean checkout of 755baf9
+     - SIGNOFF PASS for all three; figures of G1228
+     - +36.3
+     - 0
+     - +5.6 (shift, FF)
+     - 0
+     - 0
+     - 113,744
+     - 17,576
 
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.

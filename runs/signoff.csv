@@ -19,6 +19,26 @@ charleston,setup_slack_ns,0.036153
 charleston,synth_cells,96428
 charleston,timed_endpoints,130493
 charleston,wire_length_um,743894
+charleston_g1228,bench_drive_latency_cycles,18
+charleston_g1228,bench_drive_per_kcycle,1000
+charleston_g1228,bench_idle_end_ns,3567
+charleston_g1228,bench_idle_start_ns,1072
+charleston_g1228,bench_load_end_ns,11849
+charleston_g1228,bench_load_start_ns,959
+charleston_g1228,bench_update_cycles,9504
+charleston_g1228,cell_area_um2,17576.2
+charleston_g1228,core_area_um2,41403.6
+charleston_g1228,die_area_um2,42305.8
+charleston_g1228,excepted_endpoints,168
+charleston_g1228,exceptions,26
+charleston_g1228,hold_slack_ns,0.005561
+charleston_g1228,max_delays_ns,2.44141
+charleston_g1228,period_ns,0.813802
+charleston_g1228,power_mw,80.1146
+charleston_g1228,setup_slack_ns,0.036305
+charleston_g1228,synth_cells,96535
+charleston_g1228,timed_endpoints,130799
+charleston_g1228,wire_length_um,748577
 charleston_mute,bench_drive_latency_cycles,18
 charleston_mute,bench_drive_per_kcycle,1000
 charleston_mute,bench_idle_end_ns,3893
