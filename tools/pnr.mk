@@ -7,9 +7,10 @@ LAYOUT_CONSTRAINTS ?= $(LAYOUT_ROOT)/constraints/flow.sdc
 LAYOUT_THREADS ?= 8
 # a layout whose pins stand where they are in this DEF (a speed grade's)
 LAYOUT_PIN_DEF ?=
-# a speed grade's own settings, flow/GRADE.mk
+# a speed grade's or derivative's own settings, flow/GRADE.mk, and its own
+# floorplan scripts, flow/GRADE_*.tcl
 LAYOUT_GRADE ?=
-LAYOUT_GRADE_SETTINGS = $(if $(LAYOUT_GRADE),$(LAYOUT_ROOT)/flow/$(LAYOUT_GRADE).mk)
+LAYOUT_GRADE_SETTINGS = $(if $(LAYOUT_GRADE),$(LAYOUT_ROOT)/flow/$(LAYOUT_GRADE).mk $(sort $(wildcard $(LAYOUT_ROOT)/flow/$(LAYOUT_GRADE)_*.tcl)))
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/charleston/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/charleston/base
 
@@ -149,13 +150,13 @@ eco: layout-final
 # floorplan and scan rules on the placed design
 layout-check:
 	LAYOUT_DESIGN=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
-	  LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_CONFIG="$(LAYOUT_ROOT)/flow/config.mk $(filter %.mk,$(LAYOUT_GRADE_SETTINGS))" FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYPNR) -exit -no_splash -threads 4 $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 # the same rules on a DEF, for a layout handed over from elsewhere
 layout-check-def:
 	LAYOUT_DESIGN=$(LAYOUT_DEF) LAYOUT_CHAINS=$(LAYOUT_RESULTS)/scan_chains.txt \
-	  LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  LAYOUT_CONFIG="$(LAYOUT_ROOT)/flow/config.mk $(filter %.mk,$(LAYOUT_GRADE_SETTINGS))" FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYPNR) -exit -no_splash -threads 4 $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
 
 layout-clean:
