@@ -169,6 +169,82 @@ G1228_CHECK_SETTINGS = $(G1228_SETTINGS) CHECK_WORK=$(G1228_DIR)/checks OCC_BUIL
 g1228-checks: g1228-src
 	$(MAKE) --no-print-directory $(G1228_CHECK_SETTINGS) checks
 
+# Compact outline: release 1.1's function, netlist and clocks in a 1.5:1 die
+# at least 15% smaller (Architecture, Compact outline). It is laid out afresh
+# from release 1.1's synthesis with the release constraints, in a build
+# folder of its own, with the settings of flow/compact.mk; its pins keep
+# release 1.1's edges and order. COMPACT_DIR may name another folder, and
+# MACRO_ARRANGEMENT another arrangement, for the floorplan study.
+COMPACT_DIR ?= build/compact
+COMPACT_CONFIG := signoff/charleston_compact.toml
+COMPACT_LAYOUT ?= $(COMPACT_DIR)/flow
+COMPACT_LAYOUT_SETTINGS = LAYOUT_WORK=$(CURDIR)/$(COMPACT_DIR)/layout LAYOUT_NETLIST=$(MUTE_DIR)/synth/$(TOP).v \
+  LAYOUT_OUT=$(CURDIR)/$(COMPACT_LAYOUT) LAYOUT_PIN_DEF=$(CURDIR)/$(G1228_PIN_DEF) LAYOUT_GRADE=compact
+COMPACT_RESULTS = $(CURDIR)/$(COMPACT_DIR)/layout/results/asap7/charleston/base
+
+.PHONY: compact-place compact-route compact-final compact-slack compact-crossings compact-ir compact-floorplan-check
+
+compact-place: mute-synth
+	@test -f $(G1228_PIN_DEF) || { echo "$(G1228_PIN_DEF) is missing: make mute-layout first"; exit 1; }
+	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) layout-place
+
+compact-slack:
+	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) layout-slack SLACK_DB=$(COMPACT_RESULTS)/3_place.odb
+
+compact-route: compact-place
+	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) layout-route
+
+compact-final: compact-route
+	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) final
+
+# the derivative's layout from a clean checkout, and its bumps against the
+# sign-off's
+COMPACT_BUMPS := signoff/bumps_compact.toml
+compact-layout: mute-layout
+	$(MAKE) --no-print-directory compact-final
+	python3 scripts/bump_sources.py $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/bumps.toml
+	cmp -s $(COMPACT_LAYOUT)/bumps.toml $(COMPACT_BUMPS) || { echo "$(COMPACT_BUMPS) does not fit the derivative's layout"; exit 1; }
+
+compact-lock:
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --only lock --out build/signoff/compact-lock
+
+# own checks of the derivative's layout, with the parasitics of its sign-off
+# run, and the floorplan and scan check on its placed design
+COMPACT_PARASITICS ?= build/signoff/charleston_compact/parasitics
+COMPACT_CHECK_SETTINGS = $(MUTE_SETTINGS) CHECK_WORK=$(COMPACT_DIR)/checks OCC_BUILD=$(COMPACT_DIR)/occ \
+  CHECK_DEF=$(COMPACT_LAYOUT)/final.def CHECK_SPEF_SS=$(COMPACT_PARASITICS)/SS.spef CHECK_SPEF_FF=$(COMPACT_PARASITICS)/FF.spef \
+  OCC_DEF=$(COMPACT_LAYOUT)/final.def OCC_SPEF_SS=$(COMPACT_PARASITICS)/SS.spef OCC_SPEF_FF=$(COMPACT_PARASITICS)/FF.spef
+
+.PHONY: compact-layout compact-lock compact-checks compact-image
+compact-checks: mute-src
+	@failed=0; \
+	$(MAKE) --no-print-directory compact-floorplan-check || failed=1; \
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_SETTINGS) checks || failed=1; \
+	exit $$failed
+
+# the derivative's layout picture for its run record, 640 pixels wide
+compact-image:
+	mkdir -p $(COMPACT_DIR)/readme
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_LAYOUT)/final.def LAYOUT_IMAGE_DIR=$(COMPACT_DIR)/readme LAYOUT_IMAGE_WIDTH=640 \
+	  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 4 flow/layout_image.tcl > $(COMPACT_DIR)/readme/layout_image.log 2>&1 \
+	  || { tail -n 20 $(COMPACT_DIR)/readme/layout_image.log; exit 1; }
+	cp $(COMPACT_DIR)/readme/layout.png runs/compact_layout.png
+	cp $(COMPACT_DIR)/readme/layout_clock.png runs/compact_layout_clock.png
+
+# floorplan and scan rules on the placed derivative, against its own outline
+# and utilization
+compact-floorplan-check:
+	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) layout-check
+
+# nets across the table column in the global route
+compact-crossings:
+	python3 scripts/column_crossings.py $(COMPACT_RESULTS)/5_route.def $(COMPACT_RESULTS)/route.guide
+
+# the placed design's static drop, fed at the derivative's own bumps
+compact-ir:
+	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) layout-ir IR_WORK=$(CURDIR)/$(COMPACT_DIR)/ir \
+	  IR_DB=$(COMPACT_RESULTS)/3_place.odb IR_DEF=$(COMPACT_RESULTS)/3_place.def
+
 # The whole sign-off from a clean checkout: release 1.0, release 1.1 and speed
 # grade G1228, each with its own log under build/signoff. Every part runs even
 # when an earlier one failed, except where a layout could not be built.

@@ -191,3 +191,23 @@ g1228-views-update: g1228-views
 	mkdir -p views/g1228
 	$(MAKE) --no-print-directory $(G1228_VIEWS_SETTINGS) views-update VIEWS_COPY=views/g1228
 	cp $(G1228_DIR)/views/charleston.scan views/g1228/
+
+# Views of the compact outline, from its own layout and extraction, in a
+# folder of their own (views/compact), with the release constraints.
+COMPACT_VIEWS_SETTINGS = $(MUTE_SETTINGS) VIEWS_DIR=$(COMPACT_DIR)/views VIEWS_CONFIG=$(COMPACT_CONFIG) \
+  VIEWS_DEF=$(COMPACT_LAYOUT)/final.def VIEWS_GDS=$(COMPACT_LAYOUT)/final.gds
+
+.PHONY: compact-views compact-views-check compact-views-update
+
+compact-views: mute-src
+	$(MAKE) --no-print-directory $(COMPACT_VIEWS_SETTINGS) views
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_SETTINGS) scan-description
+	cp $(COMPACT_DIR)/checks/scan/charleston.scan $(COMPACT_DIR)/views/charleston.scan
+
+compact-views-check: mute-src
+	$(MAKE) --no-print-directory $(COMPACT_VIEWS_SETTINGS) views-check
+
+compact-views-update: compact-views
+	mkdir -p views/compact
+	$(MAKE) --no-print-directory $(COMPACT_VIEWS_SETTINGS) views-update VIEWS_COPY=views/compact
+	cp $(COMPACT_DIR)/views/charleston.scan views/compact/

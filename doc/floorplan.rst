@@ -289,9 +289,9 @@ The grid was designed from a breakdown of the drop by layer group
 
 The grid is fed from the SoC's bumps at points on the M9 straps. Each rail has
 its bumps 50 um apart in both directions, VDD at (25 + 50i, 25 + 50j) um and
-VSS at (50 + 50i, 25 + 50j) um from the die origin, with pads of 16 um, as far
-as they lie 5 um or more inside the die (15 VDD and 12 VSS bumps on this
-outline). The sign-off feed points of a rail are the M9 straps of that rail
+VSS at (50 + 50i, 25 + 50j) um from the die origin, with pads of 16 um, and
+a bump counts by the integration notes' rule (Power section: its pad lies
+wholly over the die), which gives 15 VDD and 12 VSS bumps on this outline. The sign-off feed points of a rail are the M9 straps of that rail
 under each of its pads, 45 on VDD and 36 on VSS. ``make layout-ir`` runs the
 same kind of analysis on the placed database before routing, with the cells
 at a flat toggle rate and each macro at the power that sign-off gave it under

@@ -78,8 +78,13 @@ The block has one supply, VDD, and ground VSS. Its grid ends in an M8 and M9
 mesh of 1.6 um straps, one VDD and one VSS strap in every 5.4 um. The SoC feeds it from bumps above the
 block on a 50 um grid for each rail: VDD bumps at x = 25 + 50i and VSS bumps
 at x = 50 + 50i, both at y = 25 + 50j um from the block's origin, with 16 um
-pads, as far as they lie 5 um or more inside the block. That gives 15 VDD and
-12 VSS bumps. Sign-off feeds the grid at every M9 strap of the right net under
+pads. A bump counts when its pad lies wholly over the die, that is when its
+centre is at least 8 um inside every edge; this is the one rule for bumps in
+this project, and ``scripts/bump_sources.py`` applies it. That gives 15 VDD
+and 12 VSS bumps on release 1.1's outline (251.910 x 167.940 um), and 12 VDD
+(none east of x = 175 um) and 12 VSS bumps on the compact outline (231.660 x
+154.440 um), where the VDD column at x = 225 um has its pad 1.3 um past the
+east edge. Sign-off feeds the grid at every M9 strap of the right net under
 each pad (``signoff/bumps.toml``, written by ``scripts/bump_sources.py`` from
 the routed DEF). The static drop limit of 3% per rail is the block's whole
 share. An SoC that adds a drop of its own above the bumps must take it from a

@@ -390,6 +390,68 @@ runs, the clock controller simulations, the scan description and every own
 check. Figures in this specification that depend on the period belong to the
 1.125 GHz grade unless they name G1228.
 
+Compact outline
+---------------
+
+Release 1.3 is the compact outline, for an SoC whose transmit row is shorter
+and holds eight of these blocks, so that every square micron counts eight
+times. It has exactly release 1.1's function, ports, macros and clocks (the
+frozen RTL with the MUTE patch, clk_dp 1.125 GHz, clk_obs 562.5 MHz, scan_clk
+100 MHz) and every target of the 1.125 GHz grade, in a die at least 15%
+smaller and still 1.5:1. Its sign-off configuration is ``charleston_compact``
+and its clock figures are those of ``constraints/periods.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Compact outline
+   * - Die, n steps of 0.81 x 0.54 um
+     - n = 311: 251.910 x 167.940 um, 42,306 um2
+     - n = 286: 231.660 x 154.440 um, 35,778 um2 (goal at most 35,960)
+   * - Core, 1.08 um margin
+     - 249.750 x 165.780 um, 41,404 um2
+     - 229.500 x 152.280 um, 34,948 um2
+   * - Utilization at placement: cells, taps and macros over the core
+     - 52.5%
+     - about 62%, by design
+   * - Standard-cell density over the rows (outside macros, halos and
+       blockages) at placement
+     - 47.7%
+     - about 59%
+   * - Bumps whose 16 um pad lies wholly over the die (Integration notes,
+       Power), 50 um grid per rail
+     - 15 VDD, 12 VSS
+     - 12 VDD (none east of x = 175 um), 12 VSS
+   * - Pins
+     - west, east, south and north as in the Interface section
+     - the same edge for every port and, along each edge, the same order;
+       positions placed again for the shorter edges
+   * - Macro arrangement
+     - table column a quarter of the width in (Floorplan section)
+     - chosen by the floorplan study (Floorplan section, Compact outline)
+
+The derivative departs from the starting utilization of 52% (Requirements,
+item 8) by design: its outline is set by the area goal, and the same netlist
+in 15% less area gives about 62%. Releases 1.0 to 1.2 keep 52%. The
+floorplan check centres its window on each configuration's own figure (52%
+or 62%, two points either way) and checks the die against the configuration's
+own outline.
+
+Every other target is the 1.125 GHz grade's: the clocks, uncertainties and
+edge budgets of the Speed grades table, setup and hold in all three modes at
+SS 0.63 V 100 C with OCV, hold also at FF, skew at most 80 ps and insertion at
+most 350 ps per domain, idle standard-cell power at most 15% of full load,
+SLVT at most 35% of cells, static drop at most 3% per rail with the macros at
+1.2, 1.5, 2.5 and 3.5 mW, drive latency at most 20 cycles and equal on all
+branches, one update within 12,000 cycles, one drive per cycle on each
+branch, signals on M1 to M7 and power on M8 and M9. The RTL stays frozen; the
+netlist is release 1.1's synthesis. The pin order along each edge is frozen
+against release 1.1's final layout, so that the neighbours' routes across the
+row keep their order; outline, pin positions, bumps, LEF and hand-off views
+are the derivative's own.
+
 Clock-domain crossings
 ----------------------
 

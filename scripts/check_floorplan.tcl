@@ -1,12 +1,15 @@
-# flow settings, design and chain description as the environment names them
+# flow settings, design and chain description as the environment names them;
+# LAYOUT_CONFIG lists the settings files, a later one overriding an earlier
 set settings {}
-set config [open $::env(LAYOUT_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if { [regexp {^export\s+(\w+)\s*=\s*(\S.*)$} $line -> name value] } {
-    dict set settings $name [string trim $value]
+foreach path $::env(LAYOUT_CONFIG) {
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if { [regexp {^export\s+(\w+)\s*\??=\s*(\S.*)$} $line -> name value] } {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
 
 set design $::env(LAYOUT_DESIGN)
 if { [file extension $design] == ".def" } {
@@ -53,9 +56,12 @@ set keepout [dict get $settings MACRO_KEEPOUT_UM]
 set channel [dict get $settings MACRO_CHANNEL_UM]
 set tolerance 0.3
 
-# outline
-result outline [expr { abs($die_width / $die_height - 1.5) < 0.01 }] \
-  [format "die %.3f x %.3f um" $die_width $die_height]
+# outline: 1.5:1 and the configuration's own die
+set planned_width [dict get $settings DIE_WIDTH_UM]
+set planned_height [dict get $settings DIE_HEIGHT_UM]
+result outline [expr { abs($die_width / $die_height - 1.5) < 0.01 \
+    && abs($die_width - $planned_width) < 0.001 && abs($die_height - $planned_height) < 0.001 }] \
+  [format "die %.3f x %.3f um against %.3f x %.3f um" $die_width $die_height $planned_width $planned_height]
 
 # utilization: cells, taps and macros over the core
 set used 0.0
@@ -131,7 +137,58 @@ foreach inst [list {*}[dict values $tables] $reference $observation0 $observatio
 }
 result macros_found $found "[dict size $macros] macros"
 
-if { $found } {
+set arrangement [expr { [dict exists $settings MACRO_ARRANGEMENT] ? [dict get $settings MACRO_ARRANGEMENT] : "column" }]
+if { $found && $arrangement eq "memory_column" } {
+  # Compact outline: the capture memories flush with the west edge, pins
+  # east, the reference memory lowest; the table column across their
+  # channel, pin edge at COLUMN_EDGE_UM, peak 2 lowest and the carrier on top.
+  set line [dict get $settings COLUMN_EDGE_UM]
+  set previous_top -1
+  set memories_ok 1
+  set memory_edge 0
+  set detail {}
+  foreach inst [list $reference $observation0 $observation1] {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set side [pin_side $inst]
+    if { abs($x0 - $core_x0) > $tolerance || $side ne "east" || $y0 < $previous_top } {
+      set memories_ok 0
+    }
+    set previous_top $y1
+    set memory_edge [expr { max($memory_edge, $x1) }]
+    lappend detail [format "%s at %.2f %.2f pins %s" [lindex [split [string map {\\ ""} [$inst getName]] .] 0] $x0 $y0 $side]
+  }
+  result memory_column $memories_ok [join $detail ", "]
+  set previous_top -1
+  set tables_ok 1
+  set detail {}
+  set column_x0 1e9
+  foreach branch {pk2 pk1 car} {
+    set inst [dict get $tables $branch]
+    lassign [box_of $inst] x0 y0 x1 y1
+    set side [pin_side $inst]
+    if { abs($x1 - $line) > $tolerance || $side ne "east" || $y0 < $previous_top } {
+      set tables_ok 0
+    }
+    set previous_top $y1
+    set column_x0 [expr { min($column_x0, $x0) }]
+    lappend detail [format "%s pins %s at y %.1f" $branch $side $y0]
+  }
+  set channel_width [expr { $column_x0 - $memory_edge }]
+  result table_column [expr { $tables_ok && $channel_width >= $channel + 2 * $keepout - $tolerance }] \
+    [format "pin edge x %.2f against %.2f, memory channel %.1f um; %s" $x1 $line $channel_width [join $detail ", "]]
+  lassign [box_of $even] even_x0 even_y0 even_x1 even_y1
+  lassign [box_of $odd] odd_x0 odd_y0 odd_x1 odd_y1
+  set even_side [pin_side $even]
+  set odd_side [pin_side $odd]
+  set group [expr { $core_x1 - min($even_x0, $odd_x0) }]
+  result accumulators [expr { min($even_x0, $odd_x0) >= $line && $even_y0 - $core_y0 < $tolerance \
+      && $odd_y0 - $core_y0 < $tolerance && $even_side == "east" && $odd_side == "west" \
+      && $even_x1 < $odd_x0 && $group >= 130 }] \
+    [format "even %s pins %s, odd %s pins %s, group %.1f um wide" [$even getOrient] $even_side \
+      [$odd getOrient] $odd_side $group]
+} elseif { $found && $arrangement ne "column" } {
+  result arrangement 0 "no floorplan rules for the arrangement $arrangement"
+} elseif { $found } {
   # table column: pin edges east, a quarter of the width in, bands from the top
   set column_x {}
   set width [expr { $core_x1 - $core_x0 }]
@@ -174,6 +231,9 @@ if { $found } {
     [format "even %s pins %s, odd %s pins %s, group %.1f um wide" [$even getOrient] $even_side \
       [$odd getOrient] $odd_side $group]
 
+}
+
+if { $found } {
   # keep-outs: a halo on every macro, no row inside it, a blockage in every narrow gap
   set halos 1
   foreach inst [dict values $macros] {
@@ -305,8 +365,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7 } {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      set layer [$decoder getLayer]
+      if { $layer != "NULL" && [$layer getRoutingLevel] > 7 } {
         incr high_wires
       }
     }

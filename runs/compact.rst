@@ -1,0 +1,262 @@
+Compact outline
+===============
+
+The compact outline is release 1.1's function, netlist and clocks at 1.125 GHz
+in a 1.5:1 die of at most 35,960 um2 (Specification, Compact outline). It is
+laid out afresh from release 1.1's synthesis (``build/mute/synth``) with the
+release constraints, in ``build/compact``, with the flow changes of
+``flow/compact.mk`` and the derivative's own floorplan scripts
+(``flow/compact_geometry.tcl``, ``compact_macros.tcl``, ``compact_pins.tcl``,
+``compact_fronts.tcl``). This record was written before closure, from the
+floorplan study below, and then extended run by run. Slack figures marked
+"flow" are the flow's own at SS for setup and FF for hold; the others are
+the sign-off command's.
+
+Counting first: release 1.1
+---------------------------
+
+Release 1.1's layout is release 1.0's with the MUTE ECO, so its global route
+is release 1.0's (``route.guide`` of the release flow; the ECO rerouted 395
+nets on the final database). ``scripts/column_crossings.py`` reads the guide
+and the DEF and counts the nets with a horizontal guide box that runs from
+west of the table column (x 54.08 to 64.60 um, halos included) to east of
+it, binned by height, and charges each to the units of the cells it joins.
+
+.. list-table:: Release 1.1: nets across the table column (182 in all, 106 over a table)
+   :header-rows: 1
+
+   * - Height
+     - Nets
+     - Mostly
+   * - below the column (y 0 to 49.7, over the observation pins)
+     - 31
+     - solver 19, repair buffers 7
+   * - over the peak 2 table
+     - 65
+     - solver 54 (regressor logic and gain copy)
+   * - gap above it
+     - 39
+     - solver 21, ports 13
+   * - over the peak 1 table
+     - 38
+     - ports 8, solver with the branches 9, capture 4
+   * - gap above it
+     - 6
+     - solver 3
+   * - over the carrier table
+     - 3
+     - ports 2
+
+The solver's gain copy (9,705 cells, 2,773 um2, ``u_solver.u_copy``) fills
+the strip west of the column (its cells' centroid at x = 27 um) and part of
+the regressor logic (3,037 of 10,201 cells) lies there too, while the rest of
+the solver, every branch, the ingress and the segment finder lie east of it.
+The final global route of release 1.1 has no overflow; its router needed five
+extra passes (3 overflowing edges before the last).
+
+The area budget of the compact core (34,948 um2), from the placed database of
+the study's first run (``scripts/area_budget.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+     - Share of the core
+   * - macros (eight)
+     - 5,078.5
+     - 14.5%
+   * - halos (1.08 um)
+     - 926.9
+     - 2.7%
+   * - hard blockages (pin strips, narrow gaps)
+     - 807.9
+     - 2.3%
+   * - rows
+     - 28,438.2
+     - 81.4%
+   * - cells at placement (101,796, taps aside)
+     - 16,548.1
+     -
+   * - taps
+     - 123.3
+     -
+   * - utilization (cells, taps and macros over the core)
+     - 62.2%
+     -
+   * - density over the rows
+     - 58.6%
+     -
+
+Release 1.1 had 47.7% over its rows at the same stage, so the derivative has
+about a fifth less free space for repair, the tree and routing.
+
+Pins: every port keeps its edge and its place in the order along that edge
+(``flow/compact_pins.tcl``). The north edge (39 pins: clk_dp, resets, test
+pins and the 32 scan pins) moves with the edge's middle, 10.1 um west, with
+the release's spacing. The south edge keeps the 65 observation pins at the
+release's spacing (0.096 to 0.48 um apart, 12.9 um in all) and clk_obs in the
+middle. On the east edge each branch's 29 drive pins share a third of the
+height above the southern band: 34.4 um against 38.9 um, a pitch of 1.19 um
+against 1.34 um. The west edge keeps the 44 sample pins at the release's 0.096
+um pitch (4.1 um) and spreads the 9 status pins over their stretch. Every
+stretch holds its pins at two tracks or more.
+
+Bumps: the VDD column at x = 225 um has its pad 1.3 um past the east edge,
+so the derivative has 12 VDD bumps (x = 25 to 175 um) and 12 VSS bumps (x =
+50 to 200 um) by the integration notes' rule.
+
+Floorplan study
+---------------
+
+Every arrangement ran the same netlist and the flow of ``flow/compact.mk`` to
+global and detailed routing, four threads each, three at a time, in
+``build/compact_study/NAME`` (``make compact-route COMPACT_DIR=...
+MACRO_ARRANGEMENT=...``). Each was judged by the final congestion report of
+the global route (overflowing tracks; ``scripts/congestion_map.py`` maps the
+edges and names the nearest macro), the crossing count, the placed slack by
+unit (``make compact-slack``) and, where the arrangement moved macros against
+the bumps, the placed design's drop (``make compact-ir``: cells at a flat
+toggle rate, macros at the power the sign-off analysis gives them, 6.6 mW a
+table, 4.0 mW an observation memory, 4.9 mW the reference memory, 6.0 mW an
+accumulator). The drop's worst cell at placement is a clk_dp root gate that
+drives its whole branch before the tree is built (13 to 25%), so the macros'
+figures are the ones compared.
+
+.. list-table:: Arrangements at n = 286
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - Overflow (tracks)
+     - Crossing nets (over a table)
+     - Placed setup WNS, flow (ps)
+     - Worst macro drop VDD / VSS
+     - Verdict
+   * - study-1
+     - ``column``: the release's arrangement on this core (column a quarter in)
+     - 6 (ref/obs channel 4, even accumulator's front 2)
+     - 256 (148)
+     - +8.5
+     - 1.45% / 1.91%
+     - crossings up by 41%; routes by a few edges (study-7)
+   * - study-2
+     - ``west_column``: tables flush with the west edge on the reference memory; accumulators west of x = 183.25 um (no VDD bump east of it)
+     - 85 (above the 39 um MAC channel)
+     - 0
+     - -35.7
+     - 2.03% / 3.44% (tables)
+     - MAC channel too narrow; tables 45 um from the nearest VSS bump
+   * - study-3
+     - ``south_row``: all eight macros along the south edge, tables at its east end
+     - 190 (in the 14 um MAC channel)
+     - 0
+     - -15.0
+     - not run
+     - rejected: the row leaves no MAC channel
+   * - study-4
+     - ``west_column`` with the odd accumulator flush east
+     - 11 (MAC area)
+     - 0
+     - -39.3
+     - as study-2 for the tables
+     - routes nearly; fails the drop at the tables
+   * - study-5
+     - ``column_held``: study-1 with the gain copy held east of the column by a region
+     - 149 (over the peak 2 table and the even accumulator's front)
+     - 363 (208)
+     - -36.5
+     - not run
+     - the regressor logic moved west instead
+   * - study-6
+     - ``column_regress_west``: study-1 with the regressor logic held west
+     - 55 (over the peak 2 table)
+     - 339 (206)
+     - -1.3
+     - not run
+     - worse
+   * - study-7
+     - study-1 with 16 um channels
+     - 52 (over the peak 2 table)
+     - 287 (183)
+     - -1.7
+     - not run
+     - study-1's 6 edges were luck: a small change overflows over the tables
+   * - study-8
+     - ``bump_column``: the column's pin edge at 42.0 um (between the VDD and VSS pads)
+     - 10 (MAC area)
+     - 544 (260)
+     - -54.3
+     - not run
+     - a narrower west strip gathers more crossings
+   * - study-9
+     - ``bump_column`` at 33.6 um
+     - 10 (MAC area)
+     - 322 (218)
+     - -41.4
+     - not run
+     - as study-8
+   * - study-10
+     - ``memory_column``: capture memories in a column along the west edge, table column across their channel, pin edge 42.4 um
+     - 7 (MAC channel's mouth)
+     - 169 (87)
+     - -65.2
+     - 1.28% / 2.33% (observation memories)
+     - the column's overflow is gone; the MAC area remains
+   * - study-11
+     - study-10 with a density cap of 55% over the MAC channel's mouth
+     - 13 (west of the carrier table, x 20 to 40 um)
+     - not counted
+     - -20.8
+     - as study-10
+     - the MAC area cleared; logic in the strip above the memories crosses the carrier table
+   * - study-12
+     - study-11 with the strip west of the tables above the memories held to 30% at global placement
+     - 0
+     - 247 (119)
+     - -56.9
+     - as study-10
+     - chosen
+
+Three findings decided the arrangement:
+
+* The drop binds the table column's place. The tables draw 6.6 mW each in
+  the sign-off's analysis, and flush with the west edge (study-2) they stand
+  45 um from the nearest VSS bump column (x = 50 um): 3.44% at placement
+  against the 3% limit. Between the VDD pad (x 17 to 33 um) and the VSS pad
+  (x 42 to 58 um) both rails are near. The odd accumulator flush with the
+  east edge reads 1.27% on VDD with no VDD bump over it (study-1), so it may
+  stay there, and the MAC channel keeps its width.
+* Logic that the placer may put west of the column crosses it, whatever the
+  column's place (studies 1, 8 and 9: 256 to 544 crossings), and holding one
+  unit to one side pushes its partner to the other (studies 5 and 6). Only an
+  arrangement that leaves no free strip west of the tables removes most of
+  them: study-2 removes all, but fails the drop; study-10 fills the strip
+  with the capture memories, whose own logic and the regressor logic that
+  reads them cross through the gaps between the tables.
+* With the column's crossings settled, the MAC channel between the
+  accumulators binds (studies 2, 4, 8 to 10): the side lanes, the CMACs and
+  the solver's control meet above its mouth. A density cap there at global
+  placement clears it, as the release's half-density fronts did at the
+  accumulators' pins.
+
+Arrangement chosen (study-12, ``MACRO_ARRANGEMENT = memory_column``): the
+reference memory in the south-west corner and the two observation memories
+above it, all flush with the west edge with their pins east; across a 16.2 um
+channel the three tables, pins east, pin edge at x = 42.4 um, spread over the
+height with equal gaps of 17.1 um (peak 2 lowest); the even accumulator east
+of the column with its pins east, the odd one flush with the east edge with
+its pins west (group 169.9 um wide). The observation pins stand on the south
+edge below the memories' channel, the west pins above the memories. Crossing
+nets fall from 256 (148 over a table) in the release's arrangement on this
+core to 247 (119); most of them now use the gaps, and none of the overflow of
+the final global route lies at the column, which has none.
+
+The outline: n = 286 is the largest that the area goal allows (35,778 um2).
+With the chosen arrangement and settings, n = 285 (230.850 x 153.900 um,
+study-13, ``DIE_WIDTH_UM`` and ``DIE_HEIGHT_UM`` given on the command line)
+leaves 2 overflowing edges in the final global route, both in the MAC channel
+(x 100 to 140 um, y 20 to 40 um), where n = 286 leaves none. The outline is
+therefore fixed at n = 286: 231.660 x 154.440 um, 35,778 um2, 15.4% less
+than release 1.1's 42,306 um2. Detailed routing started only on that run's
+settings (run compact-1).
