@@ -50,7 +50,7 @@ place: layout-place
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss; the last line counts them. A step whose name is a key of
 # signoff/pending is still run and printed, and counts as open, not failed.
-CI_STEPS := bench mute-bench g1228-bench occ-sim model-test synth layout-place floorplan-check equivalence-placed early
+CI_STEPS := bench mute-bench g1228-bench compact-lock occ-sim model-test synth layout-place floorplan-check equivalence-placed early
 
 ci:
 	@passed=0; failed=0; open=0; \
@@ -79,15 +79,20 @@ MUTE_PARASITICS ?= build/signoff/charleston_mute/parasitics
 $(MUTE_DIR)/src.sha256: tools-always
 	$(call content-stamp,$(MUTE_PATCH) $(sort $(shell find $(MUTE_COPIED) -type f)),"$(MUTE_COPIED)")
 
+# Builds that share the patched sources may run side by side (the layouts of
+# a study): the copy and its synthesis each hold a lock on the copy, so that
+# no synthesis reads a copy that another build is rewriting.
+MUTE_LOCK = mkdir -p $(MUTE_DIR) && flock $(MUTE_DIR)/.lock
+
 $(MUTE_DESIGN): $(MUTE_DIR)/src.sha256 scripts/patched_sources.py
-	python3 scripts/patched_sources.py $(MUTE_PATCH) $(MUTE_SOURCES) $@ $(MUTE_COPIED)
+	$(MUTE_LOCK) python3 scripts/patched_sources.py $(MUTE_PATCH) $(MUTE_SOURCES) $@ $(MUTE_COPIED)
 
 mute-src: $(MUTE_DESIGN)
 
 MUTE_SETTINGS := DESIGN_JSON=$(MUTE_DESIGN) SOURCE_PREFIX=$(MUTE_SOURCES)/
 
 mute-synth: mute-src
-	$(MAKE) --no-print-directory $(MUTE_SETTINGS) SYNTH_DIR=$(MUTE_DIR)/synth synth
+	$(MUTE_LOCK) $(MAKE) --no-print-directory $(MUTE_SETTINGS) SYNTH_DIR=$(MUTE_DIR)/synth synth
 
 mute-bench: mute-src
 	$(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/mute-bench
@@ -222,6 +227,14 @@ compact-checks: mute-src
 	$(MAKE) --no-print-directory $(COMPACT_CHECK_SETTINGS) checks || failed=1; \
 	exit $$failed
 
+# one own check of the derivative, as compact-check-NAME for check-NAME, or
+# any target of the checks with the derivative's settings, as compact-do-NAME
+compact-check-%: mute-src
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_SETTINGS) check-$*
+
+compact-do-%: mute-src
+	$(MAKE) --no-print-directory $(COMPACT_CHECK_SETTINGS) $*
+
 # the derivative's layout picture for its run record, 640 pixels wide
 compact-image:
 	mkdir -p $(COMPACT_DIR)/readme
@@ -245,69 +258,26 @@ compact-ir:
 	$(MAKE) --no-print-directory $(COMPACT_LAYOUT_SETTINGS) layout-ir IR_WORK=$(CURDIR)/$(COMPACT_DIR)/ir \
 	  IR_DB=$(COMPACT_RESULTS)/3_place.odb IR_DEF=$(COMPACT_RESULTS)/3_place.def
 
-# The whole sign-off from a clean checkout: release 1.0, release 1.1 and speed
-# grade G1228, each with its own log under build/signoff. Every part runs even
-# when an earlier one failed, except where a layout could not be built.
-#
-# One sign-off run holds up to 32 GB, most of it in the command's own process,
-# which fewer jobs do not shrink, so the three runs follow each other in the
-# foreground. Each has one chain of companions in the background, each step of
-# which holds far less: layouts and views beside release 1.0's run, release
-# 1.0's own checks and the grade's views beside release 1.1's, and the own
-# checks of release 1.1 and of the grade beside the grade's. The own checks of
-# release 1.1 and of the grade take their parasitics from their views'
-# extraction, which is the sign-off command's extraction of the same layout.
-# build/signoff/memory.log samples the memory in use every 10 s, and the run
-# ends with each phase's peak.
-MUTE_EXTRACTION_JOBS ?= 3
-MUTE_VIEWS_SESSIONS ?= 2
-MUTE_VIEWS_PARASITICS := $(MUTE_DIR)/views/extraction/parasitics
-G1228_VIEWS_PARASITICS := $(G1228_DIR)/views/extraction/parasitics
+# The whole sign-off from a clean checkout: releases 1.0, 1.1, 1.2 (G1228)
+# and 1.3 (the compact outline), each with its own log under build/signoff,
+# run by scripts/signoff_all.sh after release 1.0's layout: the four sign-off
+# runs follow each other, with at most two chains of companions beside each
+# (the script and doc/signoff.rst give the order and the measured peaks).
 MEMORY_LOG := build/signoff/memory.log
-MARK = python3 scripts/memory_log.py mark $(MEMORY_LOG)
 
 signoff: final
-	mkdir -p build/signoff
-	rm -f $(MEMORY_LOG)
-	@echo "logs: build/signoff/charleston.log, charleston_mute.log, charleston_g1228.log; memory: $(MEMORY_LOG)"
-	@release=build/signoff/charleston.log; mute=build/signoff/charleston_mute.log; grade=build/signoff/charleston_g1228.log; \
-	python3 scripts/memory_log.py sample $(MEMORY_LOG) 10 & sampler=$$!; status=0; \
-	{ $(MARK) mute-layout start; $(MAKE) --no-print-directory mute-layout > $$mute 2>&1 || exit 3; $(MARK) mute-layout end; \
-	  $(MARK) g1228-layout start; $(MAKE) --no-print-directory g1228-layout > $$grade 2>&1 || exit 4; $(MARK) g1228-layout end; \
-	  $(MARK) mute-views start; \
-	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) mute-views >> $$mute 2>&1 || exit 1; \
-	  $(MARK) mute-views end; \
-	} & prepare=$$!; \
-	$(MARK) signoff-1.0 start; $(MAKE) --no-print-directory signoff-release > $$release 2>&1 || status=1; $(MARK) signoff-1.0 end; \
-	wait $$prepare; prepared=$$?; \
-	test $$prepared -eq 0 || status=1; \
-	{ $(MARK) checks-1.0 start; $(MAKE) --no-print-directory checks >> $$release 2>&1 || failed=1; $(MARK) checks-1.0 end; \
-	  if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then $(MARK) g1228-views start; \
-	    $(MAKE) --no-print-directory SIGNOFF_JOBS=$(MUTE_EXTRACTION_JOBS) VIEWS_SESSIONS=$(MUTE_VIEWS_SESSIONS) g1228-views >> $$grade 2>&1 || failed=1; \
-	    $(MARK) g1228-views end; fi; \
-	  exit $${failed:-0}; \
-	} & companions=$$!; \
-	if [ $$prepared -eq 3 ]; then \
-	  echo "the ECO layout was not built, so release 1.1 and the grade were not judged" >> $$mute; status=1; \
-	else \
-	  $(MARK) signoff-1.1 start; $(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >> $$mute 2>&1 || status=1; $(MARK) signoff-1.1 end; \
-	fi; \
-	wait $$companions || status=1; \
-	{ if [ $$prepared -ne 3 ]; then $(MARK) checks-1.1 start; \
-	    $(MAKE) --no-print-directory MUTE_PARASITICS=$(MUTE_VIEWS_PARASITICS) mute-checks > $$mute.checks 2>&1 || failed=1; $(MARK) checks-1.1 end; fi; \
-	  if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then $(MARK) checks-g1228 start; \
-	    $(MAKE) --no-print-directory G1228_PARASITICS=$(G1228_VIEWS_PARASITICS) g1228-checks > $$grade.checks 2>&1 || failed=1; $(MARK) checks-g1228 end; fi; \
-	  exit $${failed:-0}; \
-	} & checks=$$!; \
-	if [ $$prepared -eq 0 -o $$prepared -eq 1 ]; then \
-	  $(MARK) signoff-g1228 start; $(SIGNOFF) run $(G1228_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >> $$grade 2>&1 || status=1; $(MARK) signoff-g1228 end; \
-	elif [ $$prepared -eq 4 ]; then echo "the grade's layout was not built, so the grade was not judged" >> $$grade; status=1; fi; \
-	wait $$checks || status=1; \
-	kill $$sampler; \
-	test -f $$mute.checks && cat $$mute.checks >> $$mute; test -f $$grade.checks && cat $$grade.checks >> $$grade; \
-	echo "== release 1.0"; cat $$release; echo "== release 1.1"; cat $$mute; echo "== G1228"; cat $$grade; \
-	echo "== memory"; python3 scripts/memory_log.py summary $(MEMORY_LOG) || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: all three passed"; else echo "signoff: FAILED"; fi; exit $$status
+	MAKE="$(MAKE)" scripts/signoff_all.sh
+
+# the sign-off runs of releases 1.1, 1.2 and 1.3, as make signoff runs them
+.PHONY: signoff-mute signoff-g1228 signoff-compact
+signoff-mute:
+	$(SIGNOFF) run $(MUTE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-g1228:
+	$(SIGNOFF) run $(G1228_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-compact:
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-release:
 	python3 scripts/bump_sources.py build/flow/final.def build/flow/bumps.toml

@@ -281,3 +281,35 @@ the run or test that covers it.
      - A third sign-off run beside another runs out of memory, and in series adds over an hour.
      - ``make signoff`` runs the three sign-off runs one after another with a chain of companions beside each, and logs the memory in use by phase (Own sign-off checks, Releases and grades).
      - the timed release run signoff-7 with ``build/signoff/memory.log``: 4 hours 14 minutes, peaks 44.4, 37.7 and 40.2 GB by phase (runs/release.rst)
+
+Compact outline review
+----------------------
+
+The plan of the compact outline (Specification, Compact outline) was worked
+through before its floorplan study. Each row gives the failing case, the
+fix, and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 34 22
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - C-1
+     - With the table column kept, the free height for crossing it falls from 48.2 to 34.7 um while the crossing demand stays, and the release cleared its last overflow only at a placement density below the derivative's utilization.
+     - The crossing nets were counted from release 1.1's global route (182, 106 over a table), the arrangement was chosen by a study of twelve arrangements judged at global route, and n was fixed at the smallest value whose global route has no overflow. The chosen arrangement puts the capture memories west of the tables, so that only their own logic lies there.
+     - runs/compact.rst: the study's global routes with their crossing counts (256 and 148 in the release's arrangement on this core, 247 and 119 in the chosen one at the study's n = 286, 187 and 103 in the final layout at n = 283, against release 1.1's 182 and 106) and overflow, n = 284 and 282 overflowing, and the final layout's global route at n = 283 with no overflow
+   * - C-2
+     - The timing room of G1228's synthesis and repair was counted on, while release 1.1's flow closes with 36 ps; a detour of 40 to 75 ps would miss.
+     - Detours are paid from the release flow's margin first; G1228's settings would follow only where that is short, with the SLVT share and idle ratio measured after each run that changes the threshold mix.
+     - the path classes of the placed design and after closure, with SLVT share and idle ratio per run, in runs/compact.rst
+   * - C-3
+     - By the integration notes' former wording a bump counted 5 um inside the die, by the bump script's rule when its pad lay over the die; sign-off could credit three VDD bumps that the SoC does not have, over the odd accumulator.
+     - One rule, the script's (a 16 um pad wholly over the die), stated once in the integration notes: 12 VDD bumps, none east of x = 175 um, and 12 VSS. The arrangement took the bumps into account (the tables' column between the VDD and VSS pads nearest the west edge), and the placed design's drop was read before routing.
+     - ``signoff/bumps_compact.toml`` written from the derivative's routed DEF (36 VDD and 36 VSS feed points), the placed drop of each arrangement (runs/compact.rst) and the sign-off's ``ir`` check
+   * - C-4
+     - The starting utilization of 52% cannot hold in 35,960 um2, and the floorplan check's window had no centre for the derivative.
+     - The specification states the departure (63.6% at placement, by design); the floorplan check centres its window on each configuration's target and checks the die against its own outline.
+     - the floorplan and scan check on the derivative's placed design (passes), and the same check with the compact settings on release 1.1's final DEF, which fails on outline, utilization and macro rules (doc/floorplan.rst, Floorplan check)

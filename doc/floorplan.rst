@@ -612,9 +612,14 @@ Floorplan check
 The floorplan check reads the placed design, or a DEF, with the flow settings
 and the chain description, and fails on any of these:
 
-* a die that is not 1.5:1, or utilization outside 52% +-2 points
+* a die that is not 1.5:1 or differs from the configuration's outline
+  (``DIE_WIDTH_UM``, ``DIE_HEIGHT_UM``), or utilization more than two points
+  from the configuration's target (52%, or 63% for the compact outline)
 * a table whose pins do not face east, that lies outside its branch band, or
-  that is out of the column at a quarter of the width
+  that is out of the column at a quarter of the width (for the compact
+  outline: a capture memory off the west edge or with its pins not east, a
+  table off the column line at ``COLUMN_EDGE_UM`` or out of band order, or a
+  memories' channel narrower than a channel and two halos)
 * a southern memory off the south edge or on the wrong side of the column line
 * accumulators whose pins do not face each other, or a group narrower than
   130 um
@@ -627,3 +632,147 @@ and the chain description, and fails on any of these:
 * a chain count other than sixteen, chains that differ by more than one flop,
   a scan flop on no chain, or a chain description that differs from the
   netlist
+
+The check reads ``flow/config.mk`` and then the configuration's own settings
+(``flow/g1228.mk``, ``flow/compact.mk``), and picks its macro rules by
+``MACRO_ARRANGEMENT``. Given release 1.1's final DEF with the compact
+outline's settings, it fails the outline, the utilization (55.1% against
+63%), the memory column, the table column and the scan chains (traced
+against the compact layout's chain list); on release 1.0's placed design with
+the release's settings and on the compact outline's with its own it passes.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact outline (Specification, Compact outline) is laid out afresh from
+release 1.1's netlist with the release flow and the settings of
+``flow/compact.mk``. Its arrangement comes from the floorplan study in
+runs/compact.rst, which tried twelve arrangements at n = 286 and judged each
+by its global route's overflow, its crossings of the table column, its placed
+slack and the placed design's drop, and then fixed n.
+
+The die is 283 steps of 0.81 x 0.54 um, the smallest n whose global route
+has no overflow (n = 286, 285 and 283 route without it, 284 and 282 do
+not): 229.230 x 152.820 um (35,031 um2), with the core 1.08 um inside it
+(227.070 x 150.660 um, 34,210 um2). The netlist gives 63.6% utilization at
+placement (cells, taps and macros over the core) and 60.1% over the rows, and
+66.5% and 63.8% in the final layout, by design against the release's 52%
+(the same cells in 17% less area).
+
+Two constraints set the arrangement. The tables draw the most current per
+area of all memories, and the SoC's bumps stand on a fixed grid (Integration
+notes, Power): VDD pads at x 17 to 33 um and VSS pads at x 42 to 58 um on the
+west side. Flush with the west edge, the tables read 3.4% on VSS at
+placement, 45 um from the nearest VSS pad; with their pin edge at 42.4 um
+both rails are within a few microns. And logic west of the table column
+crosses it, whatever the column's place: so the strip west of the tables
+holds the capture memories, whose logic reaches the tables' east side
+through the gaps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - u_ref_ram.u_macro
+     - fakeram_256x64
+     - MY
+     - (1.080, 1.104)
+     - east
+   * - u_obs_ram0.u_macro
+     - fakeregfile_128x64
+     - MY
+     - (1.080, 45.264)
+     - east
+   * - u_obs_ram1.u_macro
+     - fakeregfile_128x64
+     - MY
+     - (1.080, 81.024)
+     - east
+   * - u_pk2.u_table.u_macro
+     - fakeregfile_64x64
+     - MY
+     - (34.040, 17.760)
+     - east
+   * - u_pk1.u_table.u_macro
+     - fakeregfile_64x64
+     - MY
+     - (34.040, 62.448)
+     - east
+   * - u_car.u_table.u_macro
+     - fakeregfile_64x64
+     - MY
+     - (34.040, 107.088)
+     - east
+   * - u_solver.u_acc_even.u_macro
+     - fakeram7_64x256
+     - MY
+     - (60.720, 1.104)
+     - east
+   * - u_solver.u_acc_odd.u_macro
+     - fakeram7_64x256
+     - R0
+     - (194.900, 1.104)
+     - west
+
+The three capture memories stand flush with the west edge, the reference
+memory in the corner and the observation memories above it, 2.16 um apart
+(their halos touch; the gaps carry blockages). The tables' pin edge is at x =
+``COLUMN_EDGE_UM`` = 42.4 um, which leaves a channel of 16.2 um between the
+reference memory's pin edge and the tables (24.6 um beside the observation
+memories), and the tables are spread over the core's height with four equal
+gaps of 16.7 um, peak 2 lowest. The even accumulator stands east of the
+column, one channel and a pin strip past the tables' pin edge, with its pins
+east; the odd one is flush with the east edge with its pins west, and the
+accumulator group is 167.4 um wide. The odd accumulator has no VDD bump over
+it (none east of x = 175 um), and the placed design's drop there is 1.27%
+on VDD, so it stays.
+
+Keep-outs, pin strips and narrow-gap blockages follow the release's rules;
+six macros have a pin strip. Global placement keeps the release's
+half-density fronts before the accumulators' pin strips, 5.4 um longer
+(16.2 um in all), and adds two caps (``flow/compact_fronts.tcl``), all
+removed after global placement: 55% over the MAC channel's mouth (between
+the fronts, from the accumulators' top up 30 um), where the side lanes, the
+CMACs and the solver's control meet, and 30% over the strip west of the
+tables above the memories. Without each of them the global route overflowed
+at its place (runs/compact.rst: study runs 10 and 11, run compact-2).
+
+Pins keep their edges and their order along each edge from release 1.1's
+final DEF (``flow/compact_pins.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place (um along the edge)
+   * - West
+     - sts_tdata, sts_tvalid
+     - spread over the lower quarter of the strip above the memories (116.8 to 125.4)
+   * - West
+     - s_axis_tdata, s_axis_tvalid, s_axis_tuser
+     - at the release's spacing, centred in the rest of the strip (137.1 to 141.2)
+   * - East
+     - drv_pk2, drv_pk1, drv_car
+     - each over a third of the height above the southern band, 34.4 um each, carrier on top
+   * - South
+     - obs_tdata, obs_tvalid
+     - at the release's spacing below the memories' channel (22.8 to 29.1)
+   * - South
+     - clk_obs
+     - middle of the edge (114.636)
+   * - North
+     - every north pin
+     - the release's places moved 11.3 um west with the edge's middle (clk_dp at 114.636)
+
+The clock controllers are held beside their pins as in the release. The
+power grid, the scan chains and the clock tree are the release's scripts; the
+grid's feed points are the derivative's 12 VDD and 12 VSS bumps, 36 straps
+each (``signoff/bumps_compact.toml``, written by ``scripts/bump_sources.py``
+from the routed DEF). scan_clk reaches the controllers through the chain of
+five buffers of speed grade G1228 (``SCAN_CLOCK_CHAIN``).
+

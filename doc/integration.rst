@@ -82,8 +82,8 @@ pads. A bump counts when its pad lies wholly over the die, that is when its
 centre is at least 8 um inside every edge; this is the one rule for bumps in
 this project, and ``scripts/bump_sources.py`` applies it. That gives 15 VDD
 and 12 VSS bumps on release 1.1's outline (251.910 x 167.940 um), and 12 VDD
-(none east of x = 175 um) and 12 VSS bumps on the compact outline (231.660 x
-154.440 um), where the VDD column at x = 225 um has its pad 1.3 um past the
+(none east of x = 175 um) and 12 VSS bumps on the compact outline (229.230 x
+152.820 um), where the VDD column at x = 225 um has its pad 3.8 um past the
 east edge. Sign-off feeds the grid at every M9 strap of the right net under
 each pad (``signoff/bumps.toml``, written by ``scripts/bump_sources.py`` from
 the routed DEF). The static drop limit of 3% per rail is the block's whole

@@ -409,17 +409,18 @@ and its clock figures are those of ``constraints/periods.sdc``.
      - Compact outline
    * - Die, n steps of 0.81 x 0.54 um
      - n = 311: 251.910 x 167.940 um, 42,306 um2
-     - n = 286: 231.660 x 154.440 um, 35,778 um2 (goal at most 35,960)
+     - n = 283, the smallest n whose global route has no overflow: 229.230 x
+       152.820 um, 35,031 um2 (goal at most 35,960)
    * - Core, 1.08 um margin
      - 249.750 x 165.780 um, 41,404 um2
-     - 229.500 x 152.280 um, 34,948 um2
+     - 227.070 x 150.660 um, 34,210 um2
    * - Utilization at placement: cells, taps and macros over the core
      - 52.5%
-     - about 62%, by design
+     - about 62% (63.6% in the layout), by design
    * - Standard-cell density over the rows (outside macros, halos and
        blockages) at placement
      - 47.7%
-     - about 59%
+     - about 59% (60.1%)
    * - Bumps whose 16 um pad lies wholly over the die (Integration notes,
        Power), 50 um grid per rail
      - 15 VDD, 12 VSS
@@ -433,10 +434,10 @@ and its clock figures are those of ``constraints/periods.sdc``.
      - chosen by the floorplan study (Floorplan section, Compact outline)
 
 The derivative departs from the starting utilization of 52% (Requirements,
-item 8) by design: its outline is set by the area goal, and the same netlist
-in 15% less area gives about 62%. Releases 1.0 to 1.2 keep 52%. The
-floorplan check centres its window on each configuration's own figure (52%
-or 62%, two points either way) and checks the die against the configuration's
+item 8) by design: its outline is set by the area goal and the routing, and
+the same netlist in 17% less area gives 63.6%. Releases 1.0 to 1.2 keep 52%. The
+floorplan check centres its window on each configuration's own figure (52%,
+or 63% for the compact outline, two points either way) and checks the die against the configuration's
 own outline.
 
 Every other target is the 1.125 GHz grade's: the clocks, uncertainties and

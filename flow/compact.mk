@@ -2,10 +2,11 @@
 # 15% smaller (doc/floorplan.rst, Compact outline). The release flow with the
 # changes below, each derived in the run record (runs/compact.rst).
 
-# outline: n = 286 steps of 0.81 x 0.54 um; about 62% utilization by design
-export DIE_WIDTH_UM = 231.660
-export DIE_HEIGHT_UM = 154.440
-export TARGET_UTILIZATION = 0.62
+# outline: n = 283 steps of 0.81 x 0.54 um, the smallest n whose global
+# route has no overflow (runs/compact.rst); about 63% utilization by design
+export DIE_WIDTH_UM = 229.230
+export DIE_HEIGHT_UM = 152.820
+export TARGET_UTILIZATION = 0.63
 
 # Macro arrangement chosen by the floorplan study: the capture memories in a
 # column along the west edge, the table column across their channel with its
@@ -27,6 +28,7 @@ export PLACE_DENSITY = 0.66
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/compact_fronts.tcl
 export MAC_MOUTH_UM = 30
 export MAC_MOUTH_DENSITY = 55
+export FRONT_EXTRA_UM = 5.4
 export WEST_STRIP_DENSITY = 30
 
 # clock tree: scan_clk reaches both controllers through a chain of its own,

@@ -54,8 +54,8 @@ the solver, every branch, the ingress and the segment finder lie east of it.
 The final global route of release 1.1 has no overflow; its router needed five
 extra passes (3 overflowing edges before the last).
 
-The area budget of the compact core (34,948 um2), from the placed database of
-the study's first run (``scripts/area_budget.tcl``):
+The area budget of the compact core at n = 286 (34,948 um2), from the placed
+database of the study's first run (``scripts/area_budget.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +93,26 @@ about a fifth less free space for repair, the tree and routing.
 
 Pins: every port keeps its edge and its place in the order along that edge
 (``flow/compact_pins.tcl``). The north edge (39 pins: clk_dp, resets, test
-pins and the 32 scan pins) moves with the edge's middle, 10.1 um west, with
-the release's spacing. The south edge keeps the 65 observation pins at the
-release's spacing (0.096 to 0.48 um apart, 12.9 um in all) and clk_obs in the
-middle. On the east edge each branch's 29 drive pins share a third of the
-height above the southern band: 34.4 um against 38.9 um, a pitch of 1.19 um
-against 1.34 um. The west edge keeps the 44 sample pins at the release's 0.096
-um pitch (4.1 um) and spreads the 9 status pins over their stretch. Every
-stretch holds its pins at two tracks or more.
+pins and the 32 scan pins) moves with the edge's middle, 10.1 um west at n =
+286 and 10.5 um at n = 285, with the release's spacing. The south edge keeps
+the 65 observation pins at the release's spacing (0.096 to 0.192 um apart,
+6.2 um in all) and clk_obs in the middle. On the east edge each branch has a
+third of the height above the southern band, 34.4 um against the release's
+38.9 um: the peak branches' 29 drive pins are spread over it at 1.22 um
+(release 1.1: 1.38 and 1.27 um), and the carrier's keep their 9.9 um at the
+release's spacing. The west edge keeps the 44 sample pins at the release's
+0.096 um pitch (4.1 um) and spreads the 9 status pins over their stretch.
+Every stretch holds its pins at two tracks or more.
 
-Bumps: the VDD column at x = 225 um has its pad 1.3 um past the east edge,
-so the derivative has 12 VDD bumps (x = 25 to 175 um) and 12 VSS bumps (x =
-50 to 200 um) by the integration notes' rule.
+Bumps: the VDD column at x = 225 um has its pad past the east edge (by 1.3
+um at n = 286, 2.2 um at n = 285), so the derivative has 12 VDD bumps (x =
+25 to 175 um) and 12 VSS bumps (x = 50 to 200 um) by the integration notes'
+rule.
 
 Floorplan study
 ---------------
 
-Every arrangement ran the same netlist and the flow of ``flow/compact.mk`` to
+Every arrangement ran release 1.1's netlist and the flow of ``flow/compact.mk`` to
 global and detailed routing, four threads each, three at a time, in
 ``build/compact_study/NAME`` (``make compact-route COMPACT_DIR=...
 MACRO_ARRANGEMENT=...``). Each was judged by the final congestion report of
@@ -122,6 +125,19 @@ table, 4.0 mW an observation memory, 4.9 mW the reference memory, 6.0 mW an
 accumulator). The drop's worst cell at placement is a clk_dp root gate that
 drives its whole branch before the tree is built (13 to 25%), so the macros'
 figures are the ones compared.
+
+Studies 4 to 13 and run compact-1 ran on a netlist that lacked MUTE: two
+study layouts started at once had both rewritten the patched sources while
+one of them synthesized, so synthesis read a copy without the patch (206
+cells fewer; release 1.1's function less the MUTE register). The sign-off's
+gate-level bench of compact-1 found it (the MUTE reads and mutes failed on
+both netlists). The copy and its synthesis now hold a lock
+(``MUTE_LOCK`` in the Makefile), the netlist was synthesized again (the same
+file as release 1.1's in run signoff-7), and every run from compact-2 on,
+and studies 1 to 3, used it. The study's comparisons stand, since all its
+arrangements of one kind ran the same netlist and the missing cells are
+0.2% of the design, but its figures for studies 4 to 13 are those of the
+smaller netlist.
 
 .. list-table:: Arrangements at n = 286
    :header-rows: 1
@@ -249,14 +265,104 @@ of the column with its pins east, the odd one flush with the east edge with
 its pins west (group 169.9 um wide). The observation pins stand on the south
 edge below the memories' channel, the west pins above the memories. Crossing
 nets fall from 256 (148 over a table) in the release's arrangement on this
-core to 247 (119); most of them now use the gaps, and none of the overflow of
-the final global route lies at the column, which has none.
+core to 247 (119) in study-12, and to 187 (103) in the final layout at n =
+283 (run compact-4), about release 1.1's 182 (106) in 17% less area; 71 of
+them use the gaps between the tables.
 
-The outline: n = 286 is the largest that the area goal allows (35,778 um2).
-With the chosen arrangement and settings, n = 285 (230.850 x 153.900 um,
-study-13, ``DIE_WIDTH_UM`` and ``DIE_HEIGHT_UM`` given on the command line)
-leaves 2 overflowing edges in the final global route, both in the MAC channel
-(x 100 to 140 um, y 20 to 40 um), where n = 286 leaves none. The outline is
-therefore fixed at n = 286: 231.660 x 154.440 um, 35,778 um2, 15.4% less
-than release 1.1's 42,306 um2. Detailed routing started only on that run's
-settings (run compact-1).
+Outline and last settings
+-------------------------
+
+The chosen arrangement was then run on the corrected netlist and at smaller
+outlines. Overflow is the final global route's, in tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - n, die (um)
+     - Settings
+     - Overflow
+     - Where
+     - Placed / global-route setup, flow (ps)
+   * - study-13
+     - 285, 230.850 x 153.900
+     - study-12's (netlist without MUTE)
+     - 2
+     - MAC channel (x 100 to 140, y 20 to 40)
+     - -5.4 / +13.2
+   * - compact-1
+     - 286
+     - study-12's, eight threads, routed and signed off (netlist without MUTE)
+     - 0
+     -
+     - -56.9 / +12.8
+   * - compact-2
+     - 286
+     - study-12's on the corrected netlist
+     - 1
+     - at x = 110 um, y = 30 um: the end of the even accumulator's half-density front
+     - -31.2 / +13.0
+   * - study-14
+     - 285
+     - as compact-2
+     - 7
+     - MAC channel
+     -
+   * - study-15
+     - 286
+     - the MAC cap extended down to the core's edge over the whole channel
+     - 2
+     - above the cap (x 120 to 140, y 60 to 100)
+     - -37.9 / +14.0
+   * - study-16
+     - 285
+     - as study-15
+     - 4
+     - beside the odd accumulator's front
+     - -43.4 / +12.5
+   * - study-17
+     - 286
+     - compact-2 with both accumulators' fronts 5.4 um longer (``FRONT_EXTRA_UM``)
+     - 0
+     -
+     - -5.3 / +10.5
+   * - study-18
+     - 285
+     - as study-17
+     - 0
+     -
+     - -41.9 / +10.6
+   * - study-19
+     - 284, 230.040 x 153.360
+     - as study-17
+     - 6
+     -
+     - -35.3 / +12.8
+   * - study-20
+     - 282, 228.420 x 152.280
+     - as study-17
+     - 1
+     -
+     - -23.9 / +23.0
+   * - study-21
+     - 283, 229.230 x 152.820
+     - as study-17
+     - 0
+     -
+     - -35.4 / +12.0
+
+At the compact outline's density the even accumulator's 523 pins fan out
+into wires that meet those crossing over the accumulator on M6, the only
+horizontal layer above its obstruction; the release's front of 10.8 um at
+half density ended where they met (compact-2). Fronts of 16.2 um cleared it.
+With them n = 286, 285 and 283 route without overflow and n = 284 and 282
+do not: near this density the last one to six edges come and go with the
+placement, so the count is not monotonic in n. The smallest n whose global
+route has no overflow is 283, and the outline is fixed there: 229.230 x
+152.820 um, 35,031 um2, 17.2% less than release 1.1's 42,306 um2, with the
+core at (1.080, 1.080) to (228.150, 151.740), 34,210 um2. No n below 282 was
+tried. The bumps are the same twelve of each rail, since the VDD column at x
+= 225 um has its pad past the east edge at every n tried.
+Run compact-3 laid out and routed n = 285 before study-21 had ended; it was
+stopped during its sign-off and its figures are not used. Detailed routing
+of the derivative starts from this outline (run compact-4).
