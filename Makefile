@@ -216,7 +216,7 @@ compact-lock:
 # own checks of the derivative's layout, with the parasitics of its sign-off
 # run, and the floorplan and scan check on its placed design
 COMPACT_PARASITICS ?= build/signoff/charleston_compact/parasitics
-COMPACT_CHECK_SETTINGS = $(MUTE_SETTINGS) CHECK_WORK=$(COMPACT_DIR)/checks OCC_BUILD=$(COMPACT_DIR)/occ \
+COMPACT_CHECK_SETTINGS = $(MUTE_SETTINGS) CHECK_WORK=$(COMPACT_DIR)/checks OCC_BUILD=$(COMPACT_DIR)/occ CHECK_LIMITS=signoff/charleston_compact.limits.toml \
   CHECK_DEF=$(COMPACT_LAYOUT)/final.def CHECK_SPEF_SS=$(COMPACT_PARASITICS)/SS.spef CHECK_SPEF_FF=$(COMPACT_PARASITICS)/FF.spef \
   OCC_DEF=$(COMPACT_LAYOUT)/final.def OCC_SPEF_SS=$(COMPACT_PARASITICS)/SS.spef OCC_SPEF_FF=$(COMPACT_PARASITICS)/FF.spef
 
@@ -261,8 +261,9 @@ compact-ir:
 # The whole sign-off from a clean checkout: releases 1.0, 1.1, 1.2 (G1228)
 # and 1.3 (the compact outline), each with its own log under build/signoff,
 # run by scripts/signoff_all.sh after release 1.0's layout: the four sign-off
-# runs follow each other, with at most two chains of companions beside each
-# (the script and doc/signoff.rst give the order and the measured peaks).
+# runs follow each other, with layouts, views and own checks beside them as
+# their measured memory allows (the script and doc/signoff.rst give the order
+# and the peaks).
 MEMORY_LOG := build/signoff/memory.log
 
 signoff: final

@@ -4,18 +4,21 @@
 # (release 1.3), each with its own log under build/signoff, after release
 # 1.0's layout, which make signoff builds first.
 #
-# One sign-off run holds most of the memory, so the four runs follow each
-# other in the foreground. Beside each run stand at most two chains of
-# companions, each of whose steps holds far less (doc/signoff.rst, Releases
-# and grades, gives the measured peaks and the order):
+# One sign-off run holds about 32 GB of the machine's 48 GB, and a views
+# build, whose extraction is a run of the sign-off command of its own, about
+# 10 GB, so the four runs follow each other in the foreground with at most
+# one views build beside each. The own checks, which hold far less, run two
+# at a time beside the last (doc/signoff.rst, Releases and grades, gives the
+# measured peaks and the order):
 #
 #   phase 1, release 1.0:  A: release 1.1's layout, G1228's layout, release
 #                             1.1's views
 #                          B: the compact outline's layout (after release
 #                             1.1's, whose pins and netlist it takes)
-#   phase 2, release 1.1:  A: G1228's views      B: the compact views
-#   phase 3, G1228:        A: release 1.0's checks  B: release 1.1's checks
-#   phase 4, compact:      A: G1228's checks     B: the compact checks
+#   phase 2, release 1.1:  A: G1228's views
+#   phase 3, G1228:        A: the compact views
+#   phase 4, compact:      A: release 1.0's checks, G1228's checks
+#                          B: release 1.1's checks, the compact checks
 #
 # A configuration whose layout was not built is not judged, and the run
 # fails. Every other part runs even when an earlier one failed. The own
@@ -84,54 +87,54 @@ built g1228 || { echo "G1228's layout was not built, so it was not judged" | tee
 built compact || { echo "the compact layout was not built, so it was not judged" | tee -a "$compact"; status=1; }
 
 # phase 2
-chains=()
+chain=
 if built g1228; then
   step g1228-views "$grade" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 g1228-views &
-  chains+=($!)
-fi
-if built compact; then
-  step compact-views "$compact" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 compact-views &
-  chains+=($!)
+  chain=$!
 fi
 if built mute; then
   step signoff-1.1 "$mute" $make_ signoff-mute || status=1
 fi
-for chain in "${chains[@]}"; do
-  wait "$chain" || status=1
-done
+test -z "$chain" || wait $chain || status=1
 
 # phase 3
-chains=()
-step checks-1.0 "$release" $make_ checks &
-chains+=($!)
-if built mute; then
-  step checks-1.1 "$mute.checks" $make_ MUTE_PARASITICS=build/mute/views/extraction/parasitics mute-checks &
-  chains+=($!)
+chain=
+if built compact; then
+  step compact-views "$compact" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 compact-views &
+  chain=$!
 fi
 if built g1228; then
   step signoff-g1228 "$grade" $make_ signoff-g1228 || status=1
 fi
-for chain in "${chains[@]}"; do
-  wait "$chain" || status=1
-done
+test -z "$chain" || wait $chain || status=1
 
 # phase 4
-chains=()
-if built g1228; then
-  step checks-g1228 "$grade.checks" $make_ G1228_PARASITICS=build/g1228/views/extraction/parasitics g1228-checks &
-  chains+=($!)
-fi
+{
+  step checks-1.0 "$release.checks" $make_ checks || failed=1
+  if built g1228; then
+    step checks-g1228 "$grade.checks" $make_ G1228_PARASITICS=build/g1228/views/extraction/parasitics g1228-checks || failed=1
+  fi
+  exit ${failed:-0}
+} &
+chain_a=$!
+{
+  if built mute; then
+    step checks-1.1 "$mute.checks" $make_ MUTE_PARASITICS=build/mute/views/extraction/parasitics mute-checks || failed=1
+  fi
+  if built compact; then
+    step checks-compact "$compact.checks" $make_ COMPACT_PARASITICS=build/compact/views/extraction/parasitics compact-checks || failed=1
+  fi
+  exit ${failed:-0}
+} &
+chain_b=$!
 if built compact; then
-  step checks-compact "$compact.checks" $make_ COMPACT_PARASITICS=build/compact/views/extraction/parasitics compact-checks &
-  chains+=($!)
   step signoff-compact "$compact" $make_ signoff-compact || status=1
 fi
-for chain in "${chains[@]}"; do
-  wait "$chain" || status=1
-done
+wait $chain_a || status=1
+wait $chain_b || status=1
 
 kill $sampler
-for log in "$mute" "$grade" "$compact"; do
+for log in "$release" "$mute" "$grade" "$compact"; do
   test -f "$log.checks" && cat "$log.checks" >> "$log"
 done
 echo "== release 1.0"; cat "$release"
