@@ -201,3 +201,52 @@ Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their cells,
 clock segments, lockup latches and inversion parity, with the test protocol,
 are in the scan description (Scan section), which ``make scan-description``
 writes from the final layout.
+
+Compact outline (release 1.3)
+-----------------------------
+
+The compact outline is release 1.1's function, netlist and clocks in a die of
+229.230 x 152.820 um (35,031 um2, 17.2% less than release 1.1's 42,306 um2),
+for an SoC whose shorter transmit row holds eight blocks. Everything the
+sections above say of release 1.1 holds for it, except:
+
+* Footprint: its own outline and LEF (``views/compact/charleston.lef``). The
+  SoC's floorplan gives it a slot of its own; it does not fit release 1.1's
+  slot, and release 1.1's views must not be used for it.
+* Pins: every port stands on the same edge as in release 1.1, on the same
+  layer and with the same shape, and in the same order along its edge, so the
+  neighbours' routes across the row keep their order; the positions are new
+  (Floorplan, Compact outline). clk_dp and clk_obs stand in the middle of
+  their edges at x = 114.636 um.
+* Bumps: 12 VDD bumps (x = 25 to 175 um) and 12 VSS bumps (x = 50 to 200 um),
+  at y = 25, 75 and 125 um, by the rule of the Power section; no VDD bump
+  stands over the block east of x = 183 um. Sign-off feeds the grid at 36
+  straps of each rail (``signoff/bumps_compact.toml``).
+* Views: its own set in ``views/compact``, built by ``make compact-views``
+  from its layout and the release constraints.
+
+Its layout (run compact-4, own clock-tree check on the sign-off command's
+extraction) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (modes)
+     - Insertion SS (ps)
+     - Insertion FF (ps)
+     - Skew SS (ps)
+   * - clk_dp (func, capture)
+     - 336.6
+     - 221.0
+     - 67.5
+   * - clk_obs (func, capture)
+     - 189.4
+     - 121.3
+     - 11.2
+   * - scan_clk (shift)
+     - 338.3
+     - 222.9
+     - 67.5
+
+The observation memories, which stand at the west edge in this outline, are
+the latest clk_dp sinks (336.6 ps); the registers end at 308 ps.

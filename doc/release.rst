@@ -3,8 +3,57 @@ Releases
 
 Each release is one layout that ``make signoff`` builds from a clean
 checkout and signs off. Release 1.1 is release 1.0's routed layout with a
-functional ECO, and release 1.2 is speed grade G1228, laid out afresh in
-release 1.1's footprint, so one run builds and judges all three.
+functional ECO, release 1.2 is speed grade G1228, laid out afresh in
+release 1.1's footprint, and release 1.3, in preparation, is the compact
+outline, so one run builds and judges all four.
+
+Release 1.3: compact outline (in preparation)
+---------------------------------------------
+
+Release 1.3 is the compact outline (Specification, Compact outline): release
+1.1's function, netlist and clocks at 1.125 GHz, laid out afresh in a die of
+229.230 x 152.820 um (35,031 um2, 17.2% less than release 1.1's), with
+release 1.1's ports and their order along each edge (runs/compact.rst). It is
+judged by signoff/charleston_compact.toml, which includes its locked limits,
+names release 1.1's design file, has its own bump file and freezes ports and
+pin order against release 1.1's final DEF. Its views stand in views/compact.
+
+The release run, ``make signoff`` over all four configurations from a clean
+checkout, has not been run yet, so this release has no release commit, and
+its verdict and figures below come from development run compact-4.
+
+Development verdict
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command on signoff/charleston_compact.toml over the layout of run
+compact-4 (the layout scripts and settings of commit f40a9a4) ended as given
+in runs/compact.rst, Sign-off. The views that ``make compact-views`` built
+from that layout and committed in views/compact have these sha256 sums (the
+GDS and SPEF carry their write dates; the release run will give its own):
+
+::
+
+    69a32a2e60cf3a3d081ee36b7338088f6f05f66a684b61f99083a6addf166051  charleston.gds
+    5b80cb94ab729a5043fcb5ee18bd48bd1bea991a7f390c4619a3004cf03a5505  charleston.v
+    4d3f846a912680ea39756dbd1123db0a0c835cb079cdb166871777103710b04e  charleston_physical.v
+    a9f54aadd62c89bf39899edff3c8c123efa80289731e3c07173dbb698ecc2e1c  charleston_SS.spef
+    a9f54aadd62c89bf39899edff3c8c123efa80289731e3c07173dbb698ecc2e1c  charleston_FF.spef
+    e7bafb9f3bb639088eb57b0d17e92d3f4c2eacfb68022ed0a3fcec1fa09c08c4  charleston.lef
+    a97ff397f90fa54eb9e2d091f7a1738a776f50116bd45b3b2ea2452707811055  charleston_func.sdc
+    5296215208d0acfbfbfed6d88aa4b0071af3343a0e80266dd8983054a1244fe3  charleston_shift.sdc
+    c6288424b34c37b30ba7d7f3b66db1977bb418886a1872bc2061bd9e9e00793b  charleston_capture.sdc
+    403fdddfd4e2f3a5a0cfd2a1f0c29eba17f2ff0855cf149fbf160df48fff5c06  charleston_func_SS.lib
+    ed63a16d922712a6e564d1dcce2c4f016a0b7fbe50e120ca602d028e91b42a4a  charleston_func_SS_early.lib
+    d42b7a64b7c34197c2ddf857e8a01ac65caf6084080bbd91f10263c8a3b3d559  charleston_func_FF.lib
+    0783e4920c4dcd3f44374cd307293ce7c4b273a209f1e33793a1b675e7660fa4  charleston_func_FF_early.lib
+    f75bc1b14868ac4a2825a7e26df81a12fc6e86ae564f4b08088cea80e0f67b54  charleston_shift_SS.lib
+    8e77f7e2cc4d1e84d5f7c1ebee50415a979295301f013a029c793183e891631b  charleston_shift_SS_early.lib
+    bc97dac0615324af7e4346827eaa62351e6f22804367e68c920a6ea71a603fef  charleston_shift_FF.lib
+    27cd9a9bd0e6230cd0de4a1719d047a4eba3e8a751ad89a090bb2096d89bfe71  charleston_shift_FF_early.lib
+    2f18a205f689876a07351f4d0e3bc32412eef00b6012b9932b4ffb5563e73693  charleston_capture_SS.lib
+    cebca760b010d0bb95be30419739005cdf2c11e5349b7bd38ce3cb9f62d82cad  charleston_capture_SS_early.lib
+    adf877461965fac845490bbeceafddf156a00e815ae99cc2570f2a5cbcdac0e6  charleston_capture_FF.lib
+    56bf7460e69ae58eee287acf4cbf0655c4687f934862f0a41942903d53e54b01  charleston_capture_FF_early.lib
 
 Release 1.2: speed grade G1228
 ------------------------------

@@ -127,54 +127,74 @@ the periods of ``constraints/g1228/periods.sdc`` and the bench's
 ``build/g1228`` (runs/g1228.rst), with every pin where release 1.1's final DEF
 has it, and its views stand in ``views/g1228``.
 
-``make signoff`` builds release 1.0's layout and then runs the three sign-off
-runs one after another, because one run holds up to 32 GB of the machine's
-48 GB, most of it in the command's own process, which fewer jobs do not
-reduce. Each run has one chain of companions in the background, whose steps
-follow each other:
+The compact outline (release 1.3) is release 1.1's function and netlist at
+1.125 GHz in a die of its own, judged with
+``signoff/charleston_compact.toml`` and its locked limits. Its design file is
+release 1.1's (``build/mute/design.json``), its layout is built afresh in
+``build/compact`` from release 1.1's synthesis (runs/compact.rst), its bumps
+are ``signoff/bumps_compact.toml``, written from its own routed DEF, its
+[frozen] table keeps release 1.1's ports and their order along each edge,
+and its views stand in ``views/compact``. Since its design file is release
+1.1's, CI runs only its lock check (``make compact-lock``); release 1.1's
+bench runs in CI already (``make mute-bench``).
+
+``make signoff`` builds release 1.0's layout and then runs
+``scripts/signoff_all.sh``: the four sign-off runs one after another, because
+one run holds about 32 GB of the machine's 48 GB, most of it in the command's
+own process, which fewer jobs do not reduce. A views build holds about 10 GB,
+since its extraction is a run of the sign-off command of its own, so at most
+one stands beside a sign-off run; layouts and own checks, which hold less,
+run two at a time:
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
      - Foreground
-     - Companions, in order
+     - Chain A
+     - Chain B
    * - 1
      - the sign-off command on ``signoff/charleston.toml`` (release 1.0)
-     - ``make mute-layout`` (the ECO layout), ``make g1228-layout`` (the grade's synthesis and layout), ``make mute-views``
+     - ``make mute-layout``, ``make g1228-layout``, ``make mute-views``
+     - ``make compact-layout``, once release 1.1's layout is built
    * - 2
      - the sign-off command on ``signoff/charleston_mute.toml`` (release 1.1)
-     - ``make checks`` (release 1.0), ``make g1228-views``
+     - ``make g1228-views``
+     -
    * - 3
      - the sign-off command on ``signoff/charleston_g1228.toml`` (G1228)
-     - ``make mute-checks``, ``make g1228-checks``
+     - ``make compact-views``
+     -
+   * - 4
+     - the sign-off command on ``signoff/charleston_compact.toml`` (compact outline)
+     - ``make checks`` (release 1.0), ``make g1228-checks``
+     - ``make mute-checks``, ``make compact-checks``
 
-The views' extraction runs with ``MUTE_EXTRACTION_JOBS`` (3) jobs and their
-timing with ``MUTE_VIEWS_SESSIONS`` (2) sessions, each of which takes up to
-4 GB. The own checks of release 1.1 and of the grade take their parasitics
+The views' extraction runs with three jobs and their timing with two
+sessions. The own checks of releases 1.1, 1.2 and 1.3 take their parasitics
 from their views' extraction, which is the sign-off command's extraction of
 the same layout: the same file as the one that the full run writes, but for
-the date line. Run alone, ``make mute-checks`` and ``make g1228-checks`` take
-the full runs'. Each configuration's views are built before its sign-off run,
+the date line. Each configuration's views are built before its sign-off run,
 because its ``rebuilt`` items compare them with the committed ones.
-``build/signoff/memory.log`` samples the memory in use every 10 s, and the
-run ends with the peak of each phase and step (runs/release.rst gives the
-figures of the release run).
+``build/signoff/memory.log`` samples every 10 s the memory in use and each
+step's own process tree (the step runs in a subshell of its own), and the
+run ends with each step's span, the machine's peak during it and the step's
+own peak. The order was set from the peaks measured in development
+(runs/release.rst).
 
 Every run of the sign-off command takes ``SIGNOFF_ARGS`` (``--record``) and
 ``SIGNOFF_JOBS`` jobs, and writes its record into ``runs/signoff.csv`` under
 the name of its configuration. The logs are ``build/signoff/charleston.log``,
-``charleston_mute.log`` and ``charleston_g1228.log``. The target fails when
-any part fails, and every part runs after an earlier failure. Only when a
-layout cannot be built are the runs that need it left out, and the log says
-so.
+``charleston_mute.log``, ``charleston_g1228.log`` and
+``charleston_compact.log``. The target fails when any part fails, and every
+part runs after an earlier failure. Only when a layout cannot be built are
+the runs that need it left out, and the log says so.
 
-The recipe is one shell line that calls make again, and make runs such a
-line even under ``-n``: ``make -n signoff`` prints the sub-makes' commands but
-really runs the sign-off command on releases 1.1 and G1228, so it is no dry
-run.
+The recipe calls a script that calls make again, and make runs such a line
+even under ``-n``: ``make -n signoff`` really runs the whole sign-off, so it
+is no dry run.
 
-The own checks of release 1.1 and of the grade are the targets of ``make
+The own checks of releases 1.1, 1.2 and 1.3 are the targets of ``make
 checks`` with these inputs:
 
 .. list-table::
@@ -184,34 +204,46 @@ checks`` with these inputs:
      - Release 1.0
      - Release 1.1
      - G1228
+     - Compact outline
    * - ``CHECK_DEF``, ``OCC_DEF``
      - ``build/flow/final.def``
      - ``build/mute/flow/final.def``
      - ``build/g1228/flow/final.def``
+     - ``build/compact/flow/final.def``
    * - ``CHECK_SPEF_SS``, ``CHECK_SPEF_FF``, ``OCC_SPEF_SS``, ``OCC_SPEF_FF``
      - ``build/signoff/charleston/parasitics/``
      - ``build/signoff/charleston_mute/parasitics/`` (in ``make signoff``, ``build/mute/views/extraction/parasitics/``)
      - ``build/signoff/charleston_g1228/parasitics/`` (in ``make signoff``, ``build/g1228/views/extraction/parasitics/``)
+     - ``build/signoff/charleston_compact/parasitics/`` (in ``make signoff``, ``build/compact/views/extraction/parasitics/``)
    * - ``DESIGN_JSON``
      - ``design.json``
      - ``build/mute/design.json``
      - ``build/g1228/design.json``
+     - ``build/mute/design.json``
    * - ``SOURCE_PREFIX``
      - empty
+     - ``build/mute/src/``
      - ``build/mute/src/``
      - ``build/mute/src/``
    * - ``CHECK_PERIODS``, ``OCC_PERIODS``
      - ``constraints/periods.sdc``
      - ``constraints/periods.sdc``
      - ``constraints/g1228/periods.sdc``
+     - ``constraints/periods.sdc``
    * - ``CHECK_CONSTRAINTS``, ``OCC_CONSTRAINTS``, ``CHECK_LIMITS``
      - ``constraints``, ``signoff/charleston.limits.toml``
      - the same
      - ``constraints/g1228``, ``signoff/charleston_g1228.limits.toml``
+     - ``constraints``, ``signoff/charleston_compact.limits.toml``
    * - ``CHECK_WORK``, ``OCC_BUILD``
      - ``build/checks``, ``build/occ``
      - ``build/mute/checks``, ``build/mute/occ``
      - ``build/g1228/checks``, ``build/g1228/occ``
+     - ``build/compact/checks``, ``build/compact/occ``
+
+``make compact-checks`` also runs the floorplan and scan check on the
+derivative's placed design with its own settings (``make
+compact-floorplan-check``).
 
 Clock trees
 -----------

@@ -366,3 +366,89 @@ tried. The bumps are the same twelve of each rail, since the VDD column at x
 Run compact-3 laid out and routed n = 285 before study-21 had ended; it was
 stopped during its sign-off and its figures are not used. Detailed routing
 of the derivative starts from this outline (run compact-4).
+
+Closure
+-------
+
+Run compact-4 is the derivative's layout at n = 283 with the settings of
+``flow/compact.mk`` and release 1.1's netlist: the release flow (repair to 0
+ps setup and 4 ps hold after the tree, the ECO round for hold on the routed
+database at 7 ps) with G1228's scan_clk chain. It started detailed routing on
+a global route with no overflow and ended with no router violation.
+
+Path classes after placement (``make compact-slack``, setup at SS, placement
+estimate): 98 endpoints below 30 ps, 85 of them negative, all inside the
+branches' gain multipliers and one CMAC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (start unit to end unit)
+     - Endpoints below 30 ps
+     - WNS (ps)
+     - Negative sum (ps)
+   * - carrier gain apply (``u_car`` to ``u_car``)
+     - 50
+     - -35.4
+     - -240.8
+   * - peak 2 gain apply (``u_pk2`` to ``u_pk2``)
+     - 34
+     - -15.3
+     - -29.2
+   * - CMAC 0 product (``u_cmac0``)
+     - 1
+     - -11.7
+     - -11.7
+   * - peak 1 gain apply, solver to CMAC 0
+     - 13
+     - +8.4 and +18.2
+     - 0
+
+No class crosses the table column or a macro; they are the classes that
+release 1.0 and G1228 met at the same stage, and the flow's repair after the
+tree closes them. The detours of the denser placement are paid from the
+release flow's margin (C-2): release 1.1 signed off at +36.2 ps, the
+derivative at +24.3 ps, so G1228's synthesis and repair settings were not
+needed and the threshold-voltage mix is the release flow's.
+
+.. list-table:: Runs that changed the threshold-voltage mix
+   :header-rows: 1
+
+   * - Run
+     - SLVT share of cells
+     - Idle over full-load standard-cell power
+   * - compact-1 (netlist without MUTE)
+     - 8.81%
+     - not measured (its power run was stopped when the netlist was found wrong)
+   * - compact-4
+     - see Sign-off below
+     - see Sign-off below
+
+Runs compact-2 and compact-3 were not signed off or checked; the study runs
+were judged at global route only.
+
+Flow figures of compact-4 (setup at SS, hold at FF, over all clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow, router violations
+   * - placement (ideal clocks)
+     - -35.4
+     - -12.0
+     -
+   * - global route and repair
+     - +12.0
+     - +7.6
+     - 0 tracks
+   * - detailed route, fill
+     - +17.9
+     - +8.2
+     - 0 violations
+   * - ECO round for hold
+     - +17.9
+     - +11.3 (clk_dp), +7.6 (scan_clk)
+     - 0 violations

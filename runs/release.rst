@@ -1,6 +1,47 @@
 Release runs
 ============
 
+Plan of the four-configuration run
+----------------------------------
+
+With the compact outline, ``make signoff`` judges four configurations. The
+plan was set from the memory that each step held in development
+(``scripts/memory_log.py``, which samples the machine every 10 s and the
+process tree of each marked step; runs/compact.rst) and from signoff-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Own peak (GB)
+     - Time (min)
+     - Source
+   * - a sign-off run (compact outline)
+     - 31.9
+     - 57 alone, 58 beside its views
+     - run compact-4, beside ``make compact-views``
+   * - a views build with its extraction (three jobs) and two timing sessions
+     - 11.0 (10.3 in the extraction, 4.2 in the timing)
+     - 57 to 70
+     - run compact-4; signoff-7 for releases 1.1 and G1228
+   * - the own checks
+     - 6.7 in the clock-tree check
+     - 38 to 40
+     - run compact-4; signoff-7
+   * - a layout (G1228 with its synthesis)
+     - machine 37.6 beside a sign-off run
+     - 10.5
+     - signoff-7
+
+A sign-off run and a views build together reached 42.0 GB of the machine's
+47 GB, so at most one views build stands beside a sign-off run, and two
+layouts or two own checks beside one (about 32 + 2 x 6 GB). The expected
+length is 7 + 69 + 60 + 64 + 80 minutes, about 4 hours 40 minutes: release
+1.0's layout, then release 1.0's run beside the layouts and release 1.1's
+views, release 1.1's run beside G1228's views, G1228's run beside the compact
+views, and the compact run beside the four own checks, two at a time. The
+release run itself has the machine to itself.
+
 signoff-7: releases 1.0, 1.1 and 1.2 (G1228)
 ---------------------------------------------
 
