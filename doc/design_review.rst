@@ -304,12 +304,12 @@ fix, and the run or test that covers it.
    * - C-2
      - The timing room of G1228's synthesis and repair was counted on, while release 1.1's flow closes with 36 ps; a detour of 40 to 75 ps would miss.
      - Detours are paid from the release flow's margin first; G1228's settings would follow only where that is short, with the SLVT share and idle ratio measured after each run that changes the threshold mix.
-     - the path classes of the placed design and after closure, with SLVT share and idle ratio per run, in runs/compact.rst
+     - the path classes of the placed design and after closure, with SLVT share and idle ratio per run, in runs/compact.rst: the release flow closed the derivative at +24.3 ps setup in the sign-off (run compact-4), SLVT 8.60%, idle ratio 12.56%
    * - C-3
      - By the integration notes' former wording a bump counted 5 um inside the die, by the bump script's rule when its pad lay over the die; sign-off could credit three VDD bumps that the SoC does not have, over the odd accumulator.
      - One rule, the script's (a 16 um pad wholly over the die), stated once in the integration notes: 12 VDD bumps, none east of x = 175 um, and 12 VSS. The arrangement took the bumps into account (the tables' column between the VDD and VSS pads nearest the west edge), and the placed design's drop was read before routing.
-     - ``signoff/bumps_compact.toml`` written from the derivative's routed DEF (36 VDD and 36 VSS feed points), the placed drop of each arrangement (runs/compact.rst) and the sign-off's ``ir`` check
+     - ``signoff/bumps_compact.toml`` written from the derivative's routed DEF (36 VDD and 36 VSS feed points), the placed drop of each arrangement (runs/compact.rst) and the sign-off's ``ir`` check (VDD 1.52%, VSS 2.27%, run compact-4)
    * - C-4
      - The starting utilization of 52% cannot hold in 35,960 um2, and the floorplan check's window had no centre for the derivative.
      - The specification states the departure (63.6% at placement, by design); the floorplan check centres its window on each configuration's target and checks the die against its own outline.
-     - the floorplan and scan check on the derivative's placed design (passes), and the same check with the compact settings on release 1.1's final DEF, which fails on outline, utilization and macro rules (doc/floorplan.rst, Floorplan check)
+     - the floorplan and scan check on the derivative's placed design (passes, 63.6% against 63% +-2), and the same check with the compact settings on release 1.1's final DEF, which fails on outline, utilization and macro rules (doc/floorplan.rst, Floorplan check)

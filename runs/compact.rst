@@ -421,8 +421,8 @@ needed and the threshold-voltage mix is the release flow's.
      - 8.81%
      - not measured (its power run was stopped when the netlist was found wrong)
    * - compact-4
-     - see Sign-off below
-     - see Sign-off below
+     - 8.60%
+     - 12.56% (3.55 of 28.24 mW)
 
 Runs compact-2 and compact-3 were not signed off or checked; the study runs
 were judged at global route only.
@@ -452,3 +452,94 @@ Flow figures of compact-4 (setup at SS, hold at FF, over all clocks):
      - +17.9
      - +11.3 (clk_dp), +7.6 (scan_clk)
      - 0 violations
+
+Sign-off
+--------
+
+Development run compact-4's layout (the settings of commit f40a9a4) was
+judged twice by the sign-off command on signoff/charleston_compact.toml:
+once before its views existed (29 passed; rebuilt and record could not pass
+without views and a record row) and once after ``make compact-views`` and
+``make compact-views-update``, with ``--record``: SIGNOFF PASS, 30 passed,
+none failed, with the figures below, which equal the first run's; its 20
+rows of runs/signoff.csv are committed. The own
+checks ran on the same layout with the views' extraction (``make
+compact-checks COMPACT_PARASITICS=build/compact/views/extraction/parasitics``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - setup, worst (func and capture, SS)
+     - +24.3 ps, u_pk2.g_filter.u_filter.delay[0][1] to u_pk2.g_filter.u_filter.low_i[1][2..]
+   * - hold, worst (shift, FF)
+     - +6.3 ps, obs_tdata[34] to u_obs_capture.write_data[34]
+   * - hold, func and capture (SS / TT / FF)
+     - +31.4 / +18.1 / +10.8 ps
+   * - setup at TT and FF (func)
+     - +194.5 / +273.8 ps, accumulator read data to the even side lanes
+   * - static drop
+     - VDD 1.52% at clkbuf_macro_7 (42.9, 91.5), beside the peak 1 table; VSS 2.27% at u_obs_ram0 (5.3, 61.8), at the west edge
+   * - power (workload, SS, sign-off's estimate)
+     - 72.9 mW
+   * - frozen (start: release 1.1's final DEF)
+     - ports: 0 changes; pin order: 0 changes
+   * - goals
+     - update 9,504 cycles, latency 18, 1,000 drives per 1,000 cycles, die 35,031 um2 (at most 35,960)
+   * - routing, DRC, LVS
+     - 0 of 118,779 nets open, 0 violations, 0 shorts, 0 nets above M7; DRC 258 rules, LVS clean
+   * - gate-level bench, equivalence, RTL against the layout
+     - 24 of 24, pass, pass
+   * - rebuilt
+     - 16 of 16 (LEF, twelve models, three SDCs)
+
+Own checks on the same layout, all passed (``own checks: 0 failed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan and scan, with the derivative's outline and 63% target
+     - 12 of 12 (utilization 63.6%, chains of 1,314 and 1,315 flops); with release 1.1's final DEF it fails outline, utilization, memory column, table column and chains (doc/floorplan.rst)
+   * - clock trees at SS (FF)
+     - insertion clk_dp 336.6 (221.0), clk_obs 189.4 (121.3), scan_clk 338.3 (222.9) ps; skew 67.5, 11.2, 67.5 ps
+   * - SLVT share
+     - 8.60%
+   * - four-state run
+     - 3,414 checks, no unknown
+   * - scan shift, sixteen chains, from the derivative's own scan description
+     - 673,312 values and 21,054 capture checks, no mismatch
+   * - scan_en against capture and tester timing
+     - 483.5 ps in shift at SS, more elsewhere
+   * - power, idle over full load (standard cells)
+     - 12.56% (3.55 and 28.24 mW; macros at the requirements' figures 16.1 mW)
+   * - routed clock controllers, shortest fast phase
+     - 48.5% (SS), 49.3% (FF); the faulty copy fails at both
+
+The insertion margin is 13.4 ps on clk_dp and 11.7 ps on scan_clk at SS,
+short of the 15 ps that the plan asked for, though inside the 350 ps limit:
+the observation memories, which this arrangement puts at the west edge, are
+the latest clk_dp sinks (336.6 and 333.5 ps against 308 ps for the latest
+register), 110 um west and 60 to 110 um south of the clk_dp pin. G1228's
+setting that hangs the macros one stage higher in the tree
+(``MACRO_CLOCK_EARLY``) took about 20 ps off the same kind of sink there. It
+was not applied here: it changes the tree after placement and so the global
+route, whose overflow sits at zero by a few tracks (Outline and last
+settings), and a changed layout could not be signed off again before the
+release run. It stays open.
+
+``make compact-views-check`` on the same build: 164 port figures of the late
+and early models within 2.0 ps of flat timing (tolerance 5 ps), pins equal
+to the RTL's ports.
+
+Memory in development (``scripts/memory_log.py``, own process trees): the
+sign-off run 31.9 GB (30.6 GB in the second run), the views build 11.0 GB,
+the own checks 6.7 GB; the sign-off run and the views build together took
+the machine to 42.0 GB. These set the order of ``make signoff``
+(runs/release.rst).
+
+CI (``.ci/run`` from a fresh clone of commit 1ae98c2 with an empty HOME):
+11 passed, 0 failed, 1,434 s beside the second sign-off run and the views
+check; its 20-minute aim was met alone in earlier sessions (1,011 s).

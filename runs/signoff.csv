@@ -19,6 +19,26 @@ charleston,setup_slack_ns,0.036153
 charleston,synth_cells,96428
 charleston,timed_endpoints,130493
 charleston,wire_length_um,743894
+charleston_compact,bench_drive_latency_cycles,18
+charleston_compact,bench_drive_per_kcycle,1000
+charleston_compact,bench_idle_end_ns,3893
+charleston_compact,bench_idle_start_ns,1168
+charleston_compact,bench_load_end_ns,12938
+charleston_compact,bench_load_start_ns,1044
+charleston_compact,bench_update_cycles,9504
+charleston_compact,cell_area_um2,17572.2
+charleston_compact,core_area_um2,34210.4
+charleston_compact,die_area_um2,35030.9
+charleston_compact,excepted_endpoints,168
+charleston_compact,exceptions,26
+charleston_compact,hold_slack_ns,0.006273
+charleston_compact,max_delays_ns,2.66667
+charleston_compact,period_ns,0.888889
+charleston_compact,power_mw,72.9474
+charleston_compact,setup_slack_ns,0.024337
+charleston_compact,synth_cells,96669
+charleston_compact,timed_endpoints,130799
+charleston_compact,wire_length_um,718567
 charleston_g1228,bench_drive_latency_cycles,18
 charleston_g1228,bench_drive_per_kcycle,1000
 charleston_g1228,bench_idle_end_ns,3567
