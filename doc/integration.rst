@@ -225,8 +225,9 @@ sections above say of release 1.1 holds for it, except:
 * Views: its own set in ``views/compact``, built by ``make compact-views``
   from its layout and the release constraints.
 
-Its layout (run compact-4, own clock-tree check on the sign-off command's
-extraction) gives:
+Its layout (run compact-4, the same DEF as the release run signoff-8; own
+clock-tree check on the sign-off command's extraction, the same figures in
+both runs) gives:
 
 .. list-table::
    :header-rows: 1

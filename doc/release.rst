@@ -4,11 +4,11 @@ Releases
 Each release is one layout that ``make signoff`` builds from a clean
 checkout and signs off. Release 1.1 is release 1.0's routed layout with a
 functional ECO, release 1.2 is speed grade G1228, laid out afresh in
-release 1.1's footprint, and release 1.3, in preparation, is the compact
-outline, so one run builds and judges all four.
+release 1.1's footprint, and release 1.3 is the compact outline, laid out
+afresh in a smaller die, so one run builds and judges all four.
 
-Release 1.3: compact outline (in preparation)
----------------------------------------------
+Release 1.3: compact outline
+----------------------------
 
 Release 1.3 is the compact outline (Specification, Compact outline): release
 1.1's function, netlist and clocks at 1.125 GHz, laid out afresh in a die of
@@ -18,26 +18,80 @@ judged by signoff/charleston_compact.toml, which includes its locked limits,
 names release 1.1's design file, has its own bump file and freezes ports and
 pin order against release 1.1's final DEF. Its views stand in views/compact.
 
-The release run, ``make signoff`` over all four configurations from a clean
-checkout, has not been run yet, so this release has no release commit, and
-its verdict and figures below come from development run compact-4.
+The release run (runs/release.rst, run signoff-8) was ``make signoff`` on a
+clean checkout of commit 57e9a78. It built and judged releases 1.0, 1.1, 1.2
+and the compact outline; releases 1.0 to 1.2 came out as in signoff-7, and
+the compact outline's layout is the same DEF as development run compact-4.
 
-Development verdict
-~~~~~~~~~~~~~~~~~~~
+Verdicts
+~~~~~~~~
 
-The sign-off command on signoff/charleston_compact.toml over the layout of run
-compact-4 (the layout scripts and settings of commit f40a9a4) ended as given
-in runs/compact.rst, Sign-off. The views that ``make compact-views`` built
-from that layout and committed in views/compact have these sha256 sums (the
-GDS and SPEF carry their write dates; the release run will give its own):
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own checks
+   * - signoff/charleston_compact.toml (release 1.3, compact outline)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 2 of 2, goals 4 of 4, rebuilt 16 of 16
+     - 0 failed (the floorplan and scan check and eight checks)
+   * - signoff/charleston_g1228.toml (release 1.2, G1228)
+     - SIGNOFF PASS, 30 passed, none failed, as in signoff-7
+     - 0 failed
+   * - signoff/charleston_mute.toml (release 1.1)
+     - SIGNOFF PASS, 30 passed, none failed, as in signoff-7
+     - 0 failed
+   * - signoff/charleston.toml (release 1.0)
+     - SIGNOFF PASS, 28 passed, none failed, as in signoff-7
+     - 0 failed
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact outline
+   * - clocks
+     - clk_dp 888.889 ps (1.125 GHz), clk_obs 1777.778 ps (562.5 MHz), scan_clk 10 ns
+   * - die
+     - 229.230 x 152.820 um (35,030.9 um2, goal at most 35,960 um2); ports and pin order as release 1.1's final DEF
+   * - cells
+     - 96,669 synthesized (release 1.1's netlist); 108,972 in the layout without fill; cell area 17,572 um2; 63.6% at placement
+   * - worst setup slack
+     - +24.3 ps (clk_dp, func and capture, SS)
+   * - worst hold slack
+     - +6.3 ps (shift, FF), +10.8 ps (func and capture, FF)
+   * - static drop
+     - 1.52% on VDD, 2.27% on VSS, from 36 VDD and 36 VSS bumps over the die
+   * - power, workload at SS
+     - 72.9 mW in the sign-off, of which the macros are estimated from their typical-only views; 28.2 mW standard cells at full load and 3.55 mW idle (12.56%); 16.1 mW for the macros at the requirements' figures
+   * - clock trees at SS
+     - insertion clk_dp 336.6, clk_obs 189.4, scan_clk 338.3 ps; skew 67.5, 11.2, 67.5 ps
+   * - SLVT share
+     - 8.60%
+
+Views
+~~~~~
+
+The release run built the compact outline's hand-off set from its layout,
+its extraction and its constraints (``make compact-views``), and its
+sign-off run found the committed views/compact (LEF, twelve Liberty models,
+three SDCs) equal to the built ones. The scan description that the run
+wrote equals views/compact/charleston.scan. ``make compact-views-check`` on
+the same layout in a development build: 164 port figures of the late and
+early models within 2.0 ps of flat timing (tolerance 5 ps), pins equal to
+the RTL's ports. The sha256 sums of the views as the release run's build
+gave them (the GDS and SPEF carry their write dates):
 
 ::
 
-    69a32a2e60cf3a3d081ee36b7338088f6f05f66a684b61f99083a6addf166051  charleston.gds
+    b03de38a48b798ff4075a1bb5c0a5de279f8045aaacb5fe4a1996722ad89b12b  charleston.gds
     5b80cb94ab729a5043fcb5ee18bd48bd1bea991a7f390c4619a3004cf03a5505  charleston.v
     4d3f846a912680ea39756dbd1123db0a0c835cb079cdb166871777103710b04e  charleston_physical.v
-    a9f54aadd62c89bf39899edff3c8c123efa80289731e3c07173dbb698ecc2e1c  charleston_SS.spef
-    a9f54aadd62c89bf39899edff3c8c123efa80289731e3c07173dbb698ecc2e1c  charleston_FF.spef
+    33e715e10fb2f427f9ef0902247c60b23961afe7f63e0f5ae5da0b68ca47f2c6  charleston_SS.spef
+    33e715e10fb2f427f9ef0902247c60b23961afe7f63e0f5ae5da0b68ca47f2c6  charleston_FF.spef
     e7bafb9f3bb639088eb57b0d17e92d3f4c2eacfb68022ed0a3fcec1fa09c08c4  charleston.lef
     a97ff397f90fa54eb9e2d091f7a1738a776f50116bd45b3b2ea2452707811055  charleston_func.sdc
     5296215208d0acfbfbfed6d88aa4b0071af3343a0e80266dd8983054a1244fe3  charleston_shift.sdc
@@ -54,6 +108,20 @@ GDS and SPEF carry their write dates; the release run will give its own):
     cebca760b010d0bb95be30419739005cdf2c11e5349b7bd38ce3cb9f62d82cad  charleston_capture_SS_early.lib
     adf877461965fac845490bbeceafddf156a00e815ae99cc2570f2a5cbcdac0e6  charleston_capture_FF.lib
     56bf7460e69ae58eee287acf4cbf0655c4687f934862f0a41942903d53e54b01  charleston_capture_FF_early.lib
+
+Open items
+~~~~~~~~~~
+
+- The insertion delay at SS is 338.3 ps on scan_clk and 336.6 ps on clk_dp,
+  11.7 and 13.4 ps inside the 350 ps limit, short of the 15 ps that its plan
+  asked for; the observation memories at the west edge are the latest sinks.
+- The global route is free of overflow by a few tracks (n = 284 and 282
+  overflow).
+- Macro timing and power rest on typical-only views and are estimates.
+- The cell count is 1.86 times the requirements' estimate of about 52,000
+  (the locked limits plan 104,000).
+- The RTL and netlist are release 1.1's, so release 1.1's open items on them
+  stand: four unobservable mutants and one redundant mute pipeline stage.
 
 Release 1.2: speed grade G1228
 ------------------------------

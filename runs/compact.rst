@@ -494,6 +494,28 @@ compact-checks COMPACT_PARASITICS=build/compact/views/extraction/parasitics``).
    * - rebuilt
      - 16 of 16 (LEF, twelve models, three SDCs)
 
+Worst path of each mode and corner, read from the sign-off run's setup and
+hold reports (the release run signoff-8 gave the same paths and slacks)::
+
+    func     SS setup     24.3 ps  u_pk2.g_filter.u_filter.delay[0][1]$_DFF_P_/QN to u_pk2.g_filter.u_filter.low_i[1][21]$_DFF_P_/D
+    func     SS hold      31.4 ps  u_segment.envelope_2[3]$_DFF_P_/QN to u_segment.envelope_2[7]$_DFF_P_/D
+    func     TT setup    194.5 ps  u_solver.u_acc_even.u_macro to u_solver.u_side_even.lane[2][55]$_DFFE_PP_/D
+    func     TT hold      18.1 ps  u_pk2.product_q_11[31]$_DFF_P_/QN to u_pk2.product_q_11[30]$_DFF_P_/D
+    func     FF setup    273.8 ps  u_solver.u_acc_even.u_macro to u_solver.u_side_even.lane[1][47]$_DFFE_PP_/D
+    func     FF hold      10.8 ps  u_pk2.product_q_11[31]$_DFF_P_/QN to u_pk2.product_q_11[30]$_DFF_P_/D
+    shift    SS setup    633.6 ps  test_capture_sel to u_occ_obs.pulse_enable$_DFF_P_/D
+    shift    SS hold      31.4 ps  (as func)
+    shift    TT setup    717.7 ps  test_capture_sel to u_occ_obs.pulse_enable$_DFF_P_/D
+    shift    TT hold      18.1 ps  (as func)
+    shift    FF setup    763.1 ps  u_occ_dp.u_sync.stage2_q$_DFF_P_/QN to u_occ_dp.pulse_hold$_DFF_P_/D
+    shift    FF hold       6.3 ps  obs_tdata[34] to u_obs_capture.write_data[34]$_DFF_P_/D
+    capture  SS, TT, FF            (as func, setup and hold)
+
+The worst setup path starts at the same filter register as G1228's worst
+path (runs/release.rst, signoff-7). The worst hold path is an
+observation-data input into the capture registers in shift mode at FF, as in
+release 1.1 (obs_tdata[25]) and G1228 (obs_tdata[32]).
+
 Own checks on the same layout, all passed (``own checks: 0 failed``):
 
 .. list-table::

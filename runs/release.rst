@@ -42,6 +42,184 @@ views, release 1.1's run beside G1228's views, G1228's run beside the compact
 views, and the compact run beside the four own checks, two at a time. The
 release run itself has the machine to itself.
 
+The release run signoff-8 (below) followed this order in 4 hours 47 minutes;
+its phase 4 came within 0.7 GB of the machine's memory, since the own checks
+held 7.5 GB each, not 6.7, and met the sign-off run's first peak.
+
+signoff-8: releases 1.0 to 1.3 (compact outline)
+------------------------------------------------
+
+The release run of the compact outline is ``make signoff`` on a clean
+checkout of commit 57e9a78 (``build`` a link to an empty folder), with eight
+layout threads and eight sign-off jobs, and nothing else on the machine. It
+built release 1.0's layout (17:51 to 17:57) and then ran the four sign-off
+runs one after another with ``--record``, each with its chains of companions
+(times and memory from build/signoff/memory.log, own peaks from each step's
+process tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Foreground (own peak)
+     - Companions (own peak)
+     - Span
+     - Peak in use
+   * - 1
+     - release 1.0, 57.2 min (31.2 GB)
+     - A: ECO layout 2.6 min (2.3 GB), G1228 synthesis and layout 11.6 min (2.7 GB), release 1.1's views 57.7 min (12.8 GB); B: compact layout 10.7 min (2.6 GB)
+     - 17:57 to 19:09 (71.9 min)
+     - 39.8 GB (7.4 GB free)
+   * - 2
+     - release 1.1, 63.0 min (32.3 GB)
+     - G1228's views 64.0 min (12.8 GB)
+     - 19:09 to 20:13 (64.1 min)
+     - 44.8 GB (2.4 GB free)
+   * - 3
+     - G1228, 64.7 min (32.3 GB)
+     - the compact outline's views 59.0 min (11.0 GB)
+     - 20:13 to 21:18 (64.7 min)
+     - 42.4 GB (4.8 GB free)
+   * - 4
+     - compact outline, 47.4 min (32.3 GB)
+     - A: release 1.0's own checks 40.2 min (7.5 GB), G1228's own checks 39.0 min (7.7 GB); B: release 1.1's own checks 40.4 min (7.6 GB), the compact outline's own checks 36.3 min (6.7 GB)
+     - 21:18 to 22:37 (79.2 min)
+     - 46.5 GB (0.7 GB free)
+
+Phase 4 came within 0.7 GB of the machine's 47 GB at 21:27, nine minutes in:
+both clock-tree checks (7.5 GB each, against the 6.7 GB measured for the
+compact outline's in development) reached their peak in the same minute as
+the sign-off run's first peak (31.1 GB). Nothing was
+killed (the kernel log has no entry from this run), and the second pair of
+checks started 40 minutes later, beside the sign-off run's 22 to 30 GB,
+with at most 41.9 GB in use. The order leaves too little room there:
+the two chains of phase 4 start together with the sign-off run, so their
+first peaks meet its own. It stays open (README, Status); starting the
+chains some ten minutes after the sign-off run, or one of them after the
+other's clock-tree check, would keep about 7 GB free.
+
+``make signoff`` exited 0 after 4 hours 47 minutes (17,215 s, 17:51 to
+22:37), 7 minutes more than the plan's 4 hours 40 minutes and inside five
+hours, and printed ``signoff: all four passed``.
+
+Releases 1.0, 1.1 and 1.2 came out as in signoff-7: their final DEFs are the
+same files byte for byte, every figure below is the same, and ``--record``
+left their rows of runs/signoff.csv unchanged::
+
+    SIGNOFF PASS charleston: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS charleston_mute: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS charleston_g1228: 30 passed; not applicable: antenna, levels, faults, record
+    setup/func/SS 36.2 ps (1.0 and 1.1), 36.3 ps (G1228); hold/shift/FF 4.9, 3.5 and 5.6 ps
+    drop VDD/VSS 1.459/1.828 % (1.0), 1.460/1.829 % (1.1), 1.553/2.487 % (G1228)
+
+The compact outline passed every check of its configuration. Its layout is
+the same DEF as development run compact-4 (runs/compact.rst), its figures
+equal that run's, and ``--record`` left its 20 rows of runs/signoff.csv,
+which the development run with ``--record`` had written, unchanged. The
+views that the run built equal the committed views/compact, the scan
+description included::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      16 of 16 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 93 s
+    PASS  placement    4 of 4 items passed, 119 s
+    PASS  bench        17 of 17 items passed, 134 s
+    PASS  structure    7 of 7 items passed, 149 s
+    PASS  design       14 of 14 items passed, 149 s
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  grid         7 of 7 items passed, 190 s
+    PASS  frozen       2 of 2 items passed, 560 s
+    PASS  lvs          7 of 7 items passed, 1094 s
+    PASS  crossings    9 of 9 items passed, 1216 s
+    PASS  parasitics   3 of 3 items passed, 1480 s
+    PASS  electrical   19 of 19 items passed, 1481 s
+    PASS  slack        63 of 63 items passed, 1490 s
+    PASS  corners      14 of 14 items passed, 1494 s
+    PASS  equiv        6 of 6 items passed, 1645 s
+    PASS  macros       19 of 19 items passed, 2042 s
+    PASS  power        4 of 4 items passed, 2046 s
+    PASS  gatesim      24 of 24 items passed, 2158 s
+    PASS  ir           2 of 2 items passed, 2446 s
+    PASS  drc          3 of 3 items passed, 2499 s
+    PASS  rtl          7 of 7 items passed, 2645 s
+    PASS  routing      5 of 5 items passed, 2684 s
+    PASS  exceptions   3 of 3 items passed, 2714 s
+    PASS  constrained  26 of 26 items passed, 2715 s
+    PASS  clocks       21 of 21 items passed, 2716 s
+    PASS  sdc          31 of 31 items passed, 2716 s
+    PASS  mutants      2 of 2 items passed, 2778 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS charleston_compact: 30 passed; not applicable: antenna, levels, faults, record
+
+    frozen ports, pin_order: 0 changes against release 1.1's final DEF
+    goals: update 9504 cycles, latency 18, 1000 drives per 1000 cycles, die 35031 um2 (at most 35960)
+    drop/VDD 1.5221 % at clkbuf_macro_7 (42.876, 91.53), drop/VSS 2.2714 % at u_obs_ram0.u_macro (5.26, 61.824)
+    routing: 0 of 118779 signal nets open, 0 violations, 0 shorts, 0 nets above M7
+    power 72.95 mW; setup 24.3 ps (func SS), hold 6.3 ps (shift FF)
+
+The worst path of each mode and corner of the compact outline is in
+runs/compact.rst (Sign-off); this run's reports give the same paths and
+slacks.
+
+Own checks in the same run, 0 failed on each layout, each at its grade's
+periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compact outline
+     - G1228
+     - Release 1.1
+     - Release 1.0
+   * - floorplan and scan, the derivative's outline and 63% target
+     - 12 of 12 (utilization 63.6%, chains of 1,314 and 1,315 flops)
+     - not run (release 1.1's footprint)
+     - not run
+     - not run
+   * - insertion at SS, clk_dp, clk_obs, scan_clk (ps)
+     - 336.6, 189.4, 338.3
+     - 318.5, 197.0, 328.2
+     - 327.1, 194.3, 348.8
+     - 327.1, 194.3, 348.8
+   * - skew at SS (ps)
+     - 67.5, 11.2, 67.5
+     - 64.4, 20.7, 69.4
+     - 47.7, 21.1, 57.9
+     - 47.9, 21.1, 58.1
+   * - SLVT share
+     - 8.60%
+     - 13.65%
+     - 8.31%
+     - 8.33%
+   * - idle over full-load standard-cell power
+     - 12.56% (3.55 mW idle)
+     - 12.50% (3.91 mW idle)
+     - 12.37% (3.46 mW idle)
+     - 12.40% (3.46 mW idle)
+   * - four-state run, scan shift through 16 chains
+     - no unknown; no mismatch
+     - no unknown; no mismatch
+     - no unknown; no mismatch
+     - no unknown; no mismatch
+   * - scan_en margin, shift SS
+     - 483.5 ps
+     - 225.9 ps
+     - 256.0 ps
+     - 263.1 ps
+   * - routed controllers, shortest fast phase SS / FF
+     - 48.5% / 49.3%; faulty copy fails at both
+     - 48.1% / 49.2% of 813.8 ps; faulty copy fails at both
+     - 48.2% / 49.2%; faulty copy fails at both
+     - 48.2% / 49.2%; faulty copy fails at both
+
+Every figure equals the one that signoff-7 (releases 1.0 to 1.2) or the
+development run compact-4 gave on the same layout.
+
 signoff-7: releases 1.0, 1.1 and 1.2 (G1228)
 ---------------------------------------------
 
