@@ -220,6 +220,10 @@ periods:
 Every figure equals the one that signoff-7 (releases 1.0 to 1.2) or the
 development run compact-4 gave on the same layout.
 
+CI after the run's records were committed: ``.ci/run`` from a fresh clone
+of commit e4e2fbc with an empty HOME, alone on the machine: 11 passed,
+0 failed, open 0, 971 s (16 min 11 s), inside its 20-minute aim.
+
 signoff-7: releases 1.0, 1.1 and 1.2 (G1228)
 ---------------------------------------------
 
