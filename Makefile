@@ -16,6 +16,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/mute.mk
 include tools/occ.mk
+include tools/crossing.mk
 include tools/checks.mk
 include views.mk
 
@@ -50,7 +51,7 @@ place: layout-place
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss; the last line counts them. A step whose name is a key of
 # signoff/pending is still run and printed, and counts as open, not failed.
-CI_STEPS := bench mute-bench g1228-bench compact-lock occ-sim model-test synth layout-place floorplan-check equivalence-placed early
+CI_STEPS := bench mute-bench g1228-bench compact-lock occ-sim crossing-sim model-test synth layout-place floorplan-check equivalence-placed early
 
 ci:
 	@passed=0; failed=0; open=0; \

@@ -24,6 +24,7 @@
     "rtl/dse_solver_side.sv",
     "rtl/dse_cmac.sv",
     "rtl/dse_divider.sv",
+    "rtl/dse_reciprocal.sv",
     "rtl/dse_solver.sv",
     "rtl/charleston.sv"
   ],

@@ -1,7 +1,10 @@
 # clk_dp and clk_obs are asynchronous. Each path between them ends at a
 # two-stage synchronizer or carries data that is held until a synchronized
 # toggle has passed, so it gets a bound of one clk_dp period instead of a
-# check, and no hold check.
+# check, and no hold check. The handshake toggles are cleared late enough in
+# a reset that the other side sees the reset first, given this bound on the
+# toggles and on each reset synchronizer's output (Clocking section,
+# Handshake crossings).
 set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_obs]
 set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks clk_obs]
@@ -10,7 +13,8 @@ set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 # The resets are asserted asynchronously and released through their
 # synchronizers. Their pins get a bound of one period of their own clock,
 # which keeps the forced-low valids and the synchronizers' asynchronous pins
-# well inside the 20 ns minimum reset, and no hold check.
+# well inside the 20 ns minimum reset, and no hold check. The clear edge of
+# the handshake toggles counts on this bound too.
 set_max_delay $clk_dp_period -ignore_clock_latency -from [get_ports rst_dp_n]
 set_max_delay $clk_obs_period -ignore_clock_latency -from [get_ports rst_obs_n]
 set_false_path -hold -from [get_ports {rst_dp_n rst_obs_n}]

@@ -305,6 +305,133 @@ Clock and reset cells
      - ``clk``, ``reset_in_n``, ``reset``, ``reset_async_n``
      - ``u_stage1``, ``u_stage2``. ``reset`` is active high, asserted at once and released on the second rising edge after ``reset_in_n`` rises. ``reset_async_n`` is its complement, for forcing outputs low while the clock is stopped.
 
+Handshake crossings
+~~~~~~~~~~~~~~~~~~~
+
+A capture crosses between the domains as two toggles, the request toggle of
+``u_control`` to clk_obs and the done toggle of ``u_obs_capture`` to clk_dp.
+Each side also takes the other domain's synchronized reset, the output of
+``u_stage2`` in ``u_rst_dp`` or ``u_rst_obs``, through a two-stage
+synchronizer of its own. A receiver sees an event when its synchronized toggle
+differs from its seen register. No reset clears these four synchronizers, so a
+side sees the other domain's reset while it is itself in reset, and a
+synchronizer never shows a change at a release.
+
+.. list-table:: Receivers during a reset
+   :header-rows: 1
+
+   * - Receiver
+     - In its own reset
+     - While it sees the other domain's reset
+   * - done, ``u_control``
+     - the seen register follows the synchronized toggle, and no event is taken
+     - the same
+   * - request, ``u_obs_capture``
+     - the seen register follows the synchronized toggle, and no capture starts
+     - the seen register follows the synchronized toggle only down to 0, and no capture starts. A request still pending when the reset is no longer seen starts a capture.
+
+The request side must keep a request that arrives before it sees the release
+of ``rst_dp_n``, because a CAPTURE in the first slot after the release can
+toggle the request while the clk_obs synchronizer still shows the reset. With
+a seen register that followed the toggle both ways, such a request would be
+lost whenever that synchronizer resolved late. The done side needs no such
+rule, because ``rst_obs_n`` ends the capture whose done it would be.
+
+A sender does not clear its toggle when its reset is asserted, because the
+receiver could see the change before it sees the reset. It clears the toggle
+at the *K*-th edge of its own clock with the reset asserted, counted by a
+shift register of *K* - 1 flops that fills with ones during the reset and is
+emptied outside it. A reset shorter than *K* edges leaves the toggle as it
+was, which the receiver's seen register already matches. The clear gives the
+toggle its power-on value, so no handshake register is unknown after a reset
+of the specified length.
+
+*K* follows from the latest time at which the receiver can see the reset. Let
+*T*\ :sub:`s` be the sender's period, *T*\ :sub:`r` the receiver's, and *D* the
+longest delay from the sender's reset pin to the input of the receiver's reset
+synchronizer. A change that reaches a two-stage synchronizer at time *a* shows
+at its output after *a* + *T*\ :sub:`r` at the earliest and before
+*a* + 3 *T*\ :sub:`r` at the latest, when it arrives just after an edge and
+the first stage resolves late. The cleared toggle leaves the sender no earlier
+than (*K* - 1) *T*\ :sub:`s` after the pin falls, so the receiver sees the
+reset first if
+
+    (*K* - 1) *T*\ :sub:`s` >= *D* + 2 *T*\ :sub:`r`
+
+*D* is the sum of two bounds in the crossing constraints: one period of the
+sender's clock from the reset pin to its reset synchronizer, and one clk_dp
+period from ``u_stage2`` to the far synchronizer, which covers the cell and
+its output net. Sign-off timing checks both at every corner, so the order
+rests on checked bounds and not on the layout. The toggle itself has the same
+clk_dp period as its bound.
+
+.. list-table:: Clear edge *K*, 1.125 GHz grade (ps)
+   :header-rows: 1
+
+   * - Toggle
+     - *T*\ :sub:`s`
+     - *T*\ :sub:`r`
+     - *D*
+     - *D* + 2 *T*\ :sub:`r`
+     - *K*
+     - (*K* - 1) *T*\ :sub:`s`
+   * - request, clk_dp to clk_obs
+     - 888.9
+     - 1777.8
+     - 1777.8
+     - 5333.3
+     - 8
+     - 6222.2
+   * - done, clk_obs to clk_dp
+     - 1777.8
+     - 888.9
+     - 2666.7
+     - 4444.4
+     - 4
+     - 5333.3
+
+Each *K* leaves one clk_dp period of margin. G1228 scales every period and
+bound by the same factor, so the same *K* holds there with 813.8 ps of margin.
+
+The cleared toggle must also reach the receiver's seen register before the
+receiver stops seeing the reset, or the clear would show as an event after
+all. The sender's reset synchronizer asserts within one sender period of the
+pin, so the toggle is cleared no later than (*K* + 1) *T*\ :sub:`s` after the
+pin falls. For a reset of length *L*, the release leaves ``u_stage2`` no
+earlier than *L* + *T*\ :sub:`s` after the pin falls. The receiver loads its seen
+register one edge after its synchronizer shows the toggle, and the toggle can
+take one clk_dp period more than the reset to arrive. The minimum length is
+therefore
+
+    *L* >= *K* *T*\ :sub:`s` + *T*\ :sub:`dp` + 3 *T*\ :sub:`r`
+
+.. list-table:: Reset length for the handshake (ns)
+   :header-rows: 1
+
+   * - Reset
+     - *K* *T*\ :sub:`s`
+     - *T*\ :sub:`dp`
+     - 3 *T*\ :sub:`r`
+     - Minimum, 1.125 GHz grade
+     - Minimum, G1228
+   * - ``rst_dp_n``
+     - 7.11
+     - 0.89
+     - 5.33
+     - 13.3
+     - 12.2
+   * - ``rst_obs_n``
+     - 7.11
+     - 0.89
+     - 2.67
+     - 10.7
+     - 9.8
+
+Both lie within the 20 ns minimum of the Interface section. A toggle that
+changes for a real request or done just before the sender's reset can reach
+the receiver before or after the reset, and the Interface section's Resets
+gives both outcomes.
+
 Memory wrappers
 ~~~~~~~~~~~~~~~
 

@@ -291,7 +291,10 @@ clk_obs edge at which the synchronized request can be seen, and the bits of
 one crossing word arrive within one period of the faster clock. The bounds on
 the resets and on ``test_capture_sel`` keep their nets short and inside the
 20 ns minimum reset and the scan_en low time of the tester rules (Clocking
-section).
+section). The reset pin bound and the crossing bound together also limit how
+late the other domain sees a reset, which sets the edge at which each
+handshake toggle is cleared (Clocking section, Handshake crossings). A longer
+bound on either would need a later clear and a longer minimum reset.
 
 Layout
 ~~~~~~

@@ -262,7 +262,7 @@ bit has one.
    * - ``u_ingress``
      - input valid low, so ``s_axis`` is ignored; register file to the map's reset values; read-response valids low; ``sts_tvalid`` low at once through the asynchronous reset
    * - ``u_control``
-     - BANK, AUTO, STATUS and the update count to 0; capture, update and enables idle; request toggle and done synchronizer cleared
+     - BANK, AUTO, STATUS and the update count to 0; capture, update and enables idle; request toggle cleared at the eighth edge of the reset
    * - ``u_segment``
      - valid and marker pipeline low; the table read enable low
    * - ``u_car``, ``u_pk1``, ``u_pk2``
@@ -270,14 +270,15 @@ bit has one.
    * - ``u_capture``
      - recording and write pending cleared
    * - ``u_obs_capture``
-     - sequencer idle, done toggle 0, request seen 0, capture enable and write enables low
+     - sequencer idle, done toggle cleared at the fourth edge of the reset, capture enable and write enables low
    * - ``u_solver``
      - as the Solver section gives for ``rst_n``
 
-The handshake registers on each side also return to reset while that side
-sees the other domain in reset through its synchronizer: on clk_dp the request
-toggle, the done synchronizer and its last seen value, on clk_obs the request
-synchronizer, the request seen and the done toggle, with the sequencer idle.
+No reset clears the handshake synchronizers. While a side is in reset or sees
+the other domain in reset through its synchronizer, it takes no handshake
+event, and the clk_obs sequencer stays idle. The Clocking section's Handshake
+crossings gives how the seen registers follow the toggles then, and why each
+toggle is cleared only some edges into its reset.
 While the clk_dp side sees the observation domain in reset, a capture, an
 update or a pending AUTO update ends at once (the solver gets ``abort``), and
 ABORTED is set. CAPTURED is cleared while that reset is seen.
@@ -318,9 +319,10 @@ Crossing handshake
      - read on clk_dp only after the synchronized done, or by a window read outside a capture
 
 An accepted CAPTURE in slot *n* toggles the request at the end of cycle
-*n* + 1 and marks its slot in the segment finder. The reference capture sees
-the mark at stage 7 and stores the entries of the next 512 slots, two to a
-word, writing word *a* once entry 2*a* + 1 has arrived.
+*n* + 1 and marks its slot in the segment finder, unless the clk_dp side sees
+the clk_obs reset in that cycle and ends the command at once. The reference
+capture sees the mark at stage 7 and stores the entries of the next 512
+slots, two to a word, writing word *a* once entry 2*a* + 1 has arrived.
 
 On clk_obs, let *s* be the edge at which the request synchronizer's second
 stage takes the new toggle. The sequencer takes the request in the cycle

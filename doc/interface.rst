@@ -502,9 +502,13 @@ is set in the cycle of completion, UPDATING rises one cycle later.
 
 An update ends with a swap of all three tables (SWAPPED set, UPDATES counted)
 or without one (SKIPPED set), and UPDATING falls at the edge at which BANK
-changes. UPDATE_CYCLES then holds the number of cycles in which UPDATING was
-high. For an update started by AUTO this is one less than the cycles from
-CAPTURED rising to the swap. An update takes at most 12,000 cycles.
+changes. After a swap, UPDATE_CYCLES takes its new value at that same edge, so
+a read of it returns the new count from exactly the slot in which a STATUS read
+first shows UPDATING clear and the new BANK. The count is the number of cycles
+in which UPDATING was high, which is also the number of slots from the UPDATE
+command to that first STATUS read. For an update started by AUTO it is one
+less than the cycles from CAPTURED rising to the swap. An update takes at most
+12,000 cycles.
 
 A capture that a reset ends leaves the capture memories partly rewritten, and
 the number of words written is not specified. An UPDATE runs on them as they
@@ -515,9 +519,12 @@ Resets
 
 ``rst_dp_n`` and ``rst_obs_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Each must be held low for
-at least 20 ns with both clocks running, which covers two edges of the slower
+at least 20 ns with both clocks running. This covers two edges of the slower
 clock for the root-gate enable, the two-stage release and the other domain's
-synchronizer with margin.
+synchronizer, and the capture handshake between the domains, which needs
+13.3 ns of ``rst_dp_n`` and 10.7 ns of ``rst_obs_n`` (Clocking section,
+Handshake crossings). The outcomes below hold for every delay of the crossings
+that the constraints allow, whichever side sees a reset first.
 
 .. list-table::
    :header-rows: 1
@@ -525,11 +532,11 @@ synchronizer with margin.
    * - Event
      - Outcome
    * - ``rst_dp_n`` low
-     - all drive and status valids go low at once, even with clk_dp stopped, and every ``tdata`` is zero from the second clk_dp edge after ``rst_dp_n`` falls; ``s_axis`` is ignored; every control register of the clk_dp domain returns to its reset value (registers to the map's resets, BANK, AUTO, STATUS and UPDATE_CYCLES to 0); reads in flight give no response; a capture or update in progress is abandoned, without ABORTED; the observation side sees the reset through its synchronizer and returns its handshake to idle, ending any observation capture
+     - all drive and status valids go low at once, even with clk_dp stopped, and every ``tdata`` is zero from the second clk_dp edge after ``rst_dp_n`` falls; ``s_axis`` is ignored; every control register of the clk_dp domain returns to its reset value (registers to the map's resets, BANK, AUTO, STATUS and UPDATE_CYCLES to 0); reads in flight give no response; a capture or update in progress is abandoned, without ABORTED; the observation side sees the reset through its synchronizer and returns its handshake to idle, ending any observation capture. The reset itself starts no observation capture.
    * - ``rst_obs_n`` low
      - ``obs_tdata`` is ignored; the observation side returns to idle; the clk_dp side sees the reset through its synchronizer and, at the third clk_dp edge after ``rst_obs_n`` falls (the fourth if the synchronizer resolves late), ends a capture or update in progress, sets ABORTED and clears CAPTURED; tables, BANK, the registers and the sample stream are unaffected
    * - CAPTURE or UPDATE while the clk_dp side sees ``rst_obs_n`` low
-     - the command is taken and ended at once: it sets ABORTED, nothing is recorded, and CAPTURED stays clear
+     - the command is taken and ended in its own cycle. It sets ABORTED, and the other command bits of its CTRL word are refused as with any taken command. It leaves no other trace. CAPTURING, UPDATING and CAPTURED stay clear, and nothing owns the shadow banks, so a configuration word in the next slot is taken. No request reaches the observation side, nothing is written to the capture memories, the solver does not start, and a later CAPTURE records exactly the slots that follow its own.
    * - both low
      - both of the above, with STATUS held at 0
 
@@ -565,9 +572,12 @@ may not reach its table.
 
 If ``rst_dp_n`` rises ahead of clk_dp edge *e*, the first slot accepted is
 the one sampled at edge *e* + 2, that is, the cycle after edge *e* + 1. Earlier
-slots are ignored. A CAPTURE in that first slot runs normally, because the
-request toggle keeps its level until the observation side leaves its own view
-of the reset.
+slots are ignored. A CAPTURE in that first slot runs normally. Its request can
+reach the observation side while that side still sees the reset, and it is
+then taken as soon as the release is seen there. A CAPTURE taken in the last
+cycles before ``rst_dp_n`` falls can start its observation capture before the
+observation side sees the reset, which then ends it, so that the observation
+memories are partly rewritten.
 
 If ``rst_obs_n`` rises ahead of clk_obs edge *e*, the observation side leaves
 reset at edge *e* + 1 and can record a word from edge *e* + 2. The clk_dp side

@@ -381,7 +381,7 @@ standard-cell power at most 15% of full load, SLVT at most 35% of cells,
 static drop at most 3%, drive latency at most 20 cycles and equal on all
 branches, one update within 12,000 cycles, one drive per cycle on each branch,
 and signals on M1 to M7. Cycle counts are the same in both grades, so the
-update takes 9,504 cycles in each (7.7 us in G1228).
+testbench's workload update takes 9,878 cycles in each (8.0 us in G1228).
 
 Each grade's periods and setup uncertainties stand in its one file of clock
 figures. Its mode constraints source that file first, and the build reads

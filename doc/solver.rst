@@ -14,8 +14,10 @@ agree bit for bit.
 
 The solver contains two or three complex multiply units (``u_cmac0``,
 ``u_cmac1`` and, with MAC_COUNT 3, ``g_third.u_cmac2``), one sequential divider
-(``u_divider``), the two accumulator memories (``u_acc_even``,
-``u_acc_odd``), the regressor datapath and the gain copies of both banks.
+(``u_divider``), which also forms the carrier's reciprocals, two reciprocal
+dividers for the peaks (``g_reciprocal[b].u_reciprocal``, b = 1 and 2), the two
+accumulator memories (``u_acc_even``, ``u_acc_odd``), the regressor datapath and
+the gain copies of both banks.
 
 Conventions
 -----------
@@ -199,9 +201,9 @@ cycle. The latched bank is the active bank A, and the solver writes the shadow b
 B = not A. The update then runs the following steps, each defined below:
 
 #. lag search over seven whole-sample lags, and the reference energy test;
-#. fractional lag and interpolator coefficients;
+#. fractional lag over the whole capture, and interpolator coefficients;
 #. accumulation of the weighted normal equations of every node;
-#. node tests, normalization, pair dependence and reciprocals;
+#. node tests, normalization, pair dependence and ties, and reciprocals;
 #. Gauss-Seidel sweeps;
 #. gain correction, slopes, and the writes of all 32 nodes of the three
    shadow tables and the bank B gain copy;
@@ -244,20 +246,58 @@ best index *i** is the lowest *i* with the largest M_i, and l* = l_(i*).
 Fractional lag and interpolation
 --------------------------------
 
-The fractional lag is a parabola through the metric at *i** and its two
-neighbours. With Mm = M_(i*-1), M0 = M_(i*) and Mp = M_(i*+1), for *i** = 1 to 5:
+The whole-lag window is too short to place the peak to a fraction of a
+sample where the metric is nearly flat around it, as for a narrow carrier or a
+smooth ramp, so the fraction is found from three metrics over the whole
+capture. The centre lag is l° = l_c with c = min(max(*i**, 1), 5), so it is
+*l** unless *l** is at either end of the search. Over n = 32 to n_e, with
+n_e = 510 - l°, the solver forms for j = -1, 0 and 1
 
 ::
 
-    q = div(|Mp - Mm| * 16384, 2 * (2 * M0 - Mm - Mp), 14)
-    F = l* * 16384 + q     if Mp >= Mm
-    F = l* * 16384 - q     if Mp < Mm
+    K_j = sum over n = 32..n_e of o[n + l° + j] * conj(x[n])
+    Q_j = sum over n = 32..n_e of |o[n + l° + j]|^2
 
-The denominator is positive, because the tie rule makes Mm < M0, and q is at
-most 8192 (half a sample). For *i** = 0 or 6, F = l* * 16384. F is the
+The slot of the CAPTURE command itself never carries a sample, so the drives
+just before the capture have a gap, and the amplifier and the observation
+receiver smear it over the first observation samples. The sums start 32
+entries into the capture to leave that out, because a metric that is nearly
+flat would follow it rather than the delay.
+
+K_j fits in 36 bits per part and Q_j in 41. The three correlations share one
+shift *s*, the smallest s >= 0 that brings every part of K_(-1), K_0 and K_1
+into [-2^30, 2^30) after ``>>> s``, and
+
+::
+
+    Ks_j = K_j >>> s
+    W_j  = div(4 * (Ks_j,I^2 + Ks_j,Q^2), Q_j, 32)
+
+W_j is the metric of lag l° + j over the whole capture. By the Cauchy-Schwarz
+inequality it never reaches 2^32, and it resolves differences of a few parts
+in 10^9 between neighbouring lags. With Wm = W_(-1), W0 = W_0, Wp = W_1 and
+g = 2 * (2 * W0 - Wm - Wp):
+
+::
+
+    F = l* * 16384                                  if g <= 0
+    q = min(div(|Wp - Wm| * 16384, g, 16), 49152)   if g > 0
+    F = clamp(l° * 16384 + q, L0, L6)               if g > 0 and Wp >= Wm
+    F = clamp(l° * 16384 - q, L0, L6)               if g > 0 and Wp < Wm
+
+with L0 = l_0 * 16384 and L6 = l_6 * 16384. The vertex of the parabola through
+the three metrics may lie up to three samples from l°, so a whole lag that the
+short window chose wrongly on a flat metric is corrected here. A metric that
+is not concave at l° (g <= 0) leaves the whole lag of the search. F is the
 position of the observation behind the reference in units of 2^-14 sample.
-It splits into the whole part B = F >>> 14 (at least -1) and the fraction
+It splits into the whole part B = F >>> 14 (0 to 63) and the fraction
 f = F - 16384 * B (0 to 16383).
+
+The reference samples have 10 bits, and their rounding limits how well any
+estimate from them can place a narrow carrier's envelope. For a carrier whose
+envelope changes slowly over the capture the fraction can be off by several
+hundredths of a sample, which at +150 MHz turns the carrier gains by a few
+degrees.
 
 The interpolator is a cubic Lagrange filter on the observation samples
 o[n + B - 1] to o[n + B + 2]. Its coefficients, Q2.14, are computed once per
@@ -292,7 +332,7 @@ inside the observation, n = n_lo to n_hi with
     n_lo = max(0, 1 - B)
     n_hi = min(511, 509 - B)
 
-which is at most 509 samples (B is -1 to 63).
+which is at most 509 samples.
 
 Regressors, target and error
 ----------------------------
@@ -459,7 +499,55 @@ diagonal below 2^16:
     Â_bc = sat17(A_bc >>> sh)               (b < c)
     ř_b = sat22(r_b >>> sh)
 
-Diagonal loading and reciprocals:
+Pair dependence and ties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair (b, c) = (0, 1), (0, 2), (1, 2) is then tested:
+
+::
+
+    P_bc = a_b * a_c
+    Q_bc = (Re Â_bc)^2 + (Im Â_bc)^2
+    dependent = DEP_SHIFT != 0 and a_b > 0 and a_c > 0 and Q_bc >= P_bc - (P_bc >> DEP_SHIFT)
+
+DEP_SHIFT = 0 disables the test. A branch whose drive is zero at the node has
+a_b = 0 and never makes a pair dependent.
+
+The branches of a dependent pair are tied: they take one common correction,
+solved for their summed regressor, so that the update still moves their joint
+drive while the ratio of their gains stays as it is. Equal peaking regressors
+(equal filter coefficients and equal gains) are dependent, so both peaking
+gains take the same correction and stay equal. With aligned filters, or with a
+narrowband signal, all three regressors of a node are close to one waveform,
+and the whole node is then solved as one branch.
+
+With exactly one dependent pair (b, c), b < c, and *d* the third branch, the
+node's values are replaced, before anything below, by those of the summed
+regressor u_b + u_c:
+
+::
+
+    a_b   = max(0, a_b + a_c + 2 * Re Â_bc)
+    ř_b   = ř_b + ř_c
+    Ã_bd  = Ã_bd + Ã_cd
+
+and branch *c* is tied to *b*. The last line writes the sum into Â_bd for
+b < d and its conjugate into Â_db for b > d, with Ã as defined under
+Gauss-Seidel. With two or three dependent pairs, branches 1 and 2 are tied to
+branch 0, and
+
+::
+
+    a_0 = max(0, a_0 + a_1 + a_2 + 2 * (Re Â_01 + Re Â_02 + Re Â_12))
+    ř_0 = ř_0 + ř_1 + ř_2
+
+These sums are exact: a_b has up to 20 bits, Â_bc 18 bits and ř_b 24 bits per
+part. A tied branch is held: its correction stays zero through the sweeps, and
+after the last sweep it takes the correction of the branch that it is tied
+to. Every branch of a kept node is held as well, with correction zero.
+
+Diagonal loading and reciprocals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -471,25 +559,7 @@ Diagonal loading and reciprocals:
 LOADING is relative to the node's largest diagonal, which the normalization
 puts between 32768 and 65535 unless it was smaller to begin with, so the reset
 value 256 loads a node of usual energy by 0.4 to 0.8%.
-R_b lies in (2^15, 2^16].
-
-Pair dependence
-~~~~~~~~~~~~~~~
-
-Before the sweeps each pair (b, c) = (0, 1), (0, 2), (1, 2) is tested:
-
-::
-
-    P_bc = a_b * a_c
-    Q_bc = (Re Â_bc)^2 + (Im Â_bc)^2
-    dependent = DEP_SHIFT != 0 and a_b > 0 and a_c > 0 and Q_bc >= P_bc - (P_bc >> DEP_SHIFT)
-
-A branch that belongs to a dependent pair, or any branch of a kept node, is
-held: its correction stays zero through all sweeps. Equal peaking regressors
-(equal filter coefficients and equal gains) are dependent, so both peaking
-gains are kept rather than split unevenly. DEP_SHIFT = 0 disables the test. A
-branch whose drive is zero at the node has a_b = 0 and never makes a pair
-dependent.
+R_b lies in (2^15, 2^16]. The reciprocal of a tied branch is not used.
 
 Gauss-Seidel
 ------------
@@ -505,9 +575,11 @@ b = 0, 1, 2 in that order, each from the latest values of the other two:
     δ_b  = sat16((ρs_b * R_b) >>> 15)
 
 with Ã_bc = Â_bc for b < c and Ã_bc = conj(Â_cb) for b > c. A held branch
-keeps δ_b = 0. SWEEPS = 0 gives no correction at all. The loading pulls every
-correction toward zero, so a branch with zero regressor at a node, whose
-ř_b and Â_bc are zero, gets δ_b = 0 and keeps its gain exactly.
+keeps δ_b = 0 through the sweeps, and after the last sweep a tied branch takes
+δ of the branch that it is tied to. SWEEPS = 0 gives no correction at all. The
+loading pulls every correction toward zero, so a branch with zero regressor
+at a node, whose ř_b and Â_bc are zero, gets δ_b = 0 and keeps its gain
+exactly.
 
 Gain correction, slopes and table writes
 ----------------------------------------
@@ -518,7 +590,8 @@ For every node *j* and branch *b*, with g the bank A copy:
 
     g'_b[j] = sat16(g_b[j] + ((δ_b * g_b[j] + 8192) >>> 14))
 
-A kept node or a held branch has δ_b = 0, so g' = g. The slopes use the new
+A kept node has δ_b = 0, so g' = g, and tied branches change by the same
+factor. The slopes use the new
 gains of both nodes:
 
 ::
@@ -558,9 +631,10 @@ the last table write) or ``skipped`` (reference energy test), and ``busy`` is
 low in that cycle.
 
 ``update_cycles`` counts the cycles from the ``update_start`` cycle to the
-``swap_request`` cycle, both included, saturating at 65535. It is loaded when
-``swap_request`` is high and otherwise holds, so it gives the length of the
-last update that swapped. This equals the number of cycles in which UPDATING
+``swap_request`` cycle, both included, saturating at 65535. It is loaded at
+the edge that ends the ``swap_request`` cycle, the edge at which the control
+logic changes BANK, and otherwise holds, so it gives the length of the last
+update that swapped. This equals the number of cycles in which UPDATING
 is high. The control logic raises ``update_start`` in the cycle after CAPTURED
 rises, so for an update started by AUTO the count is one less than the cycles
 from CAPTURED rising to the swap. It is zero after reset.
@@ -593,8 +667,9 @@ Schedule and cycle count
 
 The update is limited to 12,000 clk_dp cycles. The figures below are the worst
 case: 509 accumulated samples, all 32 nodes solved (COUNT_MIN and
-ENERGY_FLOOR zero), SWEEPS = 8 and a fractional lag to compute. MAC_COUNT 2 is
-the design's setting. MAC_COUNT 1 is derived for comparison and not built.
+ENERGY_FLOOR zero), SWEEPS = 8, the pass over the whole capture at its longest
+(l° = 1) and a fraction to compute. MAC_COUNT 2 is the design's setting.
+MAC_COUNT 1 is derived for comparison and not built.
 
 Lag search
 ~~~~~~~~~~
@@ -606,9 +681,26 @@ needs ``|x|^2``, which the third unit forms in the same cycle, while with two
 units the first pass takes two cycles a sample. After a pass, three products
 of the 15-bit high and 14-bit low parts of Cs_i give P_i, and the metric
 division runs during the next pass. The reference energy test follows the
-first pass, so an update that is skipped ends after about 270 cycles. The
-fraction takes one division of 16 cycles and the coefficients four products
-in three dependent steps.
+first pass, so an update that is skipped ends after 267 cycles (139 with
+three units).
+
+Fractional lag
+~~~~~~~~~~~~~~
+
+The pass over the whole capture reads one reference entry and one observation
+sample every two cycles, the observation in order from o[l° + 31] to o[511],
+and keeps the last two observation samples, so that each reference sample
+meets the three samples of its lags. In the first cycle of a sample units 0
+and 1 form the products of K_(-1) and K_0. In the second, unit 0 forms the
+product of K_1 and unit 1 forms ``|o|^2``, which goes into each of Q_(-1), Q_0
+and Q_1 whose range holds the sample. The products of unit 0 reach K_(-1) and
+K_1 through one pair of adders. Those of unit 1 alternate, so the two adders
+of K_0 also take Q_(-1) and Q_1, and Q_0 has an adder of its own, which also
+sums E_i in the lag search. The pass takes 2 x (481 - l°) cycles, and a third
+unit does not shorten it. Each W_j then takes the three part products of Ks_j
+on unit 0 and one division of 34 cycles, and the products of the next metric
+overlap the division. The vertex division takes 18 cycles and the clamp one,
+and the coefficients take four products in three dependent steps.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -627,11 +719,24 @@ Node step
 ~~~~~~~~~
 
 A first pass reads the four words of each node, applies the tests, normalizes
-the sums one 64-bit lane a cycle, forms the six dependence products and writes
-the node's solve data, in 21 cycles a node, the even and odd nodes side by
-side. A second pass runs the three reciprocal divisions of each solved node,
-reading and rewriting one word of the node, in 63 cycles a solved node and one
-cycle a kept node.
+the sums one 64-bit lane a cycle and forms the six dependence products, so
+that the node's ties are known 18 cycles into it. The sums of the tied group
+then take one term a cycle through a single adder: six terms for the diagonal,
+three for each part of the right-hand side and two for each part of the joint
+coupling. Every node takes these 16 cycles, tied or not. The loaded diagonals
+are written in the cycle after the diagonal sum and the solve data at the end,
+in 36 cycles a node, the even and odd nodes side by side.
+
+A second pass forms the three reciprocals of each solved node at once, the
+carrier's on the shared divider, which is idle by then, and those of the peaks
+on two dividers of their own. The numerator 2^(z_b + 15) needs no register,
+because the first partial remainder is the top bit of D_b. Each peak divider
+finds that bit in one cycle and then takes one quotient bit a cycle. The shared
+divider runs with a 16-bit quotient, a width that the lag search uses as well,
+so it saturates at 2^16 - 1 where D_0 is a power of two, and the pass writes
+2^16 in its place. It ends a cycle before the peak dividers. The pass reads and
+rewrites one word of the node, in 21 cycles a solved node and one cycle a kept
+node.
 
 Gauss-Seidel
 ~~~~~~~~~~~~
@@ -647,13 +752,17 @@ has been written. A sweep takes 4 x 3 x 16 = 192 cycles.
 Write
 ~~~~~
 
-Each node takes 15 cycles: a read of the node's corrections and copy gains,
+Each node takes 15 cycles: a read of the node's corrections and copy gains, in
+which a tied branch takes the correction of the branch that it is tied to,
 three correction products δ_b g_b, three slope products for the node below,
 and the table write of the node below. Nodes 0 to 31 and a final step for the
 slopes of node 31 take 33 such steps.
 
 Totals
 ~~~~~~
+
+The MAC_COUNT 2 and 3 figures are measured on the solver's unit test, and the
+rows add up to ``update_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -662,37 +771,47 @@ Totals
      - MAC_COUNT 1
      - MAC_COUNT 2
      - MAC_COUNT 3
-   * - lag search, metrics, fraction and coefficients
-     - 2,091
-     - 1,192
-     - 1,064
+   * - lag search and metrics, from the ``update_start`` cycle
+     - 2,070
+     - 1,174
+     - 1,046
+   * - fractional lag: pass of 960 cycles, metrics, vertex and coefficients
+     - 2,079
+     - 1,119
+     - 1,119
    * - accumulation: 515 frames and 5 cycles
      - 9,275
      - 4,640
      - 4,640
-   * - node step: first pass
-     - 674
-     - 338
-     - 338
-   * - node step: reciprocals, 32 x 63 and 1
-     - 2,017
-     - 2,017
-     - 2,017
+   * - node step: first pass, 16 x 36 and 2
+     - 1,154
+     - 578
+     - 578
+   * - node step: reciprocals, 32 x 21 and 1
+     - 673
+     - 673
+     - 673
    * - Gauss-Seidel: 8 x 192 and pipeline
      - 2,320
      - 1,550
      - 1,550
    * - gain correction, slopes, writes and swap
-     - 498
-     - 498
-     - 498
+     - 497
+     - 497
+     - 497
    * - total, from ``update_start`` to ``swap_request``
-     - 16,875
-     - 10,235
-     - 10,107
+     - 18,068
+     - 10,231
+     - 10,103
+   * - total with SWEEPS = 15
+     - 20,084
+     - 11,575
+     - 11,447
 
 MAC_COUNT 1 misses the 12,000-cycle limit. MAC_COUNT 2 meets it with 15%
-margin, and SWEEPS = 15 adds 1,344 cycles, which still fits. A third unit
-shortens only the lag search, because the accumulation is bound by the memory
-accesses and the sweeps by the four accesses of a step. Each sample that the
-range or the lag leaves out saves nine cycles, and each kept node saves 62.
+margin, and with 3.5% at SWEEPS = 15. A third unit shortens only the lag
+search. The pass over the whole capture keeps two cycles a sample for its four
+products, the accumulation is bound by the memory accesses and the sweeps by
+the four accesses of a step. Each sample that the range or the lag leaves out
+saves nine cycles, each step by which l° lies above 1 saves two, and each kept
+node saves 20.

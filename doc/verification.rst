@@ -8,7 +8,9 @@ specification, and it takes its expected values from the model, never from
 the design. Each run is one ``+test=NAME`` argument, and a run passes when
 its last line is ``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the
 slot, the expected and the seen value, and raises an error. Every run has a
-watchdog at 60 us of simulated time.
+watchdog at 60 us of simulated time, which the ``resets`` run extends to
+100 us, and which each round of a solver case moves on to 30 us after its
+start.
 
 Set-up
 ------
@@ -53,7 +55,7 @@ sampled at edge *e* + 2. The data of a cycle with its valid low is not judged
 while ``rst_dp_n`` is low and for 24 cycles after it rises, because datapath
 registers are not reset.
 
-The model has no timing, so the testbench tells it when four events happen.
+The model has no timing, so the testbench tells it when five events happen.
 Each is placed from what the ports show, and each is bounded by the
 specification:
 
@@ -75,6 +77,13 @@ specification:
    * - ``rst_obs_n`` seen by clk_dp
      - the first STATUS read that shows its outcome, with STATUS read in every slot
      - at most 8 cycles after the assertion
+   * - ``rst_obs_n`` held and released as clk_dp sees it, around commands ended at once
+     - from the sixth slot after the assertion to the first slot whose CAPTURE the clk_dp side takes, which a search with the same release finds beforehand
+     - none
+
+The model counts the slots of an update, so every read of UPDATE_CYCLES is
+compared with its count, except after a swap that the drives place only
+between two slots further apart.
 
 STATUS reads next to an event leave out the bits that the event may change a
 cycle earlier or later:
@@ -111,7 +120,7 @@ Runs
      - Table set-up of both banks, an isolated sample for the latency, then a sustained full-rate stream with a capture (AUTO set) and the whole update under traffic. Every drive before and after the swap is checked, the new bank is read back, and the three figures are measured. This is also the power workload, between ``load_start_ns`` and ``load_end_ns``.
      - DR-10, DR-16, SR-5
    * - ``update``
-     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit. Then a capture whose observation is silent for its first 131 to 188 samples, after which LAG_NOMINAL is set from the window read back so that the four lowest candidate lags see no observation energy: their metrics divide by zero, which gives zero, and a lag with energy must win. Last, an update with SWEEPS 1 on a stream whose envelope steps through 512 levels spread evenly over the range, so that every node up to 30 is solved (node 30 of peak 2 must be). With a single Gauss-Seidel sweep, a step lost at either end of the sweep reaches the tables, where later sweeps would make it good.
+     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit. Then a capture whose observation is silent for its first 131 to 188 samples, after which LAG_NOMINAL is set from the window read back so that the four lowest candidate lags see no observation energy: their metrics divide by zero, which gives zero, and a lag with energy must win. Last, an update with SWEEPS 1 on a stream whose envelope steps through 512 levels spread evenly over the range, so that every node up to 30 is solved (node 30 of peak 2 must be). With a single Gauss-Seidel sweep, a step lost at either end of the sweep reaches the tables, where later sweeps would make it good. Then two solver cases with COUNT_MIN 20, the carrier tables at 16384 and both peaking tables at 5000, each with the error measured on its four captures and on 512 slots after the last update: the filters at their resets, the white stream with gaps and amplifier gains 12000 + 1500j, 10000 - 1500j and 9000 + 2500j (error 0.0196 at the start); and filters (-1024, 9216, 9216, -1024) and (3000, 13384, 0, 0) with two tones of 2900 at 0.008 and 0.012 cycles per sample and a carrier gain of 13000 + 1500j (0.0325). The error must end below a tenth of its start. A pair-dependence rule that holds both branches of a dependent pair leaves it where it was, because with aligned filters or a narrowband signal every pair of a node is dependent. The run ends with one more solver case, an update with LOADING 0, which makes every loaded diagonal the normalized diagonal plus 1. With LOADING at its reset every loaded diagonal has at least 9 bits. One branch is at 16384 in each third of the nodes (the carrier up to node 10, peak 1 up to node 20 and peak 2 above), and the other two step down from about 1450 by 2^-0.39 a node. The magnitude of the stream rises from 100 to 6900 over every 512 samples at a uniform phase, so a sample and its neighbours fall in the same segment, and the filters (8000, 16384, 8000, 0) and (-7000, 16384, -7000, 0) are symmetric, so every branch has the same delay. TARGET is 0, which asks each branch for a correction of about minus its amplifier gain. The corrections of the weak branches then stay clear of saturation and follow their reciprocals. Every branch must reach each width of the loaded diagonal from 3 to 8 bits at a node where it is solved and not tied, and the new tables must match the model.
      - DR-10, DR-11
    * - ``idle``
      - Clocks running, no samples and a few STATUS reads between ``idle_start_ns`` and ``idle_end_ns``, for the idle power.
@@ -129,20 +138,33 @@ Runs
      - An all-zero capture with AUTO set ends SKIPPED with no swap and both banks of every table unchanged; a capture whose first 128 slots are empty (the lag search window) ends SKIPPED as well.
      - DR-7, SR-4
    * - ``peaks``
-     - An impulse at node 28 among zero samples: the carrier drive is centred on its own slot and both half-sample peaking drives 0.5 slots after it (not 1.5). Then an update with equal filters and equal peaking gains from node 22 up, and peak 2 off below: peak 2 stays at zero gain below node 22, and both peaking branches keep their gains at nodes 23 to 31.
+     - An impulse at node 28 among zero samples: the carrier drive is centred on its own slot and both half-sample peaking drives 0.5 slots after it (not 1.5). Then an update with equal filters and equal peaking gains from node 22 up, and peak 2 off below: peak 2 stays at zero gain below node 22, and both peaking branches stay equal at nodes 23 to 31. Last, a solver case with the filters (-1024, 9216, 9216, -1024) on both peaks, both peaking tables at 5000, the white stream with gaps and amplifier gains of 12000 + 1500j for the carrier and 10000 - 1500j for both peaks: after each of the four updates both peaking tables must be equal at every node, some peaking gain must have changed, and the error must end below a tenth of its start (0.048). Solving the two peaks as separate branches (DEP_SHIFT 0) parts them.
      - DR-2, SR-5, SR-6
    * - ``copy``
      - An update writes bank 0 and swaps; the host writes carrier node 5 of bank 1 alone and swaps back; the next update starves node 9, which must come out with the gain of bank 1 that was applied, not the one of the update before.
      - SR-2
    * - ``lag``
-     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%.
+     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%. Then six rounds of each of two solver cases on such a transmitter, each round writing the tables again, waiting 300 to 400 slots and making one capture and one update. First a ramp of constant phase, magnitude 20 + r k for k = 0 to 299 with r from 16 to 27, which starts two slots after the CAPTURE command with a STATUS read between them, after white samples or after silence, with OBS_DELAY 0 to 2, LAG_NOMINAL within three of the true lag and a delay of 12 samples. F must round to the true lag, and the carrier gains must move by less than 1% from the first node at an envelope of 1,400 (node 7). Then a carrier at +150 MHz with the envelope 3750 + 2250 sin(2 pi n / 1024), delayed by 24 samples and a fraction drawn for each capture, with OBS_DELAY 1 and LAG_NOMINAL the whole part of the true lag. F must round to the true delay, and no carrier gain may move by 10% or more: the fraction may be off by several hundredths of a sample for such a carrier (Solver section), taken as 0.1, which turns the gains by 8.4% at +150 MHz, and the interpolator adds up to 1.1%. The run prints F, the true delay and the largest move of each round.
      - SR-3, SR-4
    * - ``resets``
-     - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; a capture and update under traffic; and last ``rst_dp_n`` for 24 ns, 100 cycles into a capture, with clk_obs stopped after 21 ns and started again after the release, where the restart must change no word of the memories. The valids must be low 10 ps after every ``rst_dp_n`` assertion.
+     - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; a capture and update under traffic; and last ``rst_dp_n`` for 24 ns, 100 cycles into a capture, with clk_obs stopped after 21 ns and started again after the release, where the restart must change no word of the memories. The valids must be low 10 ps after every ``rst_dp_n`` assertion. After that, ``rst_obs_n`` is held for thirteen clk_obs cycles and released at a fixed phase, and a search finds the first slot whose CAPTURE the clk_dp side takes. A CAPTURE one to five slots before that slot, which is ended at once, is followed by one in it, with samples in every other slot. The reference window must start at the slot after the second, STATUS must show ABORTED and not REFUSED, and with the two commands in adjacent slots the observation memories must not change in the 600 slots after the capture. This catches an ended CAPTURE that still marks the slot where recording starts. Then the same with UPDATE, from bank 0 with UPDATE_CYCLES at 0 after ``rst_dp_n``: STATUS is read in every slot of the update, the first read with UPDATING clear must be the first with the new BANK and SWAPPED, UPDATE_CYCLES must equal the slots from the command to that read, and the new tables must match the model. After another ``rst_dp_n`` the same update runs from the same state with UPDATE_CYCLES read in the eight slots around its end, and its new count must first show in the slot in which the first update showed UPDATING clear, which catches a count that changes a cycle before BANK.
      - DR-6, DR-12
    * - ``scan``
      - Ten test sessions, each of which enters shift mode (``test_mode`` and ``scan_en`` high together), takes one capture and returns to shift and then to functional mode, with scan_clk held low throughout. A clk_dp capture gives exactly two slots (the model steps twice), and a clk_obs capture gives two observation words and no slot, with the drive and status ports unchanged. ``scan_en`` falls at a different phase of both fast clocks in each session, at least 50 ps from their edges. The first four sessions cross a sample stream with reads in flight, one with a STATUS read and one with a SWAP in the second clk_dp pulse. The other six fall inside a capture of 512 samples, after which the observation memories must hold 256 consecutive words of those sent at the edges that reach the clk_obs registers, and the reference window read back must match the model. The capture must complete within the bound of the Scoreboard section, whose upper end each clk_dp capture inside it raises by two slots and whose lower end each clk_obs capture lowers by four, because each moves one side of the crossing ahead of the other. scan_clk runs at 10 ns in functional mode, where the clock muxes must ignore it. The tester rules of the Clocking section are kept.
      -
+
+The solver cases start from ``rst_dp_n`` alone, so every register that they
+do not name is at its reset. Their breakpoints run from 0 to 7000 in 31 equal
+segments with matching reciprocal widths, both banks of every table are
+flat, and every stream has its envelope equal to the magnitude of the
+sample. White samples have a uniform phase and are uniform over the disc of
+radius 6000, and in the white stream with gaps about one slot in ten is empty
+or a STATUS read. The amplifier stand-in applies the three branch gains
+without compression. Unless a case says otherwise, OBS_DELAY is 1 and the
+amplifier delays by 12 samples. LAG_NOMINAL is set from the observation window read back,
+after the capture and before UPDATE. The error is the power of TARGET x minus
+the amplifier output, aligned, over the power of TARGET x, taken from the
+samples and the drives at the ports.
 
 From release 1.1 the patched testbench (eco/mute.patch) runs ``config``,
 ``peaks`` and ``resets`` with ``+mute``, which adds a MUTE sequence after the
@@ -179,6 +201,53 @@ that carries a sample carries no MUTE write, so stages 16 and 17 of a valid
 sample always hold the same bit. The pipeline therefore has one stage more
 than it needs.
 
+Crossing delays
+---------------
+
+With zero wire delay, a reset and the handshake toggle that the same reset
+clears reach the other clock domain in one fixed order. ``crossing_tb``
+wraps ``charleston_tb`` and gives a delay to each of the four nets that carry
+a reset or a toggle into a synchronizer of the other clock: the clk_obs reset
+and the done toggle into ``u_control``, and the clk_dp reset and the request
+toggle into ``u_obs_capture``. At each edge of a synchronizer's clock, where
+the first stage took another value than its input had one delay before the
+edge, the stage is overwritten with that earlier value 1 ps after the edge.
+The bench itself must stay at the ports, because sign-off also runs it on
+the netlists and on the flattened design of its mutant check, so the wrapper
+is a bench of its own on the RTL, outside sign-off. It is built from the
+bench's files with ``tb/crossing_tb.sv`` added and ``crossing_tb`` as the top,
+and its single run is ``crossings``, which ``charleston_tb`` alone also runs,
+without delays. ``make crossing-sim`` runs it in the simulator at the periods
+of both grades, in CI, in about 3 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Sweep
+     - Each step
+     - Must hold
+   * - ``rst_obs_n`` against the done toggle
+     - a capture to completion, which leaves the done toggle at 1, then a capture with OBS_DELAY 24, in which ``rst_obs_n`` falls before a clk_obs edge once the reference side has recorded its 512 slots, while the observation side still records. STATUS is read in every slot around the reset.
+     - no read shows CAPTURED, and the capture ends with CAPTURING and CAPTURED clear and ABORTED set
+   * - ``rst_dp_n`` against the request toggle
+     - a capture to completion, which leaves the request toggle at 1 with the observation side idle, then ``rst_dp_n`` alone for 21 ns, falling after a clk_obs edge, with OBS_DELAY 0
+     - word 0 of observation memory 0 reads as the capture wrote it, so no observation capture started
+
+The fall moves over a whole clk_obs period in steps of 50 ps, from 0.053 ns
+to 1.753 ns from the edge, which gives 35 steps. Each sweep runs with four
+pairs of delays for the reset and the toggle: 0.7 and 0.1 ns, 0.1 and 0.7 ns,
+and twice the toggle at 0.05 ns with the reset near one of two bounds. The
+first is the bound on the reset pin, one period of its own clock. The second
+adds one clk_dp period for the path from the output of the domain's reset
+synchronizer, as the Clocking section counts it. Each reset stays 80 ps
+(``rst_obs_n``) or 40 ps (``rst_dp_n``) inside its bound. Whether the first
+pair lets a toggle arrive ahead of its reset depends on the phase between the
+two clocks, which the run draws from its name, while the last pair does so at
+any phase. A toggle cleared by a reset that the receiver takes for a done or a
+request fails the run, as does a sweep in which the delays changed no
+synchronizer sample. The run takes 218 us of simulated time.
+
 Figures
 -------
 
@@ -195,7 +264,7 @@ CAPTURED to the first slot whose drives follow the new tables.
      - Limit
    * - ``update_cycles``
      - clk_dp cycles from capture complete to the swap (UPDATE_CYCLES reads one less)
-     - 9,504
+     - 9,878
      - 12,000 at most
    * - ``drive_latency_cycles``
      - cycles from a sample on ``s_axis`` to its drives, the same on all three branches
@@ -217,18 +286,22 @@ CAPTURED to the first slot whose drives follow the new tables.
 Results
 -------
 
-Every run passes on the RTL in Verilator, as sign-off builds and runs the
-testbench, and all twelve runs together take about 5 s of simulation time.
-They also pass on the RTL as the mutant check reads it through Yosys. The
-mutant check catches 28 of 30 mutants in the draw over all modules and 18 of
-20 in the draw over control logic. All runs together reach 99.5% of the
-RTL's lines (1,836 of 1,845) and 98.8% of its branches (769 of 778), with no
-exclusion.
+The figures of this section come from one run of the sign-off command with
+its lock, design, bench, mutant and coverage checks, on the present RTL and
+testbench. Every run passes on the RTL in Verilator, as sign-off builds and
+runs the testbench, and all twelve runs together take about 5 s of
+simulation time. They also pass on the RTL as the mutant check reads it
+through Yosys. The mutant check catches 29 of 30 mutants in the draw over all
+modules and 17 of 20 in the draw over control logic, and it proves one more
+mutant of the first draw and two more of the second equivalent. All runs
+together reach 99.6% of the RTL's lines (2,013 of 2,022) and 99.1% of its
+branches (920 of 928), with no exclusion.
 
 Sign-off's gate-level simulation, on the synthesized and the final netlist
-from three random starts and from all ones each, passed every run before the
-single-sweep update of the ``update`` run and the stopped clk_obs of the
-``resets`` run were added. It has not been repeated since.
+from three random starts and from all ones each, last passed every run on
+the netlists of an earlier RTL, before the single-sweep update of the
+``update`` run and the stopped clk_obs of the ``resets`` run were added. It
+has not been run on the present RTL and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +315,9 @@ single-sweep update of the ``update`` run and the stopped clk_obs of the
      - 13,652
      - 2,842
    * - ``update``
-     - 41 us
-     - 2,445
-     - 42,252
+     - 154 us
+     - 9,527
+     - 156,788
    * - ``idle``
      - 4 us
      - 0
@@ -258,29 +331,29 @@ single-sweep update of the ``update`` run and the stopped clk_obs of the
      - 11,921
      - 2,842
    * - ``starved``
-     - 25 us
-     - 20,636
-     - 5,683
+     - 26 us
+     - 21,642
+     - 5,686
    * - ``idlecap``
      - 10 us
      - 384
      - 8,504
    * - ``peaks``
-     - 13 us
-     - 10,902
-     - 2,843
+     - 63 us
+     - 13,916
+     - 53,861
    * - ``copy``
-     - 25 us
-     - 20,939
-     - 5,683
+     - 26 us
+     - 21,945
+     - 5,684
    * - ``lag``
-     - 25 us
-     - 21,642
-     - 5,686
+     - 177 us
+     - 32,459
+     - 156,351
    * - ``resets``
-     - 43 us
-     - 12,734
-     - 18,545
+     - 72 us
+     - 16,068
+     - 45,400
    * - ``scan``
      - 6 us
      - 1,005
@@ -291,7 +364,10 @@ Surviving mutants
 
 Four mutants of the draw survive, and none of them can be seen at the ports.
 With each one in place, all twelve runs pass in the mutant check's own build.
-The numbers are those of the draw in the mutant report.
+The numbers are those of the draw in the mutant report. For each one, a
+trace of all twelve runs on the RTL formed the values that the mutant would
+give next to the design's own and compared them wherever the design uses
+them. The trace covered 41 lag searches and 40 write phases.
 
 .. list-table::
    :header-rows: 1
@@ -300,32 +376,27 @@ The numbers are those of the draw in the mutant report.
    * - Number
      - Mutant
      - Why no run catches it
-   * - 11
-     - second stage of the capture done synchronizer (``u_control.u_done_sync``) loads the inverse of stage 1, and 1 while cleared
-     - The edge detector behind the synchronizer sees the same changes of the done toggle, plus one extra pulse in the first cycle after the clear ends. No capture can be running in that cycle, because ``rst_dp_n`` clears CAPTURING and a capture that is running or taken while the clk_dp side sees ``rst_obs_n`` ends at once as ABORTED. The ``resets`` run takes a CAPTURE in that very cycle, and it completes normally.
-   * - 26
-     - write step's gain register loaded in node steps 6 to 12 rather than 6 to 8
-     - Steps 9 to 12 load the peak 2 gain and gain step again with the values of step 8. The products behind them come from the peak 2 operands, which the multiplier keeps from step 4 until the next node's operands are loaded in its step 1.
-   * - 108
-     - bit 2 of the lag metric index (``u_solver.u_lag.divide_index``) inverted at its register output
-     - The bit then flips in every cycle between divisions, and the index reads correctly in every cycle an odd number of cycles after the lag search leaves idle. Every metric division ends in such a cycle, because the passes, drains and power steps have fixed lengths and a division that ends early (zero denominator or saturated quotient) ends exactly 32 cycles early. A trace of the ``update``, ``lag``, ``range`` and ``workload`` runs on the RTL showed the seven metric divisions of every search ending in odd cycles (307 to 1,171, or from 275 where the divisions ended early).
+   * - 28
+     - write step's gain and gain step (``u_solver.gain_step``) loaded in node steps 6 to 12 rather than 6 to 8
+     - Steps 9 to 12 load the peak 2 gain and gain step again with the values of step 8. The products behind them come from the peak 2 operands, which unit 0 keeps from step 4 until the next node's operands are loaded in its step 1, and the previous gain that the gain step subtracts changes only in step 14. In each of the 5,280 write steps 9 to 12 of the trace, the value that the mutant loads equals the one loaded in step 8.
+   * - 104
+     - bit 1 of the lag search's metric count (``u_solver.u_lag.metric_count``) set whenever the count advances
+     - The count then runs 3, 6, 7, 2, 3, 6 and 7 over the seven metric divisions of a search, in place of 1 to 7, so it agrees with the true count after the sixth division and after the seventh. It is compared only with 7, and only while the search waits for its last metric. The search enters that wait after the last lag's square, when exactly six divisions have ended, because the sixth starts as the last pass begins and takes at most 34 cycles, and the seventh starts only after the last square. Neither the pass over the whole capture nor the carrier reciprocals, which use the same divider while the lag unit is idle, advance the count. In the trace every search entered the wait with six divisions ended, and in none of the 1,476 cycles of the wait would the mutant's count have ended it at another time.
    * - 109
+     - bit 2 of the lag metric index (``u_solver.u_lag.divide_index``) inverted at its register output
+     - The bit then flips in every cycle between divisions, and the index reads correctly in every cycle an odd number of cycles after the lag search leaves idle. Every metric division of the search ends in such a cycle, because the passes, drains and power steps have fixed lengths and a division that ends early (zero denominator or saturated quotient) ends exactly 32 cycles early. The pass over the whole capture, its three metric divisions and the vertex division follow the seventh metric division, and none of them reads or advances the index, nor do the carrier reciprocals, which use the same divider while the lag unit is idle. In the trace all 287 metric divisions ended in odd cycles (307 to 1,171, or from 275 where a division ended early), and at each of them the index that the mutant reads equalled the design's.
+   * - 110
      - divider operands reloaded on a start while the divider is busy
-     - Every start comes while the divider is idle. The lag search and the reciprocal step wait for it, and the fraction division follows the last of the seven metric divisions. After an update is aborted, the next start comes at least 128 cycles later at the end of a lag pass, and a division takes at most 34.
+     - Every start comes while the divider is idle. The lag unit starts a metric division only while the divider is not busy, and the vertex division only after the third metric division of the whole capture has ended. The reciprocal step starts it for the carrier of each solved node and moves on to the next node only when the peaks' own dividers end, a cycle after the shared one. An abort resets the divider with the rest of the solver. The trace counted 1,376 starts, none of them while the divider was busy.
 
-Two mutants of the draw are caught only by the last case of the ``resets``
-run and the last update of the ``update`` run. Number 19 inverts the write enable of memory 0 in the capture enable
-of the observation side while it sees ``rst_dp_n``. The last word written
-before the reset then stays pending until the observation side stops seeing
-the reset, and the ``resets`` run sees it appear when clk_obs restarts (the
-capture wrote 47 words, of which the mutant leaves 46 until the restart).
-Number 95 inverts the load enable of the second stage of the step pipeline on
-the even side of the solver. The last Gauss-Seidel step of an update (node 30
-of peak 2) is then lost, and a spurious step is added at the start. In
-every earlier update node 30 either got too few samples to be solved or had
-no peak 2 drive, so its correction was zero either way. The single-sweep
-update of the ``update`` run solves node 30, and the slope of peak 2 at node
-29 then differs from the model.
+Number 11 of the draw is caught only by the case with LOADING 0 at the end
+of the ``update`` run. It clears bit 2 of the first partial remainder in the
+reciprocal divider of peak 2, so that a loaded diagonal from 4 to 7 gets a
+reciprocal of 0 and the branch no correction. With LOADING at its reset no
+loaded diagonal is below 256, and every other run passes with the mutant in
+place. In the case, peak 2 has loaded diagonals of 4 and 5 at nodes 9 and 19,
+and the Gauss-Seidel sweeps carry the lost correction into the carrier, whose
+slope at node 8 is the first word that differs from the model.
 
 Kit cell models
 ~~~~~~~~~~~~~~~

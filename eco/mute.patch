@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 5afae63..b114989 100644
+index c26d8de..2e20044 100644
 --- a/design.json
 +++ b/design.json
-@@ -76,14 +76,14 @@
+@@ -77,14 +77,14 @@
        "+test=workload",
        "+test=update",
        "+test=idle",
@@ -21,7 +21,7 @@ index 5afae63..b114989 100644
      ]
    },
 diff --git a/model/README.rst b/model/README.rst
-index 7b5d468..9bc0649 100644
+index 0faf689..d2b984b 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -71,8 +71,10 @@ accepts, empty slots included, and gets a ``slot_out_t``.
@@ -48,7 +48,7 @@ index 7b5d468..9bc0649 100644
  of the next slot. The design's drives for slot *n* leave in cycle *n* + 18
  and the read response of slot *n* in cycle *n* + 8, so the testbench delays
 diff --git a/model/dse_stream_model_pkg.sv b/model/dse_stream_model_pkg.sv
-index 8af4ffc..06c0768 100644
+index 6486ed9..13d0e7d 100644
 --- a/model/dse_stream_model_pkg.sv
 +++ b/model/dse_stream_model_pkg.sv
 @@ -16,6 +16,7 @@ package dse_stream_model_pkg;
@@ -75,7 +75,7 @@ index 8af4ffc..06c0768 100644
  
      // status
      logic bank;
-@@ -92,6 +95,7 @@ package dse_stream_model_pkg;
+@@ -98,6 +101,7 @@ package dse_stream_model_pkg;
      bit history_known [3];
      bit previous_sample;
      segment_t previous_segment;
@@ -83,7 +83,7 @@ index 8af4ffc..06c0768 100644
      bit started;
  
      function new();
-@@ -132,6 +136,7 @@ package dse_stream_model_pkg;
+@@ -138,6 +142,7 @@ package dse_stream_model_pkg;
        pk1_coef = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
        pk2_coef = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
        stage = '0;
@@ -91,7 +91,7 @@ index 8af4ffc..06c0768 100644
        bank = 0;
        capturing = 0;
        updating = 0;
-@@ -153,6 +158,7 @@ package dse_stream_model_pkg;
+@@ -161,6 +166,7 @@ package dse_stream_model_pkg;
        end
        previous_sample = 0;
        previous_segment = '0;
@@ -99,7 +99,7 @@ index 8af4ffc..06c0768 100644
        started = 0;
      endfunction
  
-@@ -291,11 +297,13 @@ package dse_stream_model_pkg;
+@@ -316,11 +322,13 @@ package dse_stream_model_pkg;
        segment_t seg;
        sample_t product [3];
        bit product_known;
@@ -113,7 +113,7 @@ index 8af4ffc..06c0768 100644
        seg = '0;
        product_known = 1;
        for (int b = 0; b < 3; b++)
-@@ -323,6 +331,12 @@ package dse_stream_model_pkg;
+@@ -349,6 +357,12 @@ package dse_stream_model_pkg;
            out.pk1 = peak_filter(product[1], history[0][1], history[1][1], history[2][1], pk1_coef);
            out.pk2 = peak_filter(product[2], history[0][2], history[1][2], history[2][2], pk2_coef);
            out.drive_known = product_known && history_known[0] && history_known[1] && history_known[2];
@@ -126,7 +126,7 @@ index 8af4ffc..06c0768 100644
          end
        end
  
-@@ -354,6 +368,7 @@ package dse_stream_model_pkg;
+@@ -386,6 +400,7 @@ package dse_stream_model_pkg;
        history_known[0] = product_known;
        previous_sample = has_sample;
        previous_segment = seg;
@@ -134,7 +134,7 @@ index 8af4ffc..06c0768 100644
        started = 1;
        return out;
      endfunction
-@@ -419,6 +434,7 @@ package dse_stream_model_pkg;
+@@ -451,6 +466,7 @@ package dse_stream_model_pkg;
                word = update_cycles;
                known = update_cycles_known;
              end
@@ -142,7 +142,7 @@ index 8af4ffc..06c0768 100644
              default: word = '0;
            endcase
          end
-@@ -449,6 +465,7 @@ package dse_stream_model_pkg;
+@@ -481,6 +497,7 @@ package dse_stream_model_pkg;
            ADDR_TARGET_I: target_i = data;
            ADDR_TARGET_Q: target_q = data;
            ADDR_DEP_SHIFT: dep_shift = data[3:0];
@@ -331,10 +331,10 @@ index b5607b4..ca5c346 100644
          logic [10:0] rounded;
          rounded = 11'(({value[13], value} + 15'd8) >> 4);
 diff --git a/tb/bench_check.svh b/tb/bench_check.svh
-index 8388874..88e2cce 100644
+index 12248ab..9d037a7 100644
 --- a/tb/bench_check.svh
 +++ b/tb/bench_check.svh
-@@ -78,11 +78,11 @@
+@@ -82,11 +82,11 @@
      live = expect_drive_set[r] && expect_drive_epoch[r] == out_epoch[r] && out_reset_age[r] > 0;
      if (live) out = expect_drive[r];
      judge_zero = out_reset_age[r] > FLUSH_CYCLES;
@@ -351,10 +351,10 @@ index 8388874..88e2cce 100644
      expect_drive_set[r] = 1'b0;
 diff --git a/tb/bench_mute.svh b/tb/bench_mute.svh
 new file mode 100644
-index 0000000..0c235d9
+index 0000000..a893a2d
 --- /dev/null
 +++ b/tb/bench_mute.svh
-@@ -0,0 +1,372 @@
+@@ -0,0 +1,373 @@
 +  // A sample high in the range. Every branch of the bench's images, and
 +  // node 31 after rst_dp_n, gives it a drive other than zero.
 +  function automatic int queue_loud_sample();
@@ -720,6 +720,7 @@ index 0000000..0c235d9
 +  endtask
 +
 +  task automatic run_mute(string name);
++    extend_watchdog(40000.0);
 +    case (name)
 +      "config": mute_config();
 +      "resets": mute_resets();
@@ -728,7 +729,7 @@ index 0000000..0c235d9
 +    endcase
 +  endtask
 diff --git a/tb/bench_runs.svh b/tb/bench_runs.svh
-index 1059332..b4952a1 100644
+index 3302412..c115d6b 100644
 --- a/tb/bench_runs.svh
 +++ b/tb/bench_runs.svh
 @@ -59,8 +59,10 @@
@@ -757,7 +758,7 @@ index 1059332..b4952a1 100644
      else if (fill == 2) begin
        queue_empty(128);
        queue_tones(384);
-@@ -401,10 +407,14 @@
+@@ -404,10 +410,14 @@
    task automatic adapt(image_t previous, output image_t after, output int cycles);
      int trigger;
      int done;
@@ -774,10 +775,10 @@ index 1059332..b4952a1 100644
      wait_slots(9000);
      status = 16'h0004;
 diff --git a/tb/bench_state.svh b/tb/bench_state.svh
-index 805494c..3152455 100644
+index ce670c1..efda310 100644
 --- a/tb/bench_state.svh
 +++ b/tb/bench_state.svh
-@@ -192,6 +192,13 @@
+@@ -205,6 +205,13 @@
    // Keep the stream full while a run waits: top the queue up every slot.
    bit stream_on = 1'b0;
  
@@ -792,18 +793,18 @@ index 805494c..3152455 100644
  
    int lag_nominal = 15;
 diff --git a/tb/charleston_tb.sv b/tb/charleston_tb.sv
-index 9b4697f..426d586 100644
+index db3173c..f36928e 100644
 --- a/tb/charleston_tb.sv
 +++ b/tb/charleston_tb.sv
-@@ -72,6 +72,7 @@ module charleston_tb;
+@@ -73,6 +73,7 @@ module charleston_tb;
      `include "bench_host.svh"
      `include "bench_stimulus.svh"
      `include "bench_runs.svh"
 +    `include "bench_mute.svh"
      `include "bench_test_modes.svh"
+     `include "bench_solver_cases.svh"
    endclass
- 
-@@ -99,6 +100,7 @@ module charleston_tb;
+@@ -111,6 +112,7 @@ module charleston_tb;
        "scan": steps.run_scan();
        default: steps.fail($sformatf("unknown run %s", test_name));
      endcase
@@ -812,10 +813,10 @@ index 9b4697f..426d586 100644
    end
  
 diff --git a/tests/model/dse_model_test.sv b/tests/model/dse_model_test.sv
-index 8e83ebb..a5f7c56 100644
+index 26fca33..a7585f9 100644
 --- a/tests/model/dse_model_test.sv
 +++ b/tests/model/dse_model_test.sv
-@@ -222,6 +222,73 @@ module dse_model_test;
+@@ -224,6 +224,73 @@ module dse_model_test;
      check("no swap after an abandoned update", stream.bank, 1);
    endtask
  
@@ -888,8 +889,8 @@ index 8e83ebb..a5f7c56 100644
 +
    // amplifier stand-in
  
-   task automatic test_pa();
-@@ -603,6 +670,7 @@ module dse_model_test;
+   // 4000 exp(j 2 pi 0.1333 t) at a time t, real part 0 or imaginary part 1
+@@ -913,6 +980,7 @@ module dse_model_test;
    initial begin
      test_live_path();
      test_stream();

@@ -97,6 +97,12 @@ package dse_solver_model_pkg;
     bit skipped;
     int best_index;
     int lag;
+    int centre;
+    wide_t capture_correlation [3];
+    longint capture_energy [3];
+    int capture_shift;
+    longint unsigned capture_metric [3];
+    longint curvature;
     longint position;
     int whole;
     int fraction;
@@ -129,6 +135,7 @@ package dse_solver_model_pkg;
     int width [NODES][BRANCHES];
     longint reciprocal [NODES][BRANCHES];
     bit dependent [NODES][BRANCHES];
+    int tie [NODES][BRANCHES];
     bit held [NODES][BRANCHES];
     wide_t correction [NODES][BRANCHES];
 
@@ -238,27 +245,76 @@ package dse_solver_model_pkg;
       lag = int'(params.lag_nominal) + best_index - 3;
     endfunction
 
-    // fractional lag and interpolator coefficients
+    // fractional lag over the whole capture, and interpolator coefficients
 
     function void find_fraction();
+      measure_capture();
+      place_fraction();
+    endfunction
+
+    function void measure_capture();
+      wide_t o;
+      wide_t scaled;
+      bit fits;
+      int middle;
+
+      middle = (best_index < 1) ? 1 : (best_index > LAGS - 2) ? LAGS - 2 : best_index;
+      centre = int'(params.lag_nominal) + middle - 3;
+      for (int j = 0; j < 3; j++) begin
+        capture_correlation[j] = '0;
+        capture_energy[j] = 0;
+      end
+      for (int n = 32; n <= 510 - centre; n++)
+        for (int j = 0; j < 3; j++) begin
+          o = observation(n + centre + j - 1);
+          capture_correlation[j] = add(capture_correlation[j], multiply(o, conjugate(x[n])));
+          capture_energy[j] += magnitude2(o);
+        end
+
+      // one shift for all three correlations
+      capture_shift = 0;
+      do begin
+        fits = 1;
+        for (int j = 0; j < 3; j++) begin
+          scaled = shift_down(capture_correlation[j], capture_shift);
+          if (scaled.re < -(longint'(1) << 30) || scaled.re >= (longint'(1) << 30)
+              || scaled.im < -(longint'(1) << 30) || scaled.im >= (longint'(1) << 30)) fits = 0;
+        end
+        if (!fits) capture_shift++;
+      end while (!fits);
+      for (int j = 0; j < 3; j++) begin
+        scaled = shift_down(capture_correlation[j], capture_shift);
+        capture_metric[j] = divide(4 * longint'(magnitude2(scaled)), longint'(capture_energy[j]), 32);
+      end
+    endfunction
+
+    // vertex of the parabola through the three metrics, from lag, centre
+    // and capture_metric
+    function void place_fraction();
       longint unsigned minus;
-      longint unsigned centre;
       longint unsigned plus;
       longint unsigned difference;
       longint q;
+      longint lowest;
+      longint highest;
       longint s2;
       longint s3;
       longint d1;
       longint d3;
 
+      minus = capture_metric[0];
+      plus = capture_metric[2];
+      curvature = 2 * (2 * longint'(capture_metric[1]) - longint'(minus) - longint'(plus));
       position = longint'(lag) * 16384;
-      if (best_index >= 1 && best_index <= LAGS - 2) begin
-        minus = metric[best_index - 1];
-        centre = metric[best_index];
-        plus = metric[best_index + 1];
+      if (curvature > 0) begin
         difference = (plus >= minus) ? plus - minus : minus - plus;
-        q = longint'(divide(difference * 16384, 2 * (2 * centre - minus - plus), 14));
-        position = (plus >= minus) ? position + q : position - q;
+        q = longint'(divide(difference * 16384, longint'(curvature), 16));
+        if (q > 49152) q = 49152;
+        position = longint'(centre) * 16384 + ((plus >= minus) ? q : -q);
+        lowest = (longint'(params.lag_nominal) - 3) * 16384;
+        highest = (longint'(params.lag_nominal) + 3) * 16384;
+        if (position < lowest) position = lowest;
+        if (position > highest) position = highest;
       end
       whole = int'(position >>> 14);
       fraction = int'(position - 16384 * longint'(whole));
@@ -364,12 +420,18 @@ package dse_solver_model_pkg;
       end
     endfunction
 
-    // tests, normalization, pair dependence, reciprocals and sweeps
+    // tests, normalization, pair dependence and ties, reciprocals and sweeps
 
     function wide_t coupling(int j, int b, int c);
       int pair;
       pair = b + c - 1;
       return (b < c) ? off_norm[j][pair] : conjugate(off_norm[j][pair]);
+    endfunction
+
+    function void set_coupling(int j, int b, int c, wide_t value);
+      int pair;
+      pair = b + c - 1;
+      off_norm[j][pair] = (b < c) ? value : conjugate(value);
     endfunction
 
     function void solve_node(int j);
@@ -381,12 +443,17 @@ package dse_solver_model_pkg;
       wide_t residual;
       int pair_first [BRANCHES];
       int pair_second [BRANCHES];
+      int pairs;
+      int first;
+      int second;
+      int third;
 
       pair_first = '{0, 0, 1};
       pair_second = '{1, 2, 2};
       for (int b = 0; b < BRANCHES; b++) begin
         correction[j][b] = '0;
         dependent[j][b] = 0;
+        tie[j][b] = b;
         held[j][b] = 1;
         diagonal_norm[j][b] = 0;
         off_norm[j][b] = '0;
@@ -405,18 +472,13 @@ package dse_solver_model_pkg;
         if (diagonal[j][b] > largest) largest = diagonal[j][b];
       while ((largest >> shift[j]) >= 65536)
         shift[j]++;
-
-      loading = (params.loading == 0) ? 1 : longint'(params.loading);
       for (int b = 0; b < BRANCHES; b++) begin
         diagonal_norm[j][b] = diagonal[j][b] >> shift[j];
         off_norm[j][b] = clamp(shift_down(off_diagonal[j][b], shift[j]), 17);
         rhs_norm[j][b] = clamp(shift_down(rhs[j][b], shift[j]), 22);
-        denominator = diagonal_norm[j][b] + loading;
-        width[j][b] = bit_count(denominator);
-        reciprocal[j][b] = longint'(divide(longint'(1) << (width[j][b] + 15), denominator, 17));
-        held[j][b] = 0;
       end
 
+      pairs = 0;
       for (int p = 0; p < BRANCHES; p++) begin
         pair_product = diagonal_norm[j][pair_first[p]] * diagonal_norm[j][pair_second[p]];
         pair_square = magnitude2(off_norm[j][p]);
@@ -424,10 +486,38 @@ package dse_solver_model_pkg;
                        && diagonal_norm[j][pair_first[p]] > 0
                        && diagonal_norm[j][pair_second[p]] > 0
                        && pair_square >= pair_product - (pair_product >> params.dep_shift);
-        if (dependent[j][p]) begin
-          held[j][pair_first[p]] = 1;
-          held[j][pair_second[p]] = 1;
-        end
+        if (dependent[j][p]) pairs++;
+      end
+
+      // ties: a dependent pair is solved for its summed regressor
+      if (pairs >= 2) begin
+        diagonal_norm[j][0] = diagonal_norm[j][0] + diagonal_norm[j][1] + diagonal_norm[j][2]
+                            + 2 * (off_norm[j][0].re + off_norm[j][1].re + off_norm[j][2].re);
+        if (diagonal_norm[j][0] < 0) diagonal_norm[j][0] = 0;
+        rhs_norm[j][0] = add(rhs_norm[j][0], add(rhs_norm[j][1], rhs_norm[j][2]));
+        tie[j][1] = 0;
+        tie[j][2] = 0;
+      end else if (pairs == 1) begin
+        for (int p = 0; p < BRANCHES; p++)
+          if (dependent[j][p]) begin
+            first = pair_first[p];
+            second = pair_second[p];
+          end
+        third = 3 - first - second;
+        set_coupling(j, first, third, add(coupling(j, first, third), coupling(j, second, third)));
+        diagonal_norm[j][first] = diagonal_norm[j][first] + diagonal_norm[j][second]
+                                + 2 * off_norm[j][first + second - 1].re;
+        if (diagonal_norm[j][first] < 0) diagonal_norm[j][first] = 0;
+        rhs_norm[j][first] = add(rhs_norm[j][first], rhs_norm[j][second]);
+        tie[j][second] = first;
+      end
+
+      loading = (params.loading == 0) ? 1 : longint'(params.loading);
+      for (int b = 0; b < BRANCHES; b++) begin
+        denominator = diagonal_norm[j][b] + loading;
+        width[j][b] = bit_count(denominator);
+        reciprocal[j][b] = longint'(divide(longint'(1) << (width[j][b] + 15), denominator, 17));
+        held[j][b] = tie[j][b] != b;
       end
 
       for (int sweep = 0; sweep < int'(params.sweeps); sweep++)
@@ -439,6 +529,8 @@ package dse_solver_model_pkg;
           residual = clamp(shift_down(residual, width[j][b]), 16);
           correction[j][b] = clamp(shift_down(scale(residual, reciprocal[j][b]), 15), 16);
         end
+      for (int b = 0; b < BRANCHES; b++)
+        correction[j][b] = correction[j][tie[j][b]];
     endfunction
 
     // new gains and slopes

@@ -87,6 +87,12 @@ package dse_stream_model_pkg;
     solver_params_t latched;
     dse_solver_model last_update;
 
+    // the clk_dp side's view of rst_obs_n, an update that AUTO has started
+    // but not yet shown, and the slots in which UPDATING is set
+    bit obs_reset_held;
+    bit auto_pending;
+    int update_slots;
+
     // products of the last three slots, newest first
     sample_t history [3][3];
     bit history_known [3];
@@ -144,6 +150,8 @@ package dse_stream_model_pkg;
       capture_remaining = 0;
       capture_index = 0;
       latched = '0;
+      auto_pending = 0;
+      update_slots = 0;
       // reading: slots before the first accepted one count as empty, so the
       // peaking filter starts from zero products.
       for (int s = 0; s < 3; s++) begin
@@ -158,12 +166,20 @@ package dse_stream_model_pkg;
 
     // rst_obs_n: ends a capture or update, clears CAPTURED
     function void obs_reset();
-      if (capturing || updating) aborted = 1;
+      if (capturing || updating || auto_pending) aborted = 1;
       if (updating) forget_shadow();
       capturing = 0;
       updating = 0;
+      auto_pending = 0;
       captured = 0;
       capture_remaining = 0;
+    endfunction
+
+    // The testbench holds this from a slot in which the clk_dp side already
+    // sees rst_obs_n to the first slot in which it sees the release. A
+    // CAPTURE or UPDATE in between is ended at once.
+    function void obs_reset_hold(bit held);
+      obs_reset_held = held;
     endfunction
 
     // an abandoned update leaves the shadow banks partly written.
@@ -174,7 +190,7 @@ package dse_stream_model_pkg;
     endfunction
 
     function bit owned();
-      return capturing || updating;
+      return capturing || updating || auto_pending;
     endfunction
 
     function logic [15:0] status_word();
@@ -219,11 +235,12 @@ package dse_stream_model_pkg;
       if (!capturing) return;
       capturing = 0;
       captured = 1;
-      if (auto_update) begin_update();
+      if (auto_update) auto_pending = 1;
     endfunction
 
     function void begin_update();
       updating = 1;
+      update_slots = 0;
       latched.lag_nominal = lag_nominal;
       latched.sweeps = sweeps;
       latched.loading = loading;
@@ -238,10 +255,17 @@ package dse_stream_model_pkg;
       latched.pk2_coef = pk2_coef;
     endfunction
 
-    // the testbench calls this between slots where the solver's swap takes
-    // effect, or where the update ends without one.
-    function void update_done();
+    // The testbench calls this between slots where the solver's swap takes
+    // effect, or where the update ends without one. It clears exact where it
+    // could place the swap only within a few slots, and UPDATE_CYCLES is then
+    // not known.
+    function void update_done(bit exact = 1);
       bit inputs_known;
+      // an update that AUTO started and that ends before its first slot
+      if (auto_pending) begin
+        auto_pending = 0;
+        begin_update();
+      end
       if (!updating) return;
       last_update = new();
       last_update.params = latched;
@@ -273,7 +297,8 @@ package dse_stream_model_pkg;
       bank = ~bank;
       swapped = 1;
       updates = updates + 8'd1;
-      update_cycles_known = 0;
+      update_cycles = (update_slots > 65535) ? 16'hffff : 16'(update_slots);
+      update_cycles_known = exact;
     endfunction
 
     function bit segment_known(segment_t seg);
@@ -300,6 +325,7 @@ package dse_stream_model_pkg;
       product_known = 1;
       for (int b = 0; b < 3; b++)
         product[b] = '0;
+      if (updating) update_slots++;
 
       // products of this slot
       if (has_sample) begin
@@ -343,6 +369,12 @@ package dse_stream_model_pkg;
         end else begin
           write_register(tdata[31:16], tdata[15:0]);
         end
+      end
+
+      // an update that AUTO starts shows UPDATING from the next slot
+      if (auto_pending) begin
+        auto_pending = 0;
+        begin_update();
       end
 
       // shift the product history
@@ -479,6 +511,9 @@ package dse_stream_model_pkg;
       if (data[CTRL_CAPTURE]) begin
         if (owned()) begin
           refused = 1;
+        end else if (obs_reset_held) begin
+          aborted = 1;
+          captured = 0;
         end else begin
           captured = 0;
           capturing = 1;
@@ -486,12 +521,19 @@ package dse_stream_model_pkg;
           capture_index = 0;
         end
       end
+      // a command taken with CAPTURE or UPDATE in the same word refuses the
+      // later ones, also when it was ended at once
       if (data[CTRL_UPDATE]) begin
-        if (owned()) refused = 1;
-        else begin_update();
+        if (owned() || data[CTRL_CAPTURE]) refused = 1;
+        else if (obs_reset_held) aborted = 1;
+        else begin
+          begin_update();
+          // UPDATE_CYCLES counts the command's own slot
+          update_slots = 1;
+        end
       end
       if (data[CTRL_SWAP]) begin
-        if (owned()) refused = 1;
+        if (owned() || data[CTRL_CAPTURE] || data[CTRL_UPDATE]) refused = 1;
         else bank = ~bank;
       end
     endfunction

@@ -44,6 +44,7 @@ module dse_control (
 );
 
     localparam logic [4:0] SAMPLE_DRAIN = 5'd18;
+    localparam int CLEAR_EDGES = 8;
 
     // crossings from clk_obs
     logic observation_reset_seen;
@@ -52,11 +53,14 @@ module dse_control (
     logic done_seen;
     logic done_event;
 
+    // Neither synchronizer is cleared. The clk_obs reset must be seen while
+    // this side is itself in reset, and a cleared toggle synchronizer would
+    // show a change at the release.
     dse_sync #(
         .WIDTH (1)
     ) u_reset_sync (
         .clk      (clock),
-        .clear    (reset),
+        .clear    (1'b0),
         .data_in  (observation_reset),
         .data_out (observation_reset_seen)
     );
@@ -67,20 +71,18 @@ module dse_control (
         .WIDTH (1)
     ) u_done_sync (
         .clk      (clock),
-        .clear    (handshake_reset),
+        .clear    (1'b0),
         .data_in  (done_toggle),
         .data_out (done_synced)
     );
 
-    assign done_event = done_synced ^ done_seen;
-
+    // the seen value follows the toggle through either reset, so a done toggle
+    // that the clk_obs reset clears is no event
     always_ff @(posedge clock) begin
-        if (handshake_reset) begin
-            done_seen <= 1'b0;
-        end else begin
-            done_seen <= done_synced;
-        end
+        done_seen <= done_synced;
     end
+
+    assign done_event = (done_synced ^ done_seen) & ~handshake_reset;
 
     // commands of one word act in the order CLEAR, CAPTURE, UPDATE, SWAP
     logic capturing;
@@ -90,6 +92,8 @@ module dse_control (
     logic capture_accept;
     logic update_request;
     logic update_accept;
+    logic capture_start;
+    logic update_begin;
     logic swap_request_host;
     logic swap_accept;
     logic table_write_accept;
@@ -111,7 +115,10 @@ module dse_control (
                        | (table_write & owned)
                        | (capture_read & owned);
 
-    assign capture_mark = capture_accept;
+    // a command that the clk_obs reset ends in its own slot starts nothing
+    assign capture_start = capture_accept & ~observation_reset_seen;
+    assign update_begin = update_accept & ~observation_reset_seen;
+    assign capture_mark = capture_start;
 
     // capture
     logic observation_done;
@@ -126,15 +133,31 @@ module dse_control (
     assign abort = observation_reset_seen & (owned | capture_accept | update_accept);
 
     always_ff @(posedge clock) begin
-        if (capture_accept) begin
+        if (capture_start) begin
             observation_delay_held <= observation_delay;
         end
     end
 
+    // The request toggle keeps its level for the first seven edges of a reset
+    // and is cleared at the eighth, when the clk_obs side is sure to see the
+    // reset. Cleared at once, it could reach that side ahead of the reset and
+    // start a capture.
+    logic [CLEAR_EDGES-2:0] reset_edges;
+
     always_ff @(posedge clock) begin
-        if (handshake_reset) begin
-            request_toggle <= 1'b0;
-        end else if (capture_accept) begin
+        if (reset) begin
+            reset_edges <= {reset_edges[CLEAR_EDGES-3:0], 1'b1};
+        end else begin
+            reset_edges <= '0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            if (reset_edges[CLEAR_EDGES-2]) begin
+                request_toggle <= 1'b0;
+            end
+        end else if (capture_start) begin
             request_toggle <= ~request_toggle;
         end
     end
@@ -152,14 +175,14 @@ module dse_control (
             end else if (capture_accept) begin
                 capturing <= 1'b1;
             end
-            if (capture_accept) begin
+            if (capture_start) begin
                 observation_done <= 1'b0;
                 reference_complete <= 1'b0;
             end else begin
                 observation_done <= observation_done | (capturing & done_event);
                 reference_complete <= reference_complete | (capturing & reference_done);
             end
-            if (observation_reset_seen || capture_accept) begin
+            if (observation_reset_seen || capture_start) begin
                 captured <= 1'b0;
             end else if (capture_complete) begin
                 captured <= 1'b1;
@@ -269,10 +292,10 @@ module dse_control (
         end
     end
 
-    assign solver_work_next = capture_accept
+    assign solver_work_next = capture_start
                             | (capturing & ~abort & ~capture_complete)
                             | (capture_complete & auto_update)
-                            | update_accept
+                            | update_begin
                             | (updating & ~update_done)
                             | capture_read_accept
                             | table_write_accept;

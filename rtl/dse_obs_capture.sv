@@ -24,7 +24,9 @@ module dse_obs_capture (
         FLUSH
     } state_t;
 
-    // crossings from clk_dp
+    localparam int CLEAR_EDGES = 4;
+
+    // crossings from clk_dp, on synchronizers that no reset clears
     logic datapath_reset_seen;
     logic handshake_reset;
     logic request_synced;
@@ -33,7 +35,7 @@ module dse_obs_capture (
         .WIDTH (1)
     ) u_reset_sync (
         .clk      (clock_free),
-        .clear    (reset),
+        .clear    (1'b0),
         .data_in  (datapath_reset),
         .data_out (datapath_reset_seen)
     );
@@ -44,7 +46,7 @@ module dse_obs_capture (
         .WIDTH (1)
     ) u_request_sync (
         .clk      (clock_free),
-        .clear    (handshake_reset),
+        .clear    (1'b0),
         .data_in  (request_toggle),
         .data_out (request_synced)
     );
@@ -57,7 +59,7 @@ module dse_obs_capture (
     logic [7:0] delay_count;
     logic [7:0] word_count;
 
-    assign start = request_synced ^ request_seen;
+    assign start = (request_synced ^ request_seen) & ~handshake_reset;
 
     always_comb begin
         state_next = state;
@@ -86,16 +88,45 @@ module dse_obs_capture (
     always_ff @(posedge clock_free) begin
         if (handshake_reset) begin
             state <= IDLE;
-            request_seen <= 1'b0;
-            done_toggle <= 1'b0;
         end else begin
             state <= state_next;
-            if (state == IDLE) begin
-                request_seen <= request_synced;
+        end
+    end
+
+    // In its own reset this side follows the request toggle, so a request
+    // that the reset meets is dropped. While it sees the clk_dp reset, it
+    // follows the toggle only down to 0. The toggle that this reset clears
+    // then gives no start, and a request sent after the release still gives
+    // one, even when it arrives before this side sees the release.
+    always_ff @(posedge clock_free) begin
+        if (reset) begin
+            request_seen <= request_synced;
+        end else if (datapath_reset_seen) begin
+            request_seen <= request_seen & request_synced;
+        end else if (state == IDLE) begin
+            request_seen <= request_synced;
+        end
+    end
+
+    // The done toggle keeps its level for the first three edges of a reset and
+    // is cleared at the fourth, when the clk_dp side is sure to see the reset.
+    logic [CLEAR_EDGES-2:0] reset_edges;
+
+    always_ff @(posedge clock_free) begin
+        if (reset) begin
+            reset_edges <= {reset_edges[CLEAR_EDGES-3:0], 1'b1};
+        end else begin
+            reset_edges <= '0;
+        end
+    end
+
+    always_ff @(posedge clock_free) begin
+        if (reset) begin
+            if (reset_edges[CLEAR_EDGES-2]) begin
+                done_toggle <= 1'b0;
             end
-            if (state == FLUSH) begin
-                done_toggle <= ~done_toggle;
-            end
+        end else if (state == FLUSH && !datapath_reset_seen) begin
+            done_toggle <= ~done_toggle;
         end
     end
 

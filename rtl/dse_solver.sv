@@ -209,7 +209,8 @@ module dse_solver #(
   logic [5:0]         lag_div_width;
   logic               lag_ref_en;
   logic [7:0]         lag_ref_addr;
-  logic               lag_obs_en;
+  logic               lag_obs0_en;
+  logic               lag_obs1_en;
   logic [6:0]         lag_obs_addr;
   logic               lag_done;
   logic               lag_skip;
@@ -228,9 +229,11 @@ module dse_solver #(
     .ref_rd_en       (lag_ref_en),
     .ref_rd_addr     (lag_ref_addr),
     .ref_rd_data     (ref_rd_data),
-    .obs_rd_en       (lag_obs_en),
+    .obs0_rd_en      (lag_obs0_en),
+    .obs1_rd_en      (lag_obs1_en),
     .obs_rd_addr     (lag_obs_addr),
-    .obs_rd_data     (obs0_rd_data),
+    .obs0_rd_data    (obs0_rd_data),
+    .obs1_rd_data    (obs1_rd_data),
     .mac_valid       (lag_mac_valid),
     .mac_tag         (lag_mac_tag),
     .mac_conj        (lag_mac_conj),
@@ -337,12 +340,12 @@ module dse_solver #(
       obs1_rd_en <= 1'b0;
     end else begin
       ref_rd_en  <= (phase == SEARCH) ? lag_ref_en : reg_ref_en;
-      obs0_rd_en <= (phase == SEARCH) ? lag_obs_en : reg_obs0_en;
-      obs1_rd_en <= (phase == SEARCH) ? 1'b0 : reg_obs1_en;
+      obs0_rd_en <= (phase == SEARCH) ? lag_obs0_en : reg_obs0_en;
+      obs1_rd_en <= (phase == SEARCH) ? lag_obs1_en : reg_obs1_en;
     end
     ref_rd_addr  <= (phase == SEARCH) ? lag_ref_addr : reg_ref_addr;
     obs0_rd_addr <= (phase == SEARCH) ? lag_obs_addr : reg_obs_addr;
-    obs1_rd_addr <= reg_obs_addr;
+    obs1_rd_addr <= (phase == SEARCH) ? lag_obs_addr : reg_obs_addr;
   end
 
   // accumulator sides
@@ -492,27 +495,66 @@ module dse_solver #(
     .read_gain    (copy_gain)
   );
 
-  // reciprocals of the loaded diagonals
+  // reciprocals of the loaded diagonals, the three branches of a node at once:
+  // the carrier's on the shared divider, which is idle here, the peaks' on their own
   logic [5:0]  node;
   logic [4:0]  node_step;
-  logic [1:0]  node_branch;
-  logic [16:0] loaded [3];
-  logic [16:0] reciprocal [3];
   logic [31:0] kept_all;
-  logic        divide_wait;
-  logic [4:0]  loaded_bits;
+  logic        reciprocal_start;
+  logic        reciprocal_done;
+  logic        peak_done [1:2];
+  logic [16:0] reciprocal [3];
+  logic [4:0]  reciprocal_bits [3];
+  logic [2:0]  tie_source;
+  logic [20:0] carrier_value;
+  logic [4:0]  carrier_bits;
+  logic [20:0] carrier_top;
+  logic        carrier_power;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       kept_all[2*j]     = side_kept[0][j];
       kept_all[2*j + 1] = side_kept[1][j];
     end
-    loaded_bits = '0;
-    for (int i = 0; i < 17; i++) begin
-      if (loaded[branch_of({3'd0, node_branch})][i]) begin
-        loaded_bits = 5'(i + 1);
+  end
+
+  assign reciprocal_start = phase == RECIPROCALS && node_step == 5'd1;
+  assign carrier_value    = ram_rdata[node[0]][20:0];
+
+  always_comb begin
+    carrier_bits = '0;
+    carrier_top  = '0;
+    for (int i = 0; i < 21; i++) begin
+      if (carrier_value[i]) begin
+        carrier_bits = 5'(i + 1);
+        carrier_top  = 21'd1 << i;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reciprocal_start) begin
+      reciprocal_bits[0] <= carrier_bits;
+      carrier_power      <= carrier_value == carrier_top;
+    end
+  end
+
+  // The shared divider runs with a 16-bit quotient, a width that the lag search
+  // uses as well, and so saturates where D is a power of two and the reciprocal
+  // 2^16. It ends a cycle before the peaks' dividers, whose end the pass waits for.
+  assign reciprocal[0]   = carrier_power ? 17'h10000 : {1'b0, div_quotient[15:0]};
+  assign reciprocal_done = peak_done[1];
+
+  for (genvar b = 1; b < 3; b++) begin : g_reciprocal
+    dse_reciprocal u_reciprocal (
+      .clk      (clk),
+      .rst_n    (unit_rst_n),
+      .start    (reciprocal_start),
+      .value    (ram_rdata[node[0]][22*b +: 21]),
+      .done     (peak_done[b]),
+      .quotient (reciprocal[b]),
+      .bits     (reciprocal_bits[b])
+    );
   end
 
   // gain correction and slopes
@@ -565,7 +607,6 @@ module dse_solver #(
       update_cycles     <= '0;
       side_start_nodes  <= 1'b0;
       side_start_sweeps <= 1'b0;
-      divide_wait       <= 1'b0;
       copy_write        <= 1'b0;
       car_wr_en         <= 1'b0;
       pk1_wr_en         <= 1'b0;
@@ -584,9 +625,8 @@ module dse_solver #(
         cycle_count <= cycle_count + 16'd1;
       end
       if (cancel) begin
-        phase       <= IDLE;
-        busy        <= 1'b0;
-        divide_wait <= 1'b0;
+        phase <= IDLE;
+        busy  <= 1'b0;
       end else begin
         case (phase)
           IDLE: begin
@@ -634,27 +674,14 @@ module dse_solver #(
                 end
               end
               5'd1: begin
-                for (int b = 0; b < 3; b++) begin
-                  loaded[b] <= ram_rdata[node[0]][17*b +: 17];
-                end
-                node_branch <= '0;
-              end
-              5'd2: begin
-                node_step <= node_step;
-                if (divide_wait && div_done) begin
-                  divide_wait             <= 1'b0;
-                  reciprocal[branch_of({3'd0, node_branch})] <= div_quotient[16:0];
-                  node_branch             <= node_branch + 2'd1;
-                  if (node_branch == 2'd2) begin
-                    node_step <= 5'd3;
-                  end
-                end else if (!divide_wait && !div_busy) begin
-                  divide_wait <= 1'b1;
-                end
+                tie_source <= ram_rdata[node[0]][162 +: 3];
               end
               default: begin
-                node      <= node + 6'd1;
-                node_step <= '0;
+                node_step <= node_step;
+                if (reciprocal_done) begin
+                  node      <= node + 6'd1;
+                  node_step <= '0;
+                end
               end
             endcase
           end
@@ -690,7 +717,10 @@ module dse_solver #(
         busy          <= 1'b0;
         done          <= 1'b1;
         swap_request  <= 1'b1;
-        update_cycles <= (cycle_count >= 16'hFFFE) ? 16'hFFFF : cycle_count + 16'd2;
+      end
+      // loaded one edge after swap_request, with BANK
+      if (swap_request) begin
+        update_cycles <= (cycle_count == 16'hFFFF) ? 16'hFFFF : cycle_count + 16'd1;
       end
     end
   end
@@ -702,10 +732,10 @@ module dse_solver #(
     div_denominator = lag_div_denominator;
     div_width       = lag_div_width;
     if (phase == RECIPROCALS) begin
-      div_start       = node_step == 5'd2 && !divide_wait && !div_busy;
-      div_numerator   = 64'd1 << (6'(loaded_bits) + 6'd15);
-      div_denominator = 48'(loaded[branch_of({3'd0, node_branch})]);
-      div_width       = 6'd17;
+      div_start       = reciprocal_start;
+      div_numerator   = 64'(carrier_top) << 16;
+      div_denominator = 48'(carrier_value);
+      div_width       = 6'd16;
     end
   end
 
@@ -716,13 +746,15 @@ module dse_solver #(
     outer_addr  = {node[4:1], 2'd1};
     outer_wdata = '0;
     for (int b = 0; b < 3; b++) begin
-      outer_wdata[17*b +: 17] = reciprocal[b];
+      outer_wdata[22*b +: 17]     = reciprocal[b];
+      outer_wdata[22*b + 17 +: 5] = reciprocal_bits[b];
     end
+    outer_wdata[162 +: 3] = tie_source;
     if (phase == RECIPROCALS && node != 6'd32) begin
       if (node_step == 5'd0 && !kept_all[node[4:0]]) begin
         outer_en[node[0]] = 1'b1;
       end
-      if (node_step == 5'd3) begin
+      if (node_step == 5'd2 && reciprocal_done) begin
         outer_en[node[0]] = 1'b1;
         outer_we          = 1'b1;
       end
@@ -732,13 +764,27 @@ module dse_solver #(
     end
   end
 
+  // a tied branch takes the correction of the branch that it is tied to
+  logic signed [15:0] delta_read [3][2];
+  logic [1:0]         delta_source [3];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      delta_read[b][0] = ram_rdata[node[0]][66 + 32*b +: 16];
+      delta_read[b][1] = ram_rdata[node[0]][82 + 32*b +: 16];
+    end
+    delta_source[0] = 2'd0;
+    delta_source[1] = {1'b0, ram_rdata[node[0]][162]};
+    delta_source[2] = branch_of({3'd0, ram_rdata[node[0]][164:163]});
+  end
+
   // write phase datapath
   always_ff @(posedge clk) begin
     if (phase == WRITE) begin
       if (node_step == 5'd1) begin
         for (int b = 0; b < 3; b++) begin
-          correction[b][0] <= ram_rdata[node[0]][51 + 32*b +: 16];
-          correction[b][1] <= ram_rdata[node[0]][67 + 32*b +: 16];
+          correction[b][0] <= delta_read[delta_source[b]][0];
+          correction[b][1] <= delta_read[delta_source[b]][1];
           gain_old[b][0]   <= copy_gain[b][15:0];
           gain_old[b][1]   <= copy_gain[b][31:16];
         end

@@ -154,11 +154,10 @@ module dse_solver_side (
   end
 
   // node step
-  logic [4:0]         node_step;
+  logic [5:0]         node_step;
   logic               node_busy;
   logic [3:0]         node_index;
-  logic [65:0]        diagonal_sum;
-  logic [63:0]        diagonal_max;
+  logic [33:0]        diagonal_sum;
   logic               kept;
   logic [5:0]         norm_shift;
   logic [6:0]         max_bits;
@@ -168,16 +167,86 @@ module dse_solver_side (
   logic signed [16:0] shifted17;
   logic signed [21:0] shifted22;
   logic [15:0]        diag [3];
-  logic signed [16:0] coupling [3][2];
-  logic signed [21:0] right [3][2];
-  logic [16:0]        loaded [3];
-  logic [4:0]         loaded_bits [3];
+  logic signed [17:0] coupling [3][2];
+  logic signed [23:0] right [3][2];
+  logic [20:0]        loaded [3];
   logic [36:0]        pair_product;
   logic [2:0]         dependent;
   logic [2:0]         held;
+  logic               source_one;
+  logic [1:0]         source_two;
   logic [16:0]        load_value;
 
   assign load_value = (loading == 16'd0) ? 17'd1 : {1'b0, loading};
+
+  // ties: the pairs inside the tied group, its members and the branch that carries it
+  logic [2:0]         tie_pairs;
+  logic [2:0]         tie_members;
+  logic [1:0]         tie_branch;
+  logic [2:0]         tied_pairs;
+  logic [2:0]         tied_members;
+  logic               tied_any;
+  logic               tied_single;
+  logic [1:0]         tied_branch;
+
+  always_comb begin
+    tie_pairs = dependent;
+    if (dependent == 3'b011 || dependent == 3'b101 || dependent == 3'b110 || dependent == 3'b111) begin
+      tie_pairs = 3'b111;
+    end
+    tie_members[0] = tie_pairs[0] || tie_pairs[1];
+    tie_members[1] = tie_pairs[0] || tie_pairs[2];
+    tie_members[2] = tie_pairs[1] || tie_pairs[2];
+    tie_branch     = tie_members[0] ? 2'd0 : 2'd1;
+  end
+
+  // Tied sums take one term a step through one adder: the diagonal in steps 19
+  // to 24, the right-hand side in 25 to 30, and with one dependent pair the
+  // coupling to the third branch in 31 to 34, which goes to slot 1 for pair 01
+  // (A02 + A12) and to slot 0 otherwise (A01 + conj(A12) or A01 + A02).
+  logic               tie_start;
+  logic               tie_negate;
+  logic signed [23:0] tie_term;
+  logic signed [23:0] tie_sum;
+  logic signed [23:0] tie_next;
+
+  always_comb begin
+    tie_start  = node_step == 6'd19 || node_step == 6'd25 || node_step == 6'd28 || node_step == 6'd31 || node_step == 6'd33;
+    tie_negate = node_step == 6'd34 && tied_pairs[1];
+    case (node_step)
+      6'd19:   tie_term = tied_members[0] ? 24'(diag[0]) : '0;
+      6'd20:   tie_term = tied_members[1] ? 24'(diag[1]) : '0;
+      6'd21:   tie_term = tied_members[2] ? 24'(diag[2]) : '0;
+      6'd22:   tie_term = tied_pairs[0] ? 24'(coupling[0][0]) <<< 1 : '0;
+      6'd23:   tie_term = tied_pairs[1] ? 24'(coupling[1][0]) <<< 1 : '0;
+      6'd24:   tie_term = tied_pairs[2] ? 24'(coupling[2][0]) <<< 1 : '0;
+      6'd25:   tie_term = tied_members[0] ? right[0][0] : '0;
+      6'd26:   tie_term = tied_members[1] ? right[1][0] : '0;
+      6'd27:   tie_term = tied_members[2] ? right[2][0] : '0;
+      6'd28:   tie_term = tied_members[0] ? right[0][1] : '0;
+      6'd29:   tie_term = tied_members[1] ? right[1][1] : '0;
+      6'd30:   tie_term = tied_members[2] ? right[2][1] : '0;
+      6'd31:   tie_term = 24'(tied_pairs[0] ? coupling[1][0] : coupling[0][0]);
+      6'd32:   tie_term = 24'(tied_pairs[2] ? coupling[1][0] : coupling[2][0]);
+      6'd33:   tie_term = 24'(tied_pairs[0] ? coupling[1][1] : coupling[0][1]);
+      6'd34:   tie_term = 24'(tied_pairs[2] ? coupling[1][1] : coupling[2][1]);
+      default: tie_term = '0;
+    endcase
+    tie_next = (tie_start ? 24'sd0 : tie_sum) + (tie_negate ? ~tie_term : tie_term) + 24'(tie_negate);
+  end
+
+  // loaded diagonals, written in step 25 when the summed diagonal is complete
+  logic [19:0] diagonal [3];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      diagonal[b] = 20'(diag[b]);
+      if (tied_any && tied_branch == 2'(b)) begin
+        diagonal[b] = (tie_sum < 0) ? 20'd0 : 20'(tie_sum);
+      end
+      loaded[b] = 21'(diagonal[b]) + 21'(load_value);
+    end
+  end
 
   function automatic logic [6:0] bit_length(input logic [63:0] value);
     bit_length = '0;
@@ -186,6 +255,10 @@ module dse_solver_side (
         bit_length = 7'(i + 1);
       end
     end
+  endfunction
+
+  function automatic logic [31:0] clip(input logic [63:0] value);
+    clip = (value[63:32] != '0) ? '1 : value[31:0];
   endfunction
 
   function automatic logic signed [63:0] saturate(input logic signed [63:0] value, input int width);
@@ -197,12 +270,11 @@ module dse_solver_side (
   endfunction
 
   always_comb begin
-    max_bits = bit_length(diagonal_max);
     case (node_step)
-      5'd4, 5'd5, 5'd6:           shift_lane = 2'(node_step - 5'd4);
-      5'd7, 5'd8, 5'd9, 5'd10:    shift_lane = 2'(node_step - 5'd7);
-      5'd11, 5'd12, 5'd13, 5'd14: shift_lane = 2'(node_step - 5'd11);
-      default:                    shift_lane = 2'(node_step - 5'd15);
+      6'd4, 6'd5, 6'd6:           shift_lane = 2'(node_step - 6'd4);
+      6'd7, 6'd8, 6'd9, 6'd10:    shift_lane = 2'(node_step - 6'd7);
+      6'd11, 6'd12, 6'd13, 6'd14: shift_lane = 2'(node_step - 6'd11);
+      default:                    shift_lane = 2'(node_step - 6'd15);
     endcase
     shift_in = lane[shift_lane];
     shifted   = shift_in >>> norm_shift;
@@ -223,7 +295,7 @@ module dse_solver_side (
         node_step  <= '0;
         node_index <= '0;
       end else if (node_busy) begin
-        if (node_step == 5'd20) begin
+        if (node_step == 6'd35) begin
           node_step  <= '0;
           node_index <= node_index + 4'd1;
           if (node_index == 4'd15) begin
@@ -231,7 +303,7 @@ module dse_solver_side (
             node_done <= 1'b1;
           end
         end else begin
-          node_step <= node_step + 5'd1;
+          node_step <= node_step + 6'd1;
         end
       end
     end
@@ -240,55 +312,62 @@ module dse_solver_side (
   always_ff @(posedge clk) begin
     if (node_busy) begin
       case (node_step)
-        5'd2: begin
-          diagonal_sum <= 66'(lane[0]) + 66'(lane[1]) + 66'(lane[2]);
-          diagonal_max <= lane[0];
-          if (lane[1] > lane[0] && lane[1] >= lane[2]) begin
-            diagonal_max <= lane[1];
-          end else if (lane[2] > lane[0] && lane[2] > lane[1]) begin
-            diagonal_max <= lane[2];
-          end
+        6'd2: begin
+          // The diagonals are never negative, so their OR has the bit length of
+          // their largest, and one of 2^32 or more puts the sum above any floor.
+          diagonal_sum <= 34'(clip(lane[0])) + 34'(clip(lane[1])) + 34'(clip(lane[2]));
+          max_bits     <= bit_length(lane[0] | lane[1] | lane[2]);
         end
-        5'd3: begin
-          kept       <= lane[3] < 64'(count_min) || (diagonal_sum >> 16) < 66'(energy_floor);
+        6'd3: begin
+          kept       <= lane[3] < 64'(count_min) || (diagonal_sum >> 16) < 34'(energy_floor);
           norm_shift <= (max_bits > 7'd16) ? 6'(max_bits - 7'd16) : 6'd0;
         end
-        5'd4:  diag[0] <= shifted[15:0];
-        5'd5:  diag[1] <= shifted[15:0];
-        5'd6:  diag[2] <= shifted[15:0];
-        5'd7:  coupling[0][0] <= shifted17;
-        5'd8:  coupling[0][1] <= shifted17;
-        5'd9:  coupling[1][0] <= shifted17;
-        5'd10: coupling[1][1] <= shifted17;
-        5'd11: coupling[2][0] <= shifted17;
-        5'd12: coupling[2][1] <= shifted17;
-        5'd13: right[0][0] <= shifted22;
-        5'd14: right[0][1] <= shifted22;
-        5'd15: right[1][0] <= shifted22;
-        5'd16: right[1][1] <= shifted22;
-        5'd17: right[2][0] <= shifted22;
-        5'd18: right[2][1] <= shifted22;
+        6'd4:  diag[0] <= shifted[15:0];
+        6'd5:  diag[1] <= shifted[15:0];
+        6'd6:  diag[2] <= shifted[15:0];
+        6'd7:  coupling[0][0] <= 18'(shifted17);
+        6'd8:  coupling[0][1] <= 18'(shifted17);
+        6'd9:  coupling[1][0] <= 18'(shifted17);
+        6'd10: coupling[1][1] <= 18'(shifted17);
+        6'd11: coupling[2][0] <= 18'(shifted17);
+        6'd12: coupling[2][1] <= 18'(shifted17);
+        6'd13: right[0][0] <= 24'(shifted22);
+        6'd14: right[0][1] <= 24'(shifted22);
+        6'd15: right[1][0] <= 24'(shifted22);
+        6'd16: right[1][1] <= 24'(shifted22);
+        6'd17: right[2][0] <= 24'(shifted22);
+        6'd18: right[2][1] <= 24'(shifted22);
         default: begin
         end
       endcase
-      if (node_step == 5'd7) begin
-        for (int b = 0; b < 3; b++) begin
-          loaded[b]      <= {1'b0, diag[b]} + load_value;
-          loaded_bits[b] <= 5'(bit_length(64'({1'b0, diag[b]} + load_value)));
-        end
+      if (node_step == 6'd18) begin
+        held[0]      <= kept;
+        held[1]      <= kept || tie_members[1] && tie_branch != 2'd1;
+        held[2]      <= kept || tie_members[2];
+        source_one   <= !(tie_members[1] && tie_branch != 2'd1);
+        source_two   <= tie_members[2] ? tie_branch : 2'd2;
+        tied_pairs   <= tie_pairs;
+        tied_members <= tie_members;
+        tied_any     <= dependent != 3'b000;
+        tied_single  <= dependent == 3'b001 || dependent == 3'b010 || dependent == 3'b100;
+        tied_branch  <= tie_branch;
       end
-      if (node_step == 5'd18) begin
-        for (int b = 0; b < 3; b++) begin
-          held[b] <= kept;
-        end
-        for (int pair = 0; pair < 3; pair++) begin
-          automatic int lower = (pair == 2) ? 1 : 0;
-          automatic int upper = (pair == 0) ? 1 : 2;
-          if (dependent[pair]) begin
-            held[lower] <= 1'b1;
-            held[upper] <= 1'b1;
-          end
-        end
+
+      // tied branches: the carrying branch takes the values of the summed regressor
+      if (node_step >= 6'd19 && node_step <= 6'd34) begin
+        tie_sum <= tie_next;
+      end
+      if (tied_any && node_step == 6'd27) begin
+        right[tied_branch][0] <= tie_next;
+      end
+      if (tied_any && node_step == 6'd30) begin
+        right[tied_branch][1] <= tie_next;
+      end
+      if (tied_single && node_step == 6'd32) begin
+        coupling[tied_pairs[0] ? 1 : 0][0] <= 18'(tie_next);
+      end
+      if (tied_single && node_step == 6'd34) begin
+        coupling[tied_pairs[0] ? 1 : 0][1] <= 18'(tie_next);
       end
     end
   end
@@ -309,32 +388,32 @@ module dse_solver_side (
     dep_b_re  = '0;
     dep_b_im  = '0;
     case (node_step)
-      5'd7: begin
+      6'd7: begin
         dep_kind = 3'd1;
         dep_a_re = {2'd0, diag[0]};
         dep_b_re = {2'd0, diag[1]};
       end
-      5'd9: begin
+      6'd9: begin
         dep_kind = 3'd4;
         dep_a_re = 18'(coupling[0][0]);
         dep_a_im = 18'(coupling[0][1]);
       end
-      5'd10: begin
+      6'd10: begin
         dep_kind = 3'd2;
         dep_a_re = {2'd0, diag[0]};
         dep_b_re = {2'd0, diag[2]};
       end
-      5'd11: begin
+      6'd11: begin
         dep_kind = 3'd5;
         dep_a_re = 18'(coupling[1][0]);
         dep_a_im = 18'(coupling[1][1]);
       end
-      5'd12: begin
+      6'd12: begin
         dep_kind = 3'd3;
         dep_a_re = {2'd0, diag[1]};
         dep_b_re = {2'd0, diag[2]};
       end
-      5'd13: begin
+      6'd13: begin
         dep_kind = 3'd6;
         dep_a_re = 18'(coupling[2][0]);
         dep_a_im = 18'(coupling[2][1]);
@@ -372,19 +451,20 @@ module dse_solver_side (
   always_comb begin
     solve_word = '0;
     for (int pair = 0; pair < 3; pair++) begin
-      solve_word[34*pair +: 17]      = coupling[pair][0];
-      solve_word[34*pair + 17 +: 17] = coupling[pair][1];
+      solve_word[36*pair +: 18]      = coupling[pair][0];
+      solve_word[36*pair + 18 +: 18] = coupling[pair][1];
     end
     for (int b = 0; b < 3; b++) begin
-      solve_word[102 + 44*b +: 22]      = right[b][0];
-      solve_word[102 + 44*b + 22 +: 22] = right[b][1];
-      solve_word[234 + 5*b +: 5]        = loaded_bits[b];
-      solve_word[249 + b]               = held[b];
+      solve_word[108 + 48*b +: 24]      = right[b][0];
+      solve_word[108 + 48*b + 24 +: 24] = right[b][1];
+      solve_word[252 + b]               = held[b];
     end
     correction_word = '0;
     for (int b = 0; b < 3; b++) begin
-      correction_word[17*b +: 17] = loaded[b];
+      correction_word[22*b +: 21] = loaded[b];
     end
+    correction_word[162]      = source_one;
+    correction_word[163 +: 2] = source_two;
   end
 
   // Gauss-Seidel steps
@@ -399,25 +479,23 @@ module dse_solver_side (
   logic        step_live [3];
 
   // step fields taken from the solve word
-  logic signed [16:0] pick_re [2];
-  logic signed [16:0] pick_im [2];
+  logic signed [17:0] pick_re [2];
+  logic signed [17:0] pick_im [2];
   logic               pick_conj [2];
-  logic signed [21:0] pick_right [2];
-  logic [4:0]         pick_bits;
+  logic signed [23:0] pick_right [2];
   logic               pick_held;
   logic [1:0]         pick_first;
   logic [1:0]         pick_second;
 
-  logic signed [16:0] stage_re [2];
-  logic signed [16:0] stage_im [2];
+  logic signed [17:0] stage_re [2];
+  logic signed [17:0] stage_im [2];
   logic               stage_conj [2];
-  logic signed [21:0] stage_right [2][2];
-  logic [4:0]         stage_bits [2];
+  logic signed [23:0] stage_right [2][2];
   logic [1:0]         stage_second;
   logic               held_pending;
   logic signed [15:0] delta_second [2];
-  logic [16:0]        recip_now;
-  logic [16:0]        recip_pipe [2];
+  logic [21:0]        recip_now;
+  logic [21:0]        recip_pipe [2];
   logic [1:0]         carry_branch [3];
   logic [3:0]         carry_node [3];
   logic               carry_held [3];
@@ -463,37 +541,34 @@ module dse_solver_side (
     for (int i = 0; i < 2; i++) begin
       case (pick_pair[i])
         2'd0: begin
-          pick_re[i] = ram_rdata[16:0];
-          pick_im[i] = ram_rdata[33:17];
+          pick_re[i] = ram_rdata[17:0];
+          pick_im[i] = ram_rdata[35:18];
         end
         2'd1: begin
-          pick_re[i] = ram_rdata[50:34];
-          pick_im[i] = ram_rdata[67:51];
+          pick_re[i] = ram_rdata[53:36];
+          pick_im[i] = ram_rdata[71:54];
         end
         default: begin
-          pick_re[i] = ram_rdata[84:68];
-          pick_im[i] = ram_rdata[101:85];
+          pick_re[i] = ram_rdata[89:72];
+          pick_im[i] = ram_rdata[107:90];
         end
       endcase
     end
     case (step_branch)
       2'd0: begin
-        pick_right[0] = ram_rdata[123:102];
-        pick_right[1] = ram_rdata[145:124];
-        pick_bits     = ram_rdata[238:234];
-        pick_held     = ram_rdata[249];
+        pick_right[0] = ram_rdata[131:108];
+        pick_right[1] = ram_rdata[155:132];
+        pick_held     = ram_rdata[252];
       end
       2'd1: begin
-        pick_right[0] = ram_rdata[167:146];
-        pick_right[1] = ram_rdata[189:168];
-        pick_bits     = ram_rdata[243:239];
-        pick_held     = ram_rdata[250];
+        pick_right[0] = ram_rdata[179:156];
+        pick_right[1] = ram_rdata[203:180];
+        pick_held     = ram_rdata[253];
       end
       default: begin
-        pick_right[0] = ram_rdata[211:190];
-        pick_right[1] = ram_rdata[233:212];
-        pick_bits     = ram_rdata[248:244];
-        pick_held     = ram_rdata[251];
+        pick_right[0] = ram_rdata[227:204];
+        pick_right[1] = ram_rdata[251:228];
+        pick_held     = ram_rdata[254];
       end
     endcase
   end
@@ -553,15 +628,13 @@ module dse_solver_side (
       end
       stage_right[0] <= pick_right;
       stage_right[1] <= stage_right[0];
-      stage_bits[0]  <= pick_bits;
-      stage_bits[1]  <= stage_bits[0];
       stage_second   <= pick_second;
       held_pending   <= pick_held;
     end
     if (sweep_busy && sweep_slot == 2'd2) begin
-      delta_second[0] <= ram_rdata[51 + 32*((stage_second == 2'd3) ? 2 : int'(stage_second)) +: 16];
-      delta_second[1] <= ram_rdata[67 + 32*((stage_second == 2'd3) ? 2 : int'(stage_second)) +: 16];
-      recip_now       <= ram_rdata[17*((step_branch == 2'd3) ? 2 : int'(step_branch)) +: 17];
+      delta_second[0] <= ram_rdata[66 + 32*((stage_second == 2'd3) ? 2 : int'(stage_second)) +: 16];
+      delta_second[1] <= ram_rdata[82 + 32*((stage_second == 2'd3) ? 2 : int'(stage_second)) +: 16];
+      recip_now       <= ram_rdata[22*((step_branch == 2'd3) ? 2 : int'(step_branch)) +: 22];
     end
     if (sweep_busy && sweep_slot == 2'd3) begin
       recip_pipe[0]   <= recip_now;
@@ -603,8 +676,8 @@ module dse_solver_side (
           gs_conj  = stage_conj[0];
           gs_a_re  = 18'(stage_re[0]);
           gs_a_im  = 18'(stage_im[0]);
-          gs_b_re  = 18'(signed'(ram_rdata[51 + 32*int'(pick_first) +: 16]));
-          gs_b_im  = 18'(signed'(ram_rdata[67 + 32*int'(pick_first) +: 16]));
+          gs_b_re  = 18'(signed'(ram_rdata[66 + 32*int'(pick_first) +: 16]));
+          gs_b_im  = 18'(signed'(ram_rdata[82 + 32*int'(pick_first) +: 16]));
         end
         2'd3: begin
           gs_issue = sweep_issue;
@@ -618,7 +691,7 @@ module dse_solver_side (
         2'd1: begin
           gs_issue = step_live[1];
           gs_kind  = 2'd3;
-          gs_a_re  = {1'b0, recip_pipe[1]};
+          gs_a_re  = {1'b0, recip_pipe[1][16:0]};
           gs_b_re  = 18'(residual_scaled[0]);
           gs_b_im  = 18'(residual_scaled[1]);
         end
@@ -640,7 +713,7 @@ module dse_solver_side (
     if (gs_kind_pipe[3] == 2'd2) begin
       residual[0]   <= (39'(stage_right[1][0]) <<< 14) - 39'(first_product[0]) - 39'(res_re);
       residual[1]   <= (39'(stage_right[1][1]) <<< 14) - 39'(first_product[1]) - 39'(res_im);
-      residual_bits <= stage_bits[1];
+      residual_bits <= recip_pipe[0][21:17];
     end
     if (sweep_busy && sweep_slot == 2'd0) begin
       residual_scaled[0] <= 16'(saturate(64'(residual[0] >>> residual_bits), 16));
@@ -654,24 +727,24 @@ module dse_solver_side (
 
   // the corrections word is read again just before its write, so the other
   // branches' corrections need no copy along the pipeline
-  logic [146:0] written_word;
+  logic [164:0] written_word;
 
   always_comb begin
-    written_word = ram_rdata[146:0];
+    written_word = ram_rdata[164:0];
     // Constant part selects only. Yosys turns a write at a variable offset into
     // a part select that starts below bit 0, and Verilator reads that as zero.
     case (carry_branch[2])
       2'd0: begin
-        written_word[66:51] = correction[0];
-        written_word[82:67] = correction[1];
+        written_word[81:66] = correction[0];
+        written_word[97:82] = correction[1];
       end
       2'd1: begin
-        written_word[98:83]  = correction[0];
-        written_word[114:99] = correction[1];
+        written_word[113:98]  = correction[0];
+        written_word[129:114] = correction[1];
       end
       default: begin
-        written_word[130:115] = correction[0];
-        written_word[146:131] = correction[1];
+        written_word[145:130] = correction[0];
+        written_word[161:146] = correction[1];
       end
     endcase
   end
@@ -727,31 +800,31 @@ module dse_solver_side (
     end else if (node_busy) begin
       ram_addr = {node_index, 2'd0};
       case (node_step)
-        5'd0: begin
+        6'd0: begin
           ram_ce = 1'b1;
         end
-        5'd5: begin
+        6'd5: begin
           ram_ce   = 1'b1;
           ram_addr = {node_index, 2'd1};
         end
-        5'd9: begin
+        6'd9: begin
           ram_ce   = 1'b1;
           ram_addr = {node_index, 2'd2};
         end
-        5'd13: begin
+        6'd13: begin
           ram_ce   = 1'b1;
           ram_addr = {node_index, 2'd3};
         end
-        5'd19: begin
-          ram_ce    = 1'b1;
-          ram_we    = 1'b1;
-          ram_wdata = solve_word;
-        end
-        5'd20: begin
+        6'd25: begin
           ram_ce    = 1'b1;
           ram_we    = 1'b1;
           ram_addr  = {node_index, 2'd1};
           ram_wdata = correction_word;
+        end
+        6'd35: begin
+          ram_ce    = 1'b1;
+          ram_we    = 1'b1;
+          ram_wdata = solve_word;
         end
         default: begin
         end
@@ -774,7 +847,7 @@ module dse_solver_side (
           ram_ce    = step_live[2];
           ram_we    = 1'b1;
           ram_addr  = {carry_node[2], 2'd1};
-          ram_wdata = {109'd0, written_word};
+          ram_wdata = {91'd0, written_word};
         end
       endcase
     end else begin
@@ -794,7 +867,7 @@ module dse_solver_side (
       lane_first = word_first;
       lane_zero  = word_fresh;
     end else if (node_busy) begin
-      lane_first = node_step == 5'd1 || node_step == 5'd6 || node_step == 5'd10 || node_step == 5'd14;
+      lane_first = node_step == 6'd1 || node_step == 6'd6 || node_step == 6'd10 || node_step == 6'd14;
       lane_zero  = !touched[node_index];
     end
   end
@@ -815,18 +888,21 @@ module dse_solver_side (
     end
   end
 
-  // weighted regressor
+  // weighted regressor, its branch decoded a cycle ahead
   logic [1:0]         weighted_branch;
   logic signed [22:0] weighted_full [2];
   logic signed [17:0] weighted_re;
   logic signed [17:0] weighted_im;
 
-  always_comb begin
-    case (frame_cycle)
-      4'd1, 4'd5, 4'd7: weighted_branch = 2'd1;
-      4'd2, 4'd8:       weighted_branch = 2'd2;
-      default:          weighted_branch = 2'd0;
+  always_ff @(posedge clk) begin
+    case (next_cycle)
+      4'd1, 4'd5, 4'd7: weighted_branch <= 2'd1;
+      4'd2, 4'd8:       weighted_branch <= 2'd2;
+      default:          weighted_branch <= 2'd0;
     endcase
+  end
+
+  always_comb begin
     for (int z = 0; z < 2; z++) begin
       case (weighted_branch)
         2'd0:    weighted_full[z] = sample_u[0][z] * $signed({1'b0, sample_weight});
@@ -898,7 +974,7 @@ module dse_solver_side (
   assign node_kept = kept_flags;
 
   always_ff @(posedge clk) begin
-    if (node_busy && node_step == 5'd18) begin
+    if (node_busy && node_step == 6'd18) begin
       kept_flags[node_index] <= kept;
     end
   end

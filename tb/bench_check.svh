@@ -10,12 +10,16 @@
       model.obs_reset();
       obs_reset_at.delete(slot);
     end
+    if (obs_hold_at.exists(slot)) begin
+      model.obs_reset_hold(obs_hold_at[slot]);
+      obs_hold_at.delete(slot);
+    end
     if (capture_done_at.exists(slot)) begin
       model.capture_done();
       capture_done_at.delete(slot);
     end
     if (update_done_at.exists(slot)) begin
-      model.update_done();
+      model.update_done(update_done_at[slot]);
       update_done_at.delete(slot);
     end
   endfunction

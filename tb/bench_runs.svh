@@ -120,7 +120,8 @@
   // First slot whose carrier drive follows the new tables. Slots before it
   // must match the old tables wherever the two differ, and slots after it
   // the new ones; the model then checks every drive with the swap there.
-  function automatic int find_swap(int from, int to, image_t old_image, image_t new_image);
+  // exact is cleared where the swap lies between two slots further apart.
+  function automatic int find_swap(int from, int to, image_t old_image, image_t new_image, output bit exact);
     int last_old;
     int first_new;
     slot_word_t item;
@@ -148,8 +149,9 @@
         fail($sformatf("carrier drive of slot %0d is %s, neither the old tables' %s nor the new ones' %s",
                        p, drive_text(seen), drive_text(expect_old), drive_text(expect_new)));
     end
+    exact = first_new - last_old == 1;
     if (first_new < 0) return -1;
-    if (first_new - last_old > 1)
+    if (!exact)
       note($sformatf("swap lies between slots %0d and %0d; the later one is taken", last_old + 1, first_new));
     return first_new;
   endfunction
@@ -383,14 +385,15 @@
     window_t window;
     logic [15:0] status;
     int readback;
+    bit exact;
     read_status(status);
     if (status[ST_UPDATING]) fail($sformatf("update still running %0d cycles after the capture", edge_count - done));
     load_capture(done, window);
     readback = edge_count + queued_slots.size();
     read_table_image(status[ST_BANK], after);
-    swap = find_swap(done, stream_end, previous, after);
+    swap = find_swap(done, stream_end, previous, after, exact);
     if (swap < 0) fail("no drive of the stream followed the new tables");
-    update_done_at[swap] = 1'b1;
+    update_done_at[swap] = exact;
     check_hold = readback;
     settle(readback);
     compare_image("update", after, status[ST_BANK]);
@@ -769,8 +772,10 @@
     adapt(image_a, after, cycles);
     for (int n = 0; n < 22; n++)
       if (after[2][n][31:0] !== '0) fail($sformatf("peak 2 turned on at node %0d: %s", n, word_text(after[2][n])));
-    if (first_gain_change(image_a, after, 1, 23, 31) >= 0 || first_gain_change(image_a, after, 2, 23, 31) >= 0)
-      fail("equal peaking branches were not held at nodes 23 to 31");
+    for (int n = 23; n < 32; n++)
+      if (after[1][n][31:0] !== after[2][n][31:0])
+        fail($sformatf("equal peaking branches parted at node %0d: %s and %s", n, word_text(after[1][n]),
+                       word_text(after[2][n])));
     if (first_gain_change(image_a, after, 0, 0, 31) < 0) fail("the update changed no carrier gain");
   endtask
 
@@ -1357,4 +1362,7 @@
 
     // rst_dp_n in a capture with clk_obs stopped before the release
     dp_reset_with_obs_stopped();
+
+    // commands ended at once after rst_obs_n, and the update count
+    ended_commands();
   endtask

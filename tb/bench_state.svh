@@ -7,6 +7,16 @@
   int unsigned run_seed = 1;
   real watchdog_ns = 60000.0;
 
+  // Wire delays of the crossing nets into the synchronizers, in ns. They
+  // act only where crossing_tb wraps the bench, which then also counts the
+  // synchronizer samples that they change.
+  real obs_reset_delay_ns = 0.0;
+  real done_delay_ns = 0.0;
+  real dp_reset_delay_ns = 0.0;
+  real request_delay_ns = 0.0;
+  bit delays_applied = 1'b0;
+  int late_samples = 0;
+
   // test modes: no slot in shift, and a slot for each expected capture
   // pulse, as the select registers of the controllers would see the pins
   bit dp_select = 1'b0;
@@ -111,7 +121,10 @@
   // events the model cannot time by itself, placed before a slot
   bit capture_done_at [int];
   bit obs_reset_at [int];
+  // 1 from a slot in which the clk_dp side sees rst_obs_n, 0 from the release
+  bit obs_hold_at [int];
   int observation_at [int];
+  // 0 where the swap is known only within a few slots
   bit update_done_at [int];
   logic [7:0] status_mask_at [int];
   logic [63:0] observation_windows [$][256];

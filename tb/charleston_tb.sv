@@ -69,10 +69,13 @@ module charleston_tb;
     `include "bench_slots.svh"
     `include "bench_check.svh"
     `include "bench_observation.svh"
+    `include "bench_reset_cases.svh"
+    `include "bench_loading_case.svh"
     `include "bench_host.svh"
     `include "bench_stimulus.svh"
     `include "bench_runs.svh"
     `include "bench_test_modes.svh"
+    `include "bench_solver_cases.svh"
   endclass
 
   bench_steps steps = new();
@@ -86,16 +89,27 @@ module charleston_tb;
     steps.start_clocks();
     case (test_name)
       "workload": steps.run_workload();
-      "update": steps.run_update();
+      "update": begin
+        steps.run_update();
+        steps.run_adapt_cases();
+        steps.run_loading_case();
+      end
       "idle": steps.run_idle();
       "config": steps.run_config();
       "range": steps.run_range();
       "starved": steps.run_starved();
       "idlecap": steps.run_idlecap();
-      "peaks": steps.run_peaks();
+      "peaks": begin
+        steps.run_peaks();
+        steps.run_equal_peak_case();
+      end
       "copy": steps.run_copy();
-      "lag": steps.run_lag();
+      "lag": begin
+        steps.run_lag();
+        steps.run_lag_cases();
+      end
       "resets": steps.run_resets();
+      "crossings": steps.run_crossings();
       "scan": steps.run_scan();
       default: steps.fail($sformatf("unknown run %s", test_name));
     endcase

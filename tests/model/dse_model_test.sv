@@ -6,6 +6,8 @@ module dse_model_test;
   import dse_stream_model_pkg::*;
   import dse_pa_model_pkg::*;
 
+  localparam real PI = 3.14159265358979;
+
   int passed = 0;
   int failed = 0;
 
@@ -224,9 +226,18 @@ module dse_model_test;
 
   // amplifier stand-in
 
+  // 4000 exp(j 2 pi 0.1333 t) at a time t, real part 0 or imaginary part 1
+  function automatic real tone(real time_point, int part);
+    real angle;
+    angle = 2.0 * PI * 0.1333 * time_point;
+    return (part == 0) ? 4000.0 * $cos(angle) : 4000.0 * $sin(angle);
+  endfunction
+
   task automatic test_pa();
     dse_pa_model pa;
     complex16_t y;
+    real worst;
+    real error;
     pa = new();
     pa.set_gain(0, 16384, 0);
     pa.set_gain(1, 0, 8192);
@@ -242,6 +253,96 @@ module dse_model_test;
     y = pa.observe(make_sample(101, 0), make_sample(0, 0), make_sample(0, 0));
     y = pa.observe(make_sample(0, 0), make_sample(0, 0), make_sample(0, 0));
     check("amplifier half sample rounds half up", y.i, 51);
+
+    // a slow carrier delayed by 20.37 samples, against the exact value
+    pa.half_sample = 0;
+    pa.set_gain(1, 0, 0);
+    pa.delay = 20;
+    pa.fraction = 0.37;
+    pa.clear();
+    worst = 0.0;
+    for (int n = 0; n < 120; n++) begin
+      y = pa.observe(make_sample($rtoi($floor(tone(n, 0) + 0.5)), $rtoi($floor(tone(n, 1) + 0.5))), '0, '0);
+      if (n < 60) continue;
+      for (int part = 0; part < 2; part++) begin
+        error = (part == 0 ? real'(y.i) : real'(y.q)) - tone(real'(n) - 20.37, part);
+        if (error < 0.0) error = -error;
+        if (error > worst) worst = error;
+      end
+    end
+    // the rounding of input and output takes up to one LSB
+    check_true("amplifier fractional delay of a carrier", worst <= 1.5, $sformatf("largest error %0.2f LSB", worst));
+  endtask
+
+  // commands ended at once while the clk_dp side sees rst_obs_n, and the
+  // slots that UPDATE_CYCLES counts
+
+  task automatic test_ended_commands();
+    slot_out_t out;
+    breakpoints_t bp;
+    widths_t rw;
+    logic [31:0] entry;
+    stream = new();
+
+    for (int k = 0; k < NODES; k++) begin
+      bp[k] = 14'(512 * k);
+      rw[k] = (k < 31) ? 16'd128 : 16'd0;
+      out = config_write(16'(2 * k), 16'(bp[k]));
+      out = config_write(16'(16'h0040 + 2 * k), rw[k]);
+    end
+    out = config_write(16'h0090, 16'h0000);
+
+    stream.obs_reset();
+    stream.obs_reset_hold(1);
+    out = config_write(16'h0080, 16'h0001);
+    out = config_read(16'h0082);
+    check("CAPTURE ended at once", out.sts_data, 8'h20);
+    out = config_write(16'h0080, 16'h0013);
+    out = config_read(16'h0082);
+    check("UPDATE beside a CAPTURE ended at once is refused", out.sts_data, 8'h30);
+    out = config_write(16'h0080, 16'h0012);
+    out = config_read(16'h0082);
+    check("UPDATE ended at once", out.sts_data, 8'h20);
+    out = config_write(16'h0080, 16'h0008);
+    out = config_read(16'h0082);
+    check("SWAP taken", out.sts_data, 8'h21);
+    stream.obs_reset_hold(0);
+
+    out = config_write(16'h0080, 16'h0001);
+    for (int n = 0; n < CAPTURE_SLOTS; n++) out = sample_slot(1124 + 8 * n, 1000 - n, -500 + n);
+    entry = reference_entry(1'b1, find_segment(14'd1124, bp, rw), make_sample(1000, -500));
+    check("reference entry 0 after a CAPTURE ended at once", stream.reference_entry_at(0), entry);
+    stream.capture_done();
+
+    // UPDATE in slot n, STATUS first clear in slot n + 40
+    out = config_write(16'h0080, 16'h0002);
+    for (int n = 1; n < 40; n++) out = empty_slot();
+    stream.update_done();
+    check("update from the command swapped", stream.swapped, 1);
+    out = config_read(16'h0098);
+    check("UPDATE_CYCLES counts the UPDATE slot", out.sts_data, 40);
+    check("UPDATE_CYCLES known", out.sts_known, 1);
+
+    // AUTO: UPDATING one slot after CAPTURED, owned in between
+    out = config_write(16'h0080, 16'h0015);
+    for (int n = 0; n < CAPTURE_SLOTS; n++) out = sample_slot(1124 + 8 * n, 1000 - n, -500 + n);
+    stream.capture_done();
+    out = config_read(16'h0082);
+    check("CAPTURED and not UPDATING in the slot of completion", out.sts_data & 8'h1e, 8'h08);
+    out = config_write(16'h00c8, 16'h0002);
+    out = config_read(16'h0082);
+    check("TABLE_WRITE refused in that slot, UPDATING in the next", out.sts_data & 8'h1e, 8'h1c);
+    for (int n = 0; n < 30; n++) out = empty_slot();
+    stream.update_done();
+    out = config_read(16'h0098);
+    check("UPDATE_CYCLES after AUTO, one less than from CAPTURED", out.sts_data, 32);
+
+    // an end placed only within a few slots leaves the count unknown
+    out = config_write(16'h0080, 16'h0002);
+    out = empty_slot();
+    stream.update_done(0);
+    out = config_read(16'h0098);
+    check("UPDATE_CYCLES after an end placed within a range", out.sts_known, 0);
   endtask
 
   // solver, hand-computed pieces
@@ -255,14 +356,10 @@ module dse_model_test;
 
     solver = new();
     solver.params.lag_nominal = 6'd8;
-    for (int i = 0; i < LAGS; i++)
-      solver.metric[i] = 0;
-    solver.metric[2] = 100;
-    solver.metric[3] = 300;
-    solver.metric[4] = 300;
-    solver.best_index = 3;
     solver.lag = 8;
-    solver.find_fraction();
+    solver.centre = 8;
+    solver.capture_metric = '{100, 300, 300};
+    solver.place_fraction();
     check("parabola position", solver.position, 8 * 16384 + 8192);
     check("half-sample tap 0", solver.tap[0], -1023);
     check("half-sample tap 1", solver.tap[1], 9216);
@@ -271,7 +368,26 @@ module dse_model_test;
     check("first accumulated sample", solver.first_sample, 0);
     check("last accumulated sample", solver.last_sample, 501);
 
-    // equal metrics at every lag: the lowest lag wins and no parabola is fitted
+    // vertex far from the centre: at most three samples, inside the search
+    solver.capture_metric = '{0, 600, 1000};
+    solver.place_fraction();
+    check("vertex 2.5 samples above the centre", solver.position, 8 * 16384 + 40960);
+    solver.capture_metric = '{0, 501, 1000};
+    solver.place_fraction();
+    check("vertex limited to three samples", solver.position, 11 * 16384);
+    solver.centre = 9;
+    solver.place_fraction();
+    check("vertex limited to the last lag searched", solver.position, 11 * 16384);
+    solver.capture_metric = '{1000, 501, 0};
+    solver.centre = 6;
+    solver.place_fraction();
+    check("vertex limited to the first lag searched", solver.position, 5 * 16384);
+    solver.capture_metric = '{0, 400, 1000};
+    solver.place_fraction();
+    check("metric not concave: whole lag of the search", solver.position, 8 * 16384);
+
+    // equal metrics at every lag: the lowest lag wins, and the metrics over
+    // the whole capture are flat, so no parabola is fitted
     for (int a = 0; a < REF_WORDS; a++)
       solver.ref_memory[a] = {10'sd0, 10'sd100, 12'd0, 10'sd0, 10'sd100, 12'd0};
     for (int m = 0; m < 2; m++)
@@ -282,7 +398,22 @@ module dse_model_test;
     check("tie: metric 0 equals metric 6", solver.metric[0], solver.metric[6]);
     check("tie: lowest index wins", solver.best_index, 0);
     solver.find_fraction();
+    check("tie: centre one lag above the first", solver.centre, 6);
+    check("tie: capture metric", solver.capture_metric[1], 18920000);
+    check("tie: capture metrics equal", solver.capture_metric[0], solver.capture_metric[2]);
     check("tie: whole lag 5", solver.position, 5 * 16384);
+
+    // correlations past 2^30 share one shift
+    for (int a = 0; a < REF_WORDS; a++)
+      solver.ref_memory[a] = {10'sd0, 10'sd511, 12'd0, 10'sd0, 10'sd511, 12'd0};
+    for (int m = 0; m < 2; m++)
+      for (int a = 0; a < OBS_WORDS; a++)
+        solver.obs_memory[m][a] = {16'sd0, 16'sd30000, 16'sd0, 16'sd30000};
+    solver.search_lag();
+    solver.best_index = 3;
+    solver.measure_capture();
+    check("capture shift", solver.capture_shift, 3);
+    check("capture metric after the shift", solver.capture_metric[1], 7686749);
 
     solver.params.loading = 16'd256;
     solver.params.energy_floor = 16'd16;
@@ -314,6 +445,45 @@ module dse_model_test;
     check("node 5 idle branch correction", solver.correction[5][1].re, 0);
     check("node 5 new gain", solver.new_gain[0][5].i, 16209);
     check("node 4 slope", solver.slope[0][4].i, 0);
+
+    // equal peaking regressors: one dependent pair, one correction
+    solver.count[7] = 10;
+    solver.diagonal[7] = '{1048576, 262144, 262144};
+    solver.off_diagonal[7][2] = wide(262144, 0);
+    solver.rhs[7][1] = wide(26214, 0);
+    solver.rhs[7][2] = wide(26214, 0);
+    solver.gain[1][7].i = 16'sd8192;
+    solver.gain[2][7].i = 16'sd8192;
+
+    // three equal regressors: the node is solved as one branch
+    solver.count[9] = 10;
+    solver.diagonal[9] = '{1048576, 1048576, 1048576};
+    for (int p = 0; p < BRANCHES; p++)
+      solver.off_diagonal[9][p] = wide(1048576, 0);
+    solver.rhs[9][0] = wide(104858, 0);
+    for (int b = 0; b < BRANCHES; b++)
+      solver.gain[b][9].i = 16'sd14746;
+    for (int j = 0; j < NODES; j++)
+      solver.solve_node(j);
+    solver.correct_gains();
+    check("node 7 pair (1, 2) dependent", solver.dependent[7][2], 1);
+    check("node 7 pair (0, 1) independent", solver.dependent[7][0], 0);
+    check("node 7 peak 2 tied to peak 1", solver.tie[7][2], 1);
+    check("node 7 summed diagonal", solver.diagonal_norm[7][1], 32768);
+    check("node 7 summed right-hand side", solver.rhs_norm[7][1].re, 1638);
+    check("node 7 peak 1 correction", solver.correction[7][1].re, 811);
+    check("node 7 peak 2 takes the same correction", solver.correction[7][2].re, 811);
+    check("node 7 carrier correction", solver.correction[7][0].re, 0);
+    check("node 7 peak 1 new gain", solver.new_gain[1][7].i, 8598);
+    check("node 7 peak 2 new gain", solver.new_gain[2][7].i, 8598);
+    check("node 9 peaks tied to the carrier", solver.tie[9][1] + solver.tie[9][2], 0);
+    check("node 9 summed diagonal", solver.diagonal_norm[9][0], 294912);
+    check("node 9 width", solver.width[9][0], 19);
+    check("node 9 reciprocal", solver.reciprocal[9][0], 58203);
+    check("node 9 common correction", solver.correction[9][0].re, 181);
+    check("node 9 peak 2 correction", solver.correction[9][2].re, 181);
+    check("node 9 new gains", solver.new_gain[2][9].i, 14909);
+    check("node 5 unchanged by the ties", solver.new_gain[0][5].i, 16209);
   endtask
 
   // capture and update through the stream model
@@ -330,7 +500,6 @@ module dse_model_test;
   endfunction
 
   localparam int SIGNAL_LENGTH = 600;
-  localparam real PI = 3.14159265358979;
 
   int signal_i [SIGNAL_LENGTH];
   int signal_q [SIGNAL_LENGTH];
@@ -415,7 +584,9 @@ module dse_model_test;
       end
     end
     stream.capture_done();
-    check("AUTO starts the update: STATUS", stream.status_word(), 16'h000c);
+    check("CAPTURED and no update in the slot of completion: STATUS", stream.status_word(), 16'h0008);
+    out = empty_slot();
+    check("AUTO starts the update one slot later: STATUS", stream.status_word(), 16'h000c);
     out = config_read(16'h1100);
     check("shadow word read while updating is not defined", out.sts_known, 0);
     stream.update_done();
@@ -440,12 +611,16 @@ module dse_model_test;
                magnitude2(solver.correlation[6]) > magnitude2(solver.correlation[3]), "largest at index 6");
   endtask
 
-  task automatic test_case_6_equal_peaks();
+  // SR-6: equal filters and equal peaking gains, with an amplifier that
+  // treats both peaks alike. Both peaks take one correction and stay equal.
+  task automatic test_sr_6_equal_peaks();
     dse_pa_model pa;
     dse_solver_model solver;
     int solved;
-    bit all_held;
+    int tied;
+    int peaks_moved;
     bit carrier_moved;
+    bit equal;
     make_signal(6, 7000.0, 0.12);
     set_up_stream(14746, 4096, 4096);
     for (int j = 0; j < 4; j++) begin
@@ -457,20 +632,155 @@ module dse_model_test;
     capture_and_update(pa);
     solver = stream.last_update;
     solved = 0;
-    all_held = 1;
+    tied = 0;
+    peaks_moved = 0;
     carrier_moved = 0;
+    equal = 1;
     for (int j = 0; j < NODES; j++) begin
+      if (stream.table_word(1, 1'b1, j).gain_i != stream.table_word(2, 1'b1, j).gain_i
+          || stream.table_word(1, 1'b1, j).gain_q != stream.table_word(2, 1'b1, j).gain_q) equal = 0;
       if (solver.kept[j]) continue;
       solved++;
-      if (!solver.dependent[j][2] || !solver.held[j][1] || !solver.held[j][2]
-          || solver.correction[j][1] != 0 || solver.correction[j][2] != 0) all_held = 0;
+      if (solver.dependent[j][2] && solver.tie[j][2] == solver.tie[j][1] && solver.held[j][2]) tied++;
+      if (solver.correction[j][1] != 0) peaks_moved++;
       if (solver.correction[j][0] != 0) carrier_moved = 1;
     end
-    check_true("case 6: nodes solved", solved >= 20, $sformatf("%0d nodes", solved));
-    check_true("case 6: peak corrections held at zero", all_held, "pair (1, 2) dependent at every solved node");
-    check_true("case 6: carrier still corrected", carrier_moved, "carrier not held");
-    check("case 6: peak 1 gain kept", stream.table_word(1, 1'b1, 16).gain_i, 4096);
-    check("case 6: peak 2 gain kept", stream.table_word(2, 1'b1, 16).gain_i, 4096);
+    check_true("SR-6: nodes solved", solved >= 20, $sformatf("%0d nodes", solved));
+    check("SR-6: peak 2 tied to peak 1's branch at every solved node", tied, solved);
+    check_true("SR-6: peaks corrected", peaks_moved >= solved / 2, $sformatf("at %0d nodes", peaks_moved));
+    check_true("SR-6: carrier still corrected", carrier_moved, "carrier solved");
+    check_true("SR-6: peak gains equal at every node", equal, "bank 1 of both peaking tables");
+  endtask
+
+  // white samples: uniform phase, uniform over the disc of radius 6000,
+  // envelope equal to the magnitude
+  function automatic void make_white(int unsigned seed);
+    real radius;
+    real angle;
+    random_state = seed;
+    for (int n = 0; n < SIGNAL_LENGTH; n++) begin
+      radius = 6000.0 * $sqrt(random_unit());
+      angle = 2.0 * PI * random_unit();
+      signal_i[n] = $rtoi($floor(radius * $cos(angle) + 0.5));
+      signal_q[n] = $rtoi($floor(radius * $sin(angle) + 0.5));
+      signal_envelope[n] = $rtoi($floor($sqrt(real'(signal_i[n]) ** 2 + real'(signal_q[n]) ** 2) + 0.5));
+    end
+  endfunction
+
+  // one carrier, x[n] = a(n) exp(j(2 pi 0.1333 n + p)), a(n) = 3750 + 2250 sin(2 pi (n + start) / 1024)
+  function automatic void make_carrier(int start, real phase);
+    real magnitude;
+    for (int n = 0; n < SIGNAL_LENGTH; n++) begin
+      magnitude = 3750.0 + 2250.0 * $sin(2.0 * PI * real'(n + start) / 1024.0);
+      signal_i[n] = $rtoi($floor(magnitude * $cos(2.0 * PI * 0.1333 * real'(n) + phase) + 0.5));
+      signal_q[n] = $rtoi($floor(magnitude * $sin(2.0 * PI * 0.1333 * real'(n) + phase) + 0.5));
+      signal_envelope[n] = $rtoi($floor(magnitude + 0.5));
+    end
+  endfunction
+
+  // Capture with AUTO and update, and give the error of the drives during
+  // the capture: the power of x minus the amplifier output, with no delay,
+  // over the power of x (TARGET is 1.0). The first LEAD samples of the
+  // signal come before the capture, so that its observation does not start
+  // from silence.
+  localparam int LEAD = 40;
+
+  function automatic real capture_and_measure(dse_pa_model pa);
+    slot_out_t out;
+    complex16_t y;
+    real drive_i [3];
+    real drive_q [3];
+    real output_i;
+    real output_q;
+    real error;
+    real power;
+    pa.clear();
+    for (int s = 0; s < LEAD; s++) begin
+      out = stream.step(1'b1, 1'b0, {14'(signal_envelope[s]), 14'(signal_q[s]), 14'(signal_i[s])});
+      if (s > 0) y = pa.observe(out.car, out.pk1, out.pk2);
+    end
+    out = config_write(16'h0080, 16'h0015);
+    y = pa.observe(out.car, out.pk1, out.pk2);
+    error = 0.0;
+    power = 0.0;
+    for (int s = 0; s <= CAPTURE_SLOTS; s++) begin
+      out = stream.step(s < CAPTURE_SLOTS, 1'b0,
+                        {14'(signal_envelope[LEAD + s]), 14'(signal_q[LEAD + s]), 14'(signal_i[LEAD + s])});
+      y = pa.observe(out.car, out.pk1, out.pk2);
+      if (s == 0) continue;
+      stream.load_observation_sample(s - 1, y);
+      drive_i = '{real'(out.car.i), real'(out.pk1.i), real'(out.pk2.i)};
+      drive_q = '{real'(out.car.q), real'(out.pk1.q), real'(out.pk2.q)};
+      pa.respond(drive_i, drive_q, output_i, output_q);
+      error += (real'(signal_i[LEAD + s - 1]) - output_i) ** 2 + (real'(signal_q[LEAD + s - 1]) - output_q) ** 2;
+      power += real'(signal_i[LEAD + s - 1]) ** 2 + real'(signal_q[LEAD + s - 1]) ** 2;
+    end
+    stream.capture_done();
+    stream.update_done();
+    return error / power;
+  endfunction
+
+  // With aligned filters every pair of a node is dependent, and the whole
+  // node is solved as one branch.
+  task automatic test_aligned_filters();
+    dse_pa_model pa;
+    real error [5];
+    int joined;
+    int solved;
+    set_up_stream(16384, 5000, 5000);
+    stream.count_min = 10'd20;
+    pa = new();
+    pa.set_gain(0, 12000, 1500);
+    pa.set_gain(1, 10000, -1500);
+    pa.set_gain(2, 9000, 2500);
+    pa.delay = 8;
+    joined = 0;
+    solved = 0;
+    for (int round = 0; round < 5; round++) begin
+      make_white(20 + round);
+      error[round] = capture_and_measure(pa);
+      if (round == 0)
+        for (int j = 0; j < NODES; j++) begin
+          if (stream.last_update.kept[j]) continue;
+          solved++;
+          if (stream.last_update.tie[j][1] == 0 && stream.last_update.tie[j][2] == 0) joined++;
+        end
+    end
+    check_true("aligned filters: start error", error[0] > 0.018 && error[0] < 0.021, $sformatf("%0.4f", error[0]));
+    check("aligned filters: whole node solved as one branch at every solved node", joined, solved);
+    check_true("aligned filters: error after four updates", error[4] < error[0] / 10.0,
+               $sformatf("%0.4f, %0.4f, %0.4f, %0.4f", error[1], error[2], error[3], error[4]));
+  endtask
+
+  // fractions of a sample over the whole capture, tables already right
+  task automatic test_fraction();
+    dse_pa_model pa;
+    dse_solver_model solver;
+    real offset;
+    real worst_offset;
+    int worst;
+    pa = new();
+    pa.delay = 20;
+    worst_offset = 0.0;
+    worst = 0;
+    for (int round = 0; round < 5; round++) begin
+      set_up_stream(16384, 0, 0);
+      stream.lag_nominal = 6'd20;
+      pa.fraction = 0.1 + 0.2 * real'(round);
+      make_signal(30 + round, 7000.0, 0.12);
+      void'(capture_and_measure(pa));
+      solver = stream.last_update;
+      offset = real'(solver.position) / 16384.0 - 20.0 - pa.fraction;
+      if (offset < 0.0) offset = -offset;
+      if (offset > worst_offset) worst_offset = offset;
+      for (int j = 0; j < NODES; j++)
+        for (int part = 0; part < 2; part++)
+          if (!solver.kept[j] && distance(part ? solver.correction[j][0].im : solver.correction[j][0].re, 0) > worst)
+            worst = distance(part ? solver.correction[j][0].im : solver.correction[j][0].re, 0);
+    end
+    check_true("fraction of the delay found over the whole capture", worst_offset < 0.05,
+               $sformatf("off by up to %0.3f samples", worst_offset));
+    check_true("fraction: corrections near zero", worst <= 328, $sformatf("worst correction %0d/16384", worst));
   endtask
 
   task automatic test_dr_11_flat_gain();
@@ -606,11 +916,14 @@ module dse_model_test;
     test_pa();
     test_solver_steps();
     test_case_4_rising_reference();
-    test_case_6_equal_peaks();
+    test_sr_6_equal_peaks();
     test_dr_11_flat_gain();
     test_dr_4_end_nodes();
     test_dr_7_zero_capture();
     test_case_3_half_sample();
+    test_aligned_filters();
+    test_fraction();
+    test_ended_commands();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1);
   end

@@ -67,12 +67,38 @@ def solve(ref, obs, copies, bank_a, p):
     lstar = lag + best - 3
     info['M'] = metric
     info['best'] = best
-    if 1 <= best <= 5:
-        mm, m0, mp = metric[best - 1], metric[best], metric[best + 1]
-        q = div(abs(mp - mm) * 16384, 2 * (2 * m0 - mm - mp), 14)
-        fpos = lstar * 16384 + (q if mp >= mm else -q)
-    else:
+
+    # fractional lag over the whole capture
+    centre = lag + min(max(best, 1), 5) - 3
+    k_sum, q_sum = [], []
+    for j in (-1, 0, 1):
+        kr = ki = en = 0
+        for n in range(32, 511 - centre):
+            pr = cmul(obs[n + centre + j], conj(x[n]))
+            kr += pr[0]
+            ki += pr[1]
+            en += obs[n + centre + j][0] ** 2 + obs[n + centre + j][1] ** 2
+        k_sum.append((kr, ki))
+        q_sum.append(en)
+    sh = 0
+    while any(not -(1 << 30) <= (v >> sh) < (1 << 30) for kk in k_sum for v in kk):
+        sh += 1
+    wide = []
+    for j in range(3):
+        ks = (k_sum[j][0] >> sh, k_sum[j][1] >> sh)
+        wide.append(div((ks[0] ** 2 + ks[1] ** 2) * 4, q_sum[j], 32))
+    info['K'] = k_sum
+    info['Q'] = q_sum
+    info['W'] = wide
+    info['centre'] = centre
+    wm, w0, wp = wide
+    gap = 2 * (2 * w0 - wm - wp)
+    if gap <= 0:
         fpos = lstar * 16384
+    else:
+        q = min(div(abs(wp - wm) * 16384, gap, 16), 49152)
+        fpos = centre * 16384 + (q if wp >= wm else -q)
+        fpos = min(max(fpos, (lag - 3) * 16384), (lag + 3) * 16384)
     base = fpos >> 14
     f = fpos - 16384 * base
     s2 = (f * f) >> 14
@@ -155,16 +181,35 @@ def solve(ref, obs, copies, bank_a, p):
         ah = [tuple(sat(v >> sh, 17) for v in s['O'][i]) for i in range(3)]
         rr = [tuple(sat(v >> sh, 22) for v in s['r'][b]) for b in range(3)]
         lo = max(p['loading'], 1)
-        dd = [a[b] + lo for b in range(3)]
-        zz = [v.bit_length() for v in dd]
-        rc = [div(1 << (zz[b] + 15), dd[b], 17) for b in range(3)]
-        held = [False] * 3
+        pair = {(0, 1): 0, (0, 2): 1, (1, 2): 2}
+        dependent = []
         for idx, (b, c) in enumerate(((0, 1), (0, 2), (1, 2))):
             pp = a[b] * a[c]
             qq = ah[idx][0] ** 2 + ah[idx][1] ** 2
-            if p['dep_shift'] != 0 and a[b] > 0 and a[c] > 0 and qq >= pp - (pp >> p['dep_shift']):
-                held[b] = held[c] = True
-        pair = {(0, 1): 0, (0, 2): 1, (1, 2): 2}
+            dependent.append(p['dep_shift'] != 0 and a[b] > 0 and a[c] > 0 and qq >= pp - (pp >> p['dep_shift']))
+
+        # ties: dependent branches share one correction
+        tie = [0, 1, 2]
+        if sum(dependent) >= 2:
+            a[0] = max(0, a[0] + a[1] + a[2] + 2 * (ah[0][0] + ah[1][0] + ah[2][0]))
+            rr[0] = tuple(rr[0][z] + rr[1][z] + rr[2][z] for z in range(2))
+            tie = [0, 0, 0]
+        elif sum(dependent) == 1:
+            b, c = ((0, 1), (0, 2), (1, 2))[dependent.index(True)]
+            d = 3 - b - c
+            bd = ah[pair[(min(b, d), max(b, d))]]
+            cd = ah[pair[(min(c, d), max(c, d))]]
+            bd = bd if b < d else conj(bd)
+            cd = cd if c < d else conj(cd)
+            joint = (bd[0] + cd[0], bd[1] + cd[1])
+            a[b] = max(0, a[b] + a[c] + 2 * ah[pair[(b, c)]][0])
+            rr[b] = tuple(rr[b][z] + rr[c][z] for z in range(2))
+            ah[pair[(min(b, d), max(b, d))]] = joint if b < d else conj(joint)
+            tie[c] = b
+        held = [tie[b] != b for b in range(3)]
+        dd = [a[b] + lo for b in range(3)]
+        zz = [v.bit_length() for v in dd]
+        rc = [div(1 << (zz[b] + 15), dd[b], 17) for b in range(3)]
         dl = [(0, 0)] * 3
         for sweep in range(p['sweeps']):
             for b in range(3):
@@ -181,8 +226,8 @@ def solve(ref, obs, copies, bank_a, p):
                     rho[1] -= pr[1]
                 rs = [sat(v >> zz[b], 16) for v in rho]
                 dl[b] = tuple(sat((v * rc[b]) >> 15, 16) for v in rs)
-        delta[j] = dl
-        node_info.append((sh, a, ah, rr, dd, zz, rc, held, dl))
+        delta[j] = [dl[tie[b]] for b in range(3)]
+        node_info.append((sh, a, ah, rr, dd, zz, rc, held, delta[j]))
     info['nodes'] = node_info
 
     # gains and slopes

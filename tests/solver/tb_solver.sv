@@ -130,6 +130,9 @@ module tb_solver;
   initial begin
     string dir;
     int cycles;
+    logic ended_done;
+    logic ended_skipped;
+    logic ended_swap;
     if (!$value$plusargs("dir=%s", dir)) dir = ".";
     $readmemh({dir, "/ref.hex"}, ref_mem);
     $readmemh({dir, "/obs.hex"}, obs_mem);
@@ -217,9 +220,14 @@ module tb_solver;
         cycles++;
       end
     end
+    // UPDATE_CYCLES is loaded one edge after the swap request
+    ended_done    = done;
+    ended_skipped = skipped;
+    ended_swap    = swap_request;
+    @(negedge clk);
     out = $fopen({dir, "/result.txt"}, "w");
     $fwrite(out, "done %0d skipped %0d swap %0d cycles %0d update_cycles %0d writes %0d busy %0d bad %0d\n",
-            done, skipped, swap_request, cycles, update_cycles, writes, busy, interrupted_badly);
+            ended_done, ended_skipped, ended_swap, cycles, update_cycles, writes, busy, interrupted_badly);
     $fwrite(out, "phases%s end:%0d best %0d position %0d\n", phases, stamp, dut.u_lag.best, dut.u_lag.position);
     for (int b = 0; b < 3; b++) begin
       for (int j = 0; j < 32; j++) begin
