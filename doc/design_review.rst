@@ -46,7 +46,7 @@ section.
    * - DR-6
      - Synchronous-reset registers behind gates closed during reset keep power-up values; after ``rst_dp_n`` alone following an odd number of captures a spurious update starts, and the first capture after reset never starts.
      - serious
-     - Each domain's synchronized reset is ORed into its root-gate enables; clk_obs has a free branch for its synchronizers; handshake registers on both sides return to reset while either domain is in reset; each reset is held at least 20 ns.
+     - Each domain's synchronized reset is ORed into its root-gate enables; clk_obs has a free branch for its synchronizers; each handshake receiver follows the other side's toggle while either domain is in reset, and a toggle is cleared only late in its own reset, when the other side is sure to see that reset (Clocking, Handshake crossings); each reset is held at least 20 ns.
      - ``resets``
    * - DR-7
      - An all-zero capture gives zero normal equations, and an absolute-gain solve returns zero gain, cutting the drive.
@@ -313,3 +313,48 @@ fix, and the run or test that covers it.
      - The starting utilization of 52% cannot hold in 35,960 um2, and the floorplan check's window had no centre for the derivative.
      - The specification states the departure (63.6% at placement, by design); the floorplan check centres its window on each configuration's target and checks the die against its own outline.
      - the floorplan and scan check on the derivative's placed design (passes, 63.6% against 63% +-2), and the same check with the compact settings on release 1.1's final DEF, which fails on outline, utilization and macro rules (doc/floorplan.rst, Floorplan check)
+
+Repair review
+-------------
+
+Five cases against the requirements, the specification and the fixed cases
+above were worked through on the signed-off design and repaired in the RTL,
+the specification and the reference model together. Each row gives the failing
+case, its severity, the fix and the test that covers it. Each test fails on
+the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A CAPTURE taken and ended at once while the clk_dp side sees ``rst_obs_n`` still marked its slot, so the next CAPTURE, one to five slots later, recorded from the first command's slot and its reference and observation were that many samples apart.
+     - major
+     - Only a command that is not ended starts anything: the slot mark, the request toggle, the held OBS_DELAY, the capture's flags and the solver's clock enable all take the qualified command.
+     - ``resets`` (CAPTURE ended at once one to five slots before a kept one, reference window read back; UPDATE ended at once)
+   * - R-2
+     - With aligned filters, or any narrowband signal, every pair of a node passed the dependence test and both branches of each were held, so no update adapted (error 0.0196 before and after four updates with the register resets).
+     - serious
+     - Dependent branches are tied and share one correction, solved for their summed regressor (Solver, Pair dependence and ties). Equal peaking regressors stay equal, so SR-6 stays closed.
+     - ``update`` (aligned filters on white samples, two tones: error below a tenth of its start), ``peaks`` (equal peaks stay equal over four updates; the same case fails with DEP_SHIFT 0)
+   * - R-3
+     - The fraction came from a parabola through the metric of the first 128 entries, which is nearly flat near its peak for a narrow carrier or a smooth ramp, so single updates turned the carrier gains by up to 11% and a closed loop chose wrong whole lags.
+     - serious
+     - The fraction comes from three metrics over the whole capture, from entry 32 on, with a shared shift that keeps their resolution, and the vertex may move the whole lag by up to three samples (Solver, Fractional lag and interpolation). A narrow carrier remains limited by the 10-bit reference samples.
+     - ``lag`` (ramp after white samples and after silence: true lag, carrier gains within 1% from node 7 up; carrier at +150 MHz with a fractional delay: true whole lag, gains within 10%, and the count of rounds within 1% printed)
+   * - R-4
+     - UPDATE_CYCLES took its new value one cycle before UPDATING cleared and BANK changed, so a host that polled it issued its next request a slot early and was refused.
+     - minor
+     - The count is loaded at the edge at which BANK changes.
+     - ``resets`` (UPDATE_CYCLES read in every slot around the end of an update)
+   * - R-5
+     - A reset of one domain cleared that side's toggle at once, and the other side could see the toggle change before the reset: a spurious CAPTURED after ``rst_obs_n``, or an observation capture that nobody asked for after ``rst_dp_n``.
+     - serious
+     - No synchronizer is cleared. A receiver follows the toggle while either reset is seen, and a sender clears its toggle only at the eighth (request) or fourth (done) edge of its own reset, when the far side is sure to see that reset under the constrained reset and crossing delays (Clocking, Handshake crossings).
+     - ``crossing-sim``: both crossings with wire delays within the constraints, the reset swept over a clk_obs period, at both grades' periods
+

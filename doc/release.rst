@@ -7,6 +7,11 @@ functional ECO, release 1.2 is speed grade G1228, laid out afresh in
 release 1.1's footprint, and release 1.3 is the compact outline, laid out
 afresh in a smaller die, so one run builds and judges all four.
 
+The RTL from commit 82b949f on repairs five cases in every release
+(Design review, Repair review). The releases below were built from the RTL
+before the repairs, and none of them has been rebuilt from the repaired RTL
+yet.
+
 Release 1.3: compact outline
 ----------------------------
 

@@ -224,3 +224,5 @@ between signoff-1 and route-9 are in the closure record.
    release
    eco_mute
    g1228
+   compact
+   repairs

@@ -1,0 +1,167 @@
+Repairs of the signed-off design
+================================
+
+Five cases were found to fail against the requirements, the specification
+and the review cases SR-3, SR-4 and SR-6 on the RTL of releases 1.0 to 1.3
+(Design review, Repair review). This record gives the runs that decided each
+repair. Every test named here fails on the RTL before the repair and passes
+after it.
+
+Ended commands and the update count (R-1, R-4)
+----------------------------------------------
+
+A CAPTURE taken in a slot in which the clk_dp side still saw ``rst_obs_n``
+was ended at once, but its slot mark went down the marker pipeline, and the
+reference capture of a CAPTURE one to five slots later started at the first
+command's slot. A directed simulation on the RTL before the repair found the
+same leak in the solver's clock enable and the held OBS_DELAY, and the
+request toggle was kept clean only by the reset that also cleared it. Every
+one of them now takes the command qualified by the condition that ends it.
+
+UPDATE_CYCLES was loaded at the edge that raises the solver's swap request,
+one edge before BANK changes. It is now loaded at the BANK edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (``resets`` run)
+     - Before
+     - After
+   * - reference window of a CAPTURE one to five slots after one ended at once
+     - 5 of 5 fail (entry 0 holds slot c1 + 1)
+     - pass
+   * - first slot with the new UPDATE_CYCLES against the first STATUS with UPDATING clear
+     - one slot early (9,397 against 9,398 slots after the UPDATE)
+     - the same slot
+
+Reset and toggle crossings (R-5)
+--------------------------------
+
+Each side cleared its toggle at once in its own reset, and the other side
+could see the cleared toggle before it saw the reset, since the constraints
+bound the reset path and the toggle path each on its own. The repair keeps
+every synchronizer out of reset, lets each receiver follow the toggle while
+either reset is seen, and clears a toggle only at the eighth clk_dp edge
+(request) or the fourth clk_obs edge (done) of its own reset, which the
+derivation in Clocking, Handshake crossings shows to come after the far side
+sees the reset for any delay within the constraints, at both grades. The
+first version followed the request toggle both ways while the clk_obs side
+saw ``rst_dp_n``; with the synchronizer resolving late it lost a CAPTURE sent
+in the first slot after the reset in 11 of 20 phases, so that side now
+follows the toggle only down to zero.
+
+``make crossing-sim`` sweeps the reset's fall over a clk_obs period in 50 ps
+steps (35 steps) with four pairs of reset and toggle delays, in both
+directions. Wrong outcomes out of 35 before and after, in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - 0.7 / 0.1 ns
+     - 0.1 / 0.7 ns
+     - reset at its pin bound
+     - reset at pin bound plus one clk_dp period
+   * - done toggle, before
+     - 4
+     - 0
+     - 24
+     - 35
+   * - request toggle, before
+     - 6
+     - 0
+     - 9
+     - 27
+   * - both, after
+     - 0
+     - 0
+     - 0
+     - 0
+
+Pair dependence (R-2)
+---------------------
+
+With aligned filters, or with a narrowband signal, every branch's regressor
+at a node is nearly its gain times one waveform, so every pair passed the
+dependence test and every branch was held. Dependent branches are now tied
+and share one correction of their summed regressor. The rule was first tried
+on the solver's Python model (tests/solver) in a closed loop with an
+amplifier stand-in, in runs whose scripts were not kept, and the cases were
+then added to the testbench. Error
+(power of TARGET x minus the amplifier output over the power of TARGET x)
+after four updates, from the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - aligned filters, white samples with gaps (``update``)
+     - 0.0196 to 0.0196
+     - 0.0196 to 0.0001
+   * - two tones at 9 and 13.5 MHz (``update``)
+     - 0.0325 to 0.0304
+     - 0.0325 to 0.0008
+   * - equal peaks, equal filters (``peaks``)
+     - 0.048 to 0.042, no peaking gain changed
+     - 0.048 to 0.0013, both peaks equal after every update
+
+With DEP_SHIFT 0 the equal-peaks case fails as it must: the peaking gains
+part after the first update (5150 + 33j against 5007 at node 0).
+
+Fractional lag (R-3)
+--------------------
+
+The fraction was the vertex of a parabola through the metric of the first 128
+entries, which is flat to a few parts in 10^6 near its peak for a narrow
+carrier and to parts in 10^5 for a smooth ramp. It now comes from three
+metrics over the whole capture. Model runs showed two further effects that
+set the repair's form. For the ramp the information lies in the white
+samples after it, which the first 128 entries do not reach. For the carrier
+the gap that the CAPTURE command's own slot leaves in the drives is smeared
+over the first observation samples and moved the vertex by up to 2.2 samples
+when the sums started at entry 0, so they start at entry 32. The whole lag
+that the short window picks on a flat metric is random, so the vertex may
+move it by up to three samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``lag`` run)
+     - Before
+     - After
+   * - ramp after white samples or silence, six rounds
+     - carrier gains moved by 0.43% to 7.11%, 3 rounds over 1%
+     - F within 0.002 sample of the true lag, gains within 0.99% (node 1) and 0.18% from node 7 up
+   * - carrier at +150 MHz, delay 24 + f with f new each round, six rounds
+     - F off by 1.5 to 2.3 samples, gains moved by 115% to 140%
+     - F within 0.051 sample, gains moved by 0.34% to 6.22%, 2 of 6 rounds within 1%
+
+The carrier case stays short of the 1% that the ramp reaches. For a carrier
+whose envelope changes slowly over the capture, the delay is seen only
+through that envelope, and the 10-bit reference samples limit how well it
+can be placed. An estimate by floating-point search of the same metric with
+the interpolator, over the whole capture, still missed the delay by up to
+0.08 sample, which is 6.7% at +150 MHz, in model runs made for this repair
+whose scripts were not kept. The ``lag`` run
+therefore checks the true whole lag and a bound of 10%, and prints the
+rounds within 1%.
+
+Cost
+----
+
+The pass over the whole capture adds about 1,100 cycles to an update. Two
+reciprocal dividers of their own and the shared divider form a node's three
+reciprocals at once, which takes 1,344 cycles off the node step, and the tie
+sums go one term a cycle through one adder, which adds 224. The worst case
+with SWEEPS 15 is 11,575 cycles (solver unit test, kind ``worst15``), 425
+inside the limit. The testbench's workload update takes 9,878 cycles, against
+9,504 before.
+
+The first form of the repairs added 672 um2 at synthesis, and the placed
+design of the frozen outline reached 54.3%, outside the floorplan check's
+52% +-2. Serial tie sums, shared accumulation adders in the lag unit, the
+carrier's reciprocal on the shared divider and a simpler normalization in the
+node step took 446 um2 of it back: the synthesized design is 19,788 um2,
+against 19,562 before the repairs.
