@@ -14,7 +14,6 @@ SIGNOFF_ARGS ?= --record
 
 include tools/tools.mk
 include tools/pnr.mk
-include tools/mute.mk
 include tools/occ.mk
 include tools/crossing.mk
 include tools/checks.mk
@@ -64,9 +63,11 @@ ci:
 	echo "open: $$open"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Release 1.1 is release 1.0's layout with the MUTE ECO. Its sources are a
-# copy of the project's with eco/mute.patch applied, and its own design file
-# points the synthesis, the checks and the sign-off command into that copy.
+# Release 1.1 is release 1.0 with the MUTE register, laid out afresh with the
+# release flow in release 1.0's outline and with every pin where release
+# 1.0's final DEF has it. Its sources are a copy of the project's with
+# eco/mute.patch applied, and its own design file points the synthesis, the
+# checks and the sign-off command into that copy.
 MUTE_DIR := build/mute
 MUTE_SOURCES := $(MUTE_DIR)/src
 MUTE_DESIGN := $(MUTE_DIR)/design.json
@@ -105,6 +106,22 @@ MUTE_CHECK_SETTINGS = $(MUTE_SETTINGS) CHECK_WORK=$(MUTE_DIR)/checks OCC_BUILD=$
 
 mute-checks: mute-src
 	$(MAKE) --no-print-directory $(MUTE_CHECK_SETTINGS) checks
+
+# The pins come from release 1.0's final layout, which make final builds.
+MUTE_PIN_DEF := build/flow/final.def
+MUTE_LAYOUT_SETTINGS := LAYOUT_WORK=$(CURDIR)/$(MUTE_DIR)/layout LAYOUT_NETLIST=$(MUTE_DIR)/synth/$(TOP).v \
+  LAYOUT_OUT=$(CURDIR)/$(MUTE_LAYOUT) LAYOUT_PIN_DEF=$(CURDIR)/$(MUTE_PIN_DEF)
+
+.PHONY: mute-place mute-route mute-final
+mute-place: mute-synth
+	@test -f $(MUTE_PIN_DEF) || { echo "$(MUTE_PIN_DEF) is missing: make final first"; exit 1; }
+	$(MAKE) --no-print-directory $(MUTE_LAYOUT_SETTINGS) layout-place
+
+mute-route: mute-place
+	$(MAKE) --no-print-directory $(MUTE_LAYOUT_SETTINGS) layout-route
+
+mute-final: mute-route
+	$(MAKE) --no-print-directory $(MUTE_LAYOUT_SETTINGS) final
 
 # Speed grade G1228: release 1.1's function at clk_dp 1.2288 GHz and clk_obs
 # 614.4 MHz (Architecture, Speed grade G1228). Its clock figures come from
@@ -287,10 +304,10 @@ signoff-release:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 mute-layout:
-	$(MAKE) --no-print-directory mute-synth
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory mute-final
 	python3 scripts/bump_sources.py $(MUTE_LAYOUT)/final.def $(MUTE_LAYOUT)/bumps.toml
-	cmp -s $(MUTE_LAYOUT)/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not fit the ECO layout"; exit 1; }
+	cmp -s $(MUTE_LAYOUT)/bumps.toml signoff/bumps.toml || { echo "signoff/bumps.toml does not fit release 1.1's layout"; exit 1; }
 
 # the README's picture: the release 1.1 layout, 640 pixels wide
 .PHONY: readme-image

@@ -9,8 +9,8 @@ the Interface section, and the floorplan and grid in the Floorplan section.
 Views
 -----
 
-From release 1.1 the hand-off set is built from the ECO layout by ``make
-mute-views`` into ``build/mute/views``, and ``make views`` builds release
+From release 1.1 the hand-off set is built from release 1.1's layout by
+``make mute-views`` into ``build/mute/views``, and ``make views`` builds release
 1.0's set from release 1.0's layout. Either set holds the GDS of the
 final layout, an abstract LEF, the final netlist with and without physical
 cells, the extracted SPEF of the slow and fast corners, one standalone SDC for

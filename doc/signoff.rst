@@ -109,9 +109,15 @@ Releases and grades
 -------------------
 
 Release 1.0 is built by the frozen RTL and layout scripts and is judged with
-``signoff/charleston.toml``. Release 1.1 adds the MUTE register as an ECO on
-release 1.0's final database and is judged with
-``signoff/charleston_mute.toml``, whose limits are the same. Its RTL, model
+``signoff/charleston.toml``. Release 1.1 adds the MUTE register and is laid
+out afresh with the release flow in release 1.0's outline, with every pin
+where release 1.0's final DEF has it (``make mute-final``), and is judged with
+``signoff/charleston_mute.toml``, whose limits are the same and whose
+[frozen] table holds release 1.0's ports, pins, pin order and outline. Until
+the repairs it was a functional ECO on release 1.0's final database
+(``eco/mute.tcl``, run by ``make mute-final`` at commit 57e9a78); on the
+repaired layout that ECO rerouted 416 nets against the 400 of its plan, so
+it is no longer part of the build (runs/repairs.rst). Its RTL, model
 and testbench changes are the patch ``eco/mute.patch``. ``make mute-src``
 copies the source folders (``rtl``, ``model``, ``tb``, ``tests``, ``sim``,
 ``doc`` and ``design.json``) to ``build/mute/src``, applies the patch there
@@ -168,7 +174,7 @@ run two at a time:
    * - 4
      - the sign-off command on ``signoff/charleston_compact.toml`` (compact outline)
      - ``make checks`` (release 1.0), ``make g1228-checks``
-     - ``make mute-checks``, ``make compact-checks``
+     - ``make mute-checks``, ``make compact-checks``, from ten minutes after the phase starts
 
 The views' extraction runs with three jobs and their timing with two
 sessions. The own checks of releases 1.1, 1.2 and 1.3 take their parasitics

@@ -13,12 +13,12 @@ the full sign-off run compares those copies with the build (``rebuilt``).
 The GDS, the netlists and the parasitics stay in the build, and the release
 notes name them by the sums in ``build/views/checksums.txt``.
 
-From release 1.1 the views come from the ECO layout: ``make mute-views``
-builds them in ``build/mute/views`` with the same scripts, from the ECO's
-configuration and its extraction, and adds the scan description of the ECO's
-netlist; ``make mute-views-update`` copies them to ``views/`` and ``make
-mute-views-check`` checks them as below. ``make signoff`` builds only these,
-and the ECO's sign-off run compares them. ``make views`` still builds release
+From release 1.1 the views come from release 1.1's layout: ``make
+mute-views`` builds them in ``build/mute/views`` with the same scripts, from
+release 1.1's configuration and its extraction, and adds the scan description
+of its netlist; ``make mute-views-update`` copies them to ``views/`` and
+``make mute-views-check`` checks them as below. ``make signoff`` builds only
+these, and release 1.1's sign-off run compares them. ``make views`` still builds release
 1.0's views from release 1.0's layout.
 
 Speed grade G1228 (release 1.2) has its own set: ``make g1228-views`` builds

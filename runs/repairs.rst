@@ -148,6 +148,24 @@ whose scripts were not kept. The ``lag`` run
 therefore checks the true whole lag and a bound of 10%, and prints the
 rounds within 1%.
 
+Release 1.1 on the repaired layout
+----------------------------------
+
+The MUTE ECO (eco/mute.tcl) ran on the repaired release 1.0 database as on
+the one before: 209 cells added (206 of the ECO and 3 of its repair), none
+moved or removed, 369 nets routed by the script, and the same five frozen
+items kept. Sign-off counted 416 nets rerouted against the plan's 400
+(runs/eco_mute.rst): besides the 206 new nets and 163 start nets, the
+detailed router moved the ends of 47 other nets where it made way, against
+28 on the first release 1.0 layout. Holding every other net with
+``setDoNotTouch`` during that route left the count at 416, because the moves
+are patch clean-ups that the hold does not cover. Rather than widen the ECO's
+own goal, release 1.1 is laid out afresh from its patched synthesis with the
+release flow and release 1.0's pins (``make mute-final``), as speed grade
+G1228 and the compact outline already are, and its [frozen] table keeps
+release 1.0's ports, pins, pin order and outline. The ECO script stays in
+the tree, and runs at commit 57e9a78.
+
 Cost
 ----
 

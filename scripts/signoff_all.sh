@@ -117,7 +117,11 @@ test -z "$chain" || wait $chain || status=1
   exit ${failed:-0}
 } &
 chain_a=$!
+# The second chain starts ten minutes late, so that its clock-tree check does
+# not meet the first one's and the compact sign-off run's first peak
+# (runs/release.rst, signoff-8).
 {
+  sleep 600
   if built mute; then
     step checks-1.1 "$mute.checks" $make_ MUTE_PARASITICS=build/mute/views/extraction/parasitics mute-checks || failed=1
   fi
