@@ -35,23 +35,26 @@ set_load 10 [get_ports {sts_* scan_out*}]
 set_load 20 [get_ports drv_*]
 
 # west edge
-set_input_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.metric[5][15]$_DFFE_PP_/CLK}] -max 400 [get_ports s_axis_*]
-set_input_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.metric[5][15]$_DFFE_PP_/CLK}] -min 0 [get_ports s_axis_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.metric[5][15]$_DFFE_PP_/CLK}] -max 400 [get_ports sts_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.metric[5][15]$_DFFE_PP_/CLK}] -min 0 [get_ports sts_*]
+set_input_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports s_axis_*]
+set_input_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports s_axis_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports sts_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports sts_*]
 
 # east edge
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.metric[5][15]$_DFFE_PP_/CLK}] -max 450 [get_ports drv_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.metric[5][15]$_DFFE_PP_/CLK}] -min 0 [get_ports drv_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -max 450 [get_ports drv_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports drv_*]
 
 # south edge
-set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.done_toggle$_SDFFE_PP0P_/CLK}] -max 800 [get_ports obs_t*]
-set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.done_toggle$_SDFFE_PP0P_/CLK}] -min 0 [get_ports obs_t*]
+set_input_delay -clock clk_obs -reference_pin [get_pins {u_occ_obs.u_select/CLK}] -max 800 [get_ports obs_t*]
+set_input_delay -clock clk_obs -reference_pin [get_pins {u_occ_obs.u_select/CLK}] -min 0 [get_ports obs_t*]
 
 # clk_dp and clk_obs are asynchronous. Each path between them ends at a
 # two-stage synchronizer or carries data that is held until a synchronized
 # toggle has passed, so it gets a bound of one clk_dp period instead of a
-# check, and no hold check.
+# check, and no hold check. The handshake toggles are cleared late enough in
+# a reset that the other side sees the reset first, given this bound on the
+# toggles and on each reset synchronizer's output (Clocking section,
+# Handshake crossings).
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_obs]
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks clk_obs]
@@ -60,7 +63,8 @@ set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 # The resets are asserted asynchronously and released through their
 # synchronizers. Their pins get a bound of one period of their own clock,
 # which keeps the forced-low valids and the synchronizers' asynchronous pins
-# well inside the 20 ns minimum reset, and no hold check.
+# well inside the 20 ns minimum reset, and no hold check. The clear edge of
+# the handshake toggles counts on this bound too.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_dp_n]
 set_max_delay 1777.778 -ignore_clock_latency -from [get_ports rst_obs_n]
 set_false_path -hold -from [get_ports {rst_dp_n rst_obs_n}]

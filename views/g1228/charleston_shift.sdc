@@ -43,21 +43,24 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # tester budgets
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -max 2000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -max 2000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -max 2000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -max 2000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
 # data ports while the whole chip shifts
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -max 2000 [get_ports {s_axis_* obs_t*}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -min 0 [get_ports {s_axis_* obs_t*}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -max 2000 [get_ports {sts_* drv_*}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_cmac0.ai[7]$_DFF_P_/CLK}] -min 0 [get_ports {sts_* drv_*}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -max 2000 [get_ports {s_axis_* obs_t*}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -min 0 [get_ports {s_axis_* obs_t*}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -max 2000 [get_ports {sts_* drv_*}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][0]$_DFFE_PP_/CLK}] -min 0 [get_ports {sts_* drv_*}]
 
 # clk_dp and clk_obs are asynchronous. Each path between them ends at a
 # two-stage synchronizer or carries data that is held until a synchronized
 # toggle has passed, so it gets a bound of one clk_dp period instead of a
-# check, and no hold check.
+# check, and no hold check. The handshake toggles are cleared late enough in
+# a reset that the other side sees the reset first, given this bound on the
+# toggles and on each reset synchronizer's output (Clocking section,
+# Handshake crossings).
 set_max_delay 813.802 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks clk_obs]
 set_max_delay 813.802 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks clk_obs]
@@ -66,7 +69,8 @@ set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks clk_dp]
 # The resets are asserted asynchronously and released through their
 # synchronizers. Their pins get a bound of one period of their own clock,
 # which keeps the forced-low valids and the synchronizers' asynchronous pins
-# well inside the 20 ns minimum reset, and no hold check.
+# well inside the 20 ns minimum reset, and no hold check. The clear edge of
+# the handshake toggles counts on this bound too.
 set_max_delay 813.802 -ignore_clock_latency -from [get_ports rst_dp_n]
 set_max_delay 1627.604 -ignore_clock_latency -from [get_ports rst_obs_n]
 set_false_path -hold -from [get_ports {rst_dp_n rst_obs_n}]
