@@ -166,6 +166,59 @@ G1228 and the compact outline already are, and its [frozen] table keeps
 release 1.0's ports, pins, pin order and outline. The ECO script stays in
 the tree, and runs at commit 57e9a78.
 
+Layouts of the repaired RTL
+---------------------------
+
+Development layouts of the four configurations, each built by its make
+target from the repaired RTL with eight threads, and judged by the sign-off
+command (release 1.0 in full, the others on slack, electrical and frozen):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ps)
+     - Hold (ps)
+     - Global route edges over capacity
+     - Router violations
+   * - release 1.0 (``repair-2``)
+     - +20.7
+     - +8.0
+     - 8
+     - 0
+   * - release 1.1, laid out afresh (``repair-mute``)
+     - +22.0
+     - +7.4
+     - 5
+     - 0
+   * - G1228 (``repair-g1228``)
+     - +35.1
+     - +11.1
+     - 4
+     - 0
+   * - compact outline (``repair-compact``)
+     - +23.5
+     - +3.2
+     - 10
+     - 0
+
+Release 1.0's full run passed every check but ``record``, which compared the
+update length, the power and the wire length with the rows of signoff-8. Its
+own clock-tree check passed 12 of 12, with scan_clk at 336.0 ps at SS
+(348.8 ps before the repairs).
+
+The global routes of the four layouts, which had none before, leave edges
+over the router's capacity, derated by 25% on every layer, by one track (one
+to three in the compact outline); every such edge still has free tracks, and
+detailed routing ends with no violation. Release 1.0's eight lie over the
+capture memories, where the memories' write data and memory 0's read data,
+whose pins face west, cross both macros on M6 alone. The compact outline's
+lie in the MAC channel between the accumulators and in the solver's logic
+north of the even one. A trial with the cap over the MAC channel's mouth at
+50% rather than 55% left 3 edges, none at the mouth; it was not taken, since
+the cap does not reach the channel itself and it moves the timing that the
+outline closed on.
+
 Cost
 ----
 

@@ -211,6 +211,66 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 0
      - 113,744
      - 17,576
+   * - ``repair-1``
+     - release 1.0, first form of the repaired RTL (commit 82b949f less the area cuts)
+     - GDS; placed utilization 54.3%, over the floorplan check's window; sign-off slack and electrical
+     - +31.9
+     - 0
+     - +1.6
+     - 3
+     - 0
+     -
+     -
+   * - ``repair-2``
+     - release 1.0, repaired RTL of 82b949f
+     - GDS; placed 53.1%; sign-off: 28 checks passed, record failed on the three figures that the repairs moved; own clock-tree check 12 of 12
+     - +20.7
+     - 0
+     - +8.0
+     - 8
+     - 0
+     - 97,948 (synthesis)
+     - 17,855
+   * - ``repair-mute-eco``
+     - release 1.1 as the MUTE ECO on repair-2
+     - GDS; frozen 5 of 5, goals failed: 416 nets rerouted against 400
+     - +10.1
+     - 0
+     - +8.7
+     -
+     - 0
+     -
+     -
+   * - ``repair-mute``
+     - release 1.1 laid out afresh from its patched synthesis with release 1.0's pins
+     - GDS; frozen 4 of 4, sign-off slack and electrical
+     - +22.0
+     - 0
+     - +7.4
+     - 5
+     - 0
+     -
+     -
+   * - ``repair-g1228``
+     - G1228 on the repaired RTL
+     - GDS, views; frozen 4 of 4, sign-off slack and electrical
+     - +35.1
+     - 0
+     - +11.1
+     - 4
+     - 0
+     -
+     -
+   * - ``repair-compact``
+     - compact outline on the repaired RTL, n = 283
+     - GDS; frozen 2 of 2, sign-off slack and electrical
+     - +23.5
+     - 0
+     - +3.2
+     - 10
+     - 0
+     -
+     -
 
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.
