@@ -203,9 +203,57 @@ command (release 1.0 in full, the others on slack, electrical and frozen):
      - 0
 
 Release 1.0's full run passed every check but ``record``, which compared the
-update length, the power and the wire length with the rows of signoff-8. Its
-own clock-tree check passed 12 of 12, with scan_clk at 336.0 ps at SS
-(348.8 ps before the repairs).
+update length, the power and the wire length with the rows of signoff-8 (28
+passed; static drop 2.29%, 75.0 mW). The compact outline's full run, with its
+views committed, passed the same way (30 passed, rebuilt 16 of 16, routing,
+DRC and LVS clean, static drop 2.36%, 74.0 mW), failing only ``record`` on the
+update length and the wire length. The other two were judged on slack,
+electrical and frozen only.
+
+The views' checks against flat timing (164 figures each) gave a largest
+deviation of 3.8 ps for release 1.1 and 2.0 ps for G1228, and 5.3 ps for the
+compact outline, over the 5 ps tolerance on one figure: the scan_in hold in
+shift mode at SS, 184.6 ps in the model against 189.9 ps flat. That figure
+was the largest deviation before the repairs too (3.8 ps in release 1.1), and
+it stays open.
+
+The own checks ran on all four layouts with the parasitics of the sign-off
+command's extraction (release 1.0's full run, and the other three views'
+extraction) and passed, each with its faulty controller copy failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Insertion at SS, clk_dp / clk_obs / scan_clk (ps)
+     - Skew at SS (ps)
+     - SLVT
+     - Idle over full load
+   * - release 1.0
+     - 323.5 / 143.3 / 336.0
+     - 53.2 / 7.2 / 53.2
+     - 7.29%
+     - 11.84%
+   * - release 1.1
+     - 328.9 / 165.4 / 341.7
+     - 51.1 / 11.1 / 51.1
+     - 6.19%
+     - 11.54%
+   * - G1228
+     - 312.2 / 149.9 / 317.4
+     - 67.7 / 5.4 / 67.7
+     - 10.18%
+     - 11.52%
+   * - compact outline
+     - 299.1 / 183.2 / 308.2
+     - 45.4 / 17.7 / 49.3
+     - 6.71%
+     - 11.48%
+
+The four-state run found no unknown control output, and the scan shift
+simulation matched every value through all sixteen chains on each layout.
+Release 1.0's routed controller simulations were first run without the
+sign-off parasitics' path and could not start; they were run again with it.
 
 The global routes of the four layouts, which had none before, leave edges
 over the router's capacity, derated by 25% on every layer, by one track (one
