@@ -284,3 +284,7 @@ design of the frozen outline reached 54.3%, outside the floorplan check's
 carrier's reciprocal on the shared divider and a simpler normalization in the
 node step took 446 um2 of it back: the synthesized design is 19,788 um2,
 against 19,562 before the repairs.
+
+CI (``.ci/run``, the README's ``make ci``) from a fresh clone of commit
+405ed58 with an empty HOME passed its twelve steps, the new crossing
+simulation among them, in 801 s.
