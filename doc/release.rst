@@ -9,8 +9,11 @@ afresh in a smaller die, so one run builds and judges all four.
 
 The RTL from commit 82b949f on repairs five cases in every release
 (Design review, Repair review). The releases below were built from the RTL
-before the repairs, and none of them has been rebuilt from the repaired RTL
-yet.
+before the repairs, and none of them has been signed off from the repaired
+RTL yet. The views now committed in views/, views/g1228 and views/compact
+are those of the development layouts of the repaired RTL (runs/repairs.rst),
+so they no longer match the released views whose checksums are given below;
+those stay in the history at each release's commit.
 
 Release 1.3: compact outline
 ----------------------------
