@@ -90,8 +90,8 @@ output of each controller's select register (``u_occ_dp.u_select`` and
 ``u_occ_obs.u_select``, pin Q). The register loads ``test_mode & scan_en`` on
 every falling edge of its raw clock, so it holds one value through a mode,
 but a timer does not carry a constant through a register. The
-constraints find the two registers by their cell (the only falling-edge flops
-of the design) rather than by a list of names.
+constraints find the two registers by instance name and stop with an error
+unless exactly two match.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +269,9 @@ covers a whole clock, and every path between unrelated clocks keeps a bound.
    * - ``set_max_delay`` of one clk_dp period from ``test_capture_sel``, no hold check
      - every set
      - The pin changes only while scan_en is high and is static while the controllers read it.
+   * - false path from the clock pin of the clk_dp reset synchronizer's second stage to ``drv_*_tvalid`` and ``sts_tvalid``
+     - every set
+     - The valids are cleared by the asynchronous copy of the clk_dp reset. Its release comes from the second stage while the valid registers are still clear (assertion ``valid_clear_at_release`` in dse_branch and dse_ingress), so the path has no timing meaning.
    * - case analysis 0 on ``scan_in``
      - func, capture
      - Outside shift the chain inputs reach only the scan flops' SI pins, which scan_en deselects, and the tester holds them low.

@@ -58,7 +58,7 @@ Ports
      - ``obs_tdata[63:0]``, ``obs_tvalid``
      - in
      - clk_obs
-     - two observation samples, each {Q[31:16], I[15:0]}
+     - two observation samples, the earlier in bits 31:0, each {Q[31:16], I[15:0]}
    * - north
      - ``clk_dp``
      - in
@@ -151,7 +151,7 @@ Register map
      - RW[k], k = 0..31
      - 15:0
      - 0
-     - reciprocal width of segment k, Q0.16, normally round(65536 / (BP[k+1] - BP[k])); RW[31] is unused
+     - reciprocal width of segment k, Q0.16, normally round(65536 / (BP[k+1] - BP[k])); RW[31] is stored and read back but not used
    * - 0x0080
      - CTRL
      - 4:0
@@ -241,7 +241,7 @@ Register map
      - TABLE_WRITE
      - 6:0
      -
-     - write only: bits 4:0 node, bits 6:5 table (0 carrier, 1 peak 1, 2 peak 2, 3 none); writes the staging word into the shadow bank
+     - write only, reads zero: bits 4:0 node, bits 6:5 table (0 carrier, 1 peak 1, 2 peak 2, 3 none); writes the staging word into the shadow bank
    * - 0x1000 to 0x17FF
      - TABLE window
      -
@@ -416,7 +416,9 @@ does not change which word it reads.
 
 Register writes are never refused. The capture latches OBS_DELAY when it
 starts, and the solver latches BANK, its parameters, the reciprocal widths and
-the filter coefficients when the update starts. The reference capture stores
+the filter coefficients when the update starts. With AUTO set, a write sampled
+in the cycle between CAPTURED rising and UPDATING rising may or may not be seen
+by the update that AUTO starts. The reference capture stores
 each slot's segment and fraction as the live path computed them, so a write of
 a breakpoint, reciprocal width or coefficient during a capture or an update
 gives an update from mixed settings. The host should not make one.
@@ -510,8 +512,10 @@ command to that first STATUS read. For an update started by AUTO it is one
 less than the cycles from CAPTURED rising to the swap. An update takes at most
 12,000 cycles.
 
-A capture that a reset ends leaves the capture memories partly rewritten, and
-the number of words written is not specified. An UPDATE runs on them as they
+A capture that a reset ends leaves the first words of the capture rewritten,
+in capture order: reference entries from word 0, and observation words from
+word 0 of observation memory 0 on into memory 1. Their number is not
+specified. An UPDATE runs on them as they
 are.
 
 Resets
@@ -536,7 +540,7 @@ that the constraints allow, whichever side sees a reset first.
    * - ``rst_obs_n`` low
      - ``obs_tdata`` is ignored; the observation side returns to idle; the clk_dp side sees the reset through its synchronizer and, at the third clk_dp edge after ``rst_obs_n`` falls (the fourth if the synchronizer resolves late), ends a capture or update in progress, sets ABORTED and clears CAPTURED; tables, BANK, the registers and the sample stream are unaffected
    * - CAPTURE or UPDATE while the clk_dp side sees ``rst_obs_n`` low
-     - the command is taken and ended in its own cycle. It sets ABORTED, and the other command bits of its CTRL word are refused as with any taken command. It leaves no other trace. CAPTURING, UPDATING and CAPTURED stay clear, and nothing owns the shadow banks, so a configuration word in the next slot is taken. No request reaches the observation side, nothing is written to the capture memories, the solver does not start, and a later CAPTURE records exactly the slots that follow its own.
+     - the command is taken and ended in its own cycle. It sets ABORTED, and the other command bits of its CTRL word are refused as with any taken command. It leaves no other trace. CAPTURING, UPDATING and CAPTURED stay clear, and the shadow banks are not owned in the next slot, so a configuration word there is taken. No request reaches the observation side, nothing is written to the capture memories, the solver does not start, and a later CAPTURE records exactly the slots that follow its own.
    * - both low
      - both of the above, with STATUS held at 0
 
@@ -572,12 +576,16 @@ may not reach its table.
 
 If ``rst_dp_n`` rises ahead of clk_dp edge *e*, the first slot accepted is
 the one sampled at edge *e* + 2, that is, the cycle after edge *e* + 1. Earlier
-slots are ignored. A CAPTURE in that first slot runs normally. Its request can
-reach the observation side while that side still sees the reset, and it is
-then taken as soon as the release is seen there. A CAPTURE taken in the last
-cycles before ``rst_dp_n`` falls can start its observation capture before the
-observation side sees the reset, which then ends it, so that the observation
-memories are partly rewritten.
+slots are ignored. A CAPTURE in that first slot runs normally, unless the
+clk_dp side still sees ``rst_obs_n`` low (below). The observation side leaves
+its view of ``rst_dp_n`` at the second clk_obs edge after the release reaches
+its synchronizer (the third if that synchronizer resolves late), and the
+release reaches it at most one clk_dp period after edge *e* + 1. A request
+that reaches the clk_obs side before then is taken at that edge, and OBS_DELAY
+counts from there. A CAPTURE taken in the last cycles before ``rst_dp_n``
+falls can start its observation capture before the observation side sees the
+reset, which then ends it, so that the observation memories are partly
+rewritten.
 
 If ``rst_obs_n`` rises ahead of clk_obs edge *e*, the observation side leaves
 reset at edge *e* + 1 and can record a word from edge *e* + 2. The clk_dp side
@@ -585,4 +593,9 @@ sees the release at the second clk_dp edge after clk_obs edge *e* + 1 (the
 third if its synchronizer resolves late). A CAPTURE or UPDATE in a slot sampled
 before that edge is ended at once as above, and one sampled at it or later
 runs normally. Its request crosses to the observation side after the release,
-so every word that it records follows the release.
+so every word that it records follows the release. The same holds in the first
+slots accepted after ``rst_dp_n``, because the clk_dp side's view of
+``rst_obs_n`` is not cleared by ``rst_dp_n``. So when the two resets are
+released close together, a CAPTURE or UPDATE sampled at the second clk_dp edge
+after clk_obs edge *e* + 1 either runs normally or is ended at once with
+ABORTED, and which of the two happens is free.

@@ -66,7 +66,8 @@ sample is clamped to node 0 with offset 0. Otherwise the offset is
     t = 0                            for k = 31 and below the range.
 
 The breakpoints should ascend. If they do not, *k* is still the highest *j*
-with *e* >= BP[*j*].
+with *e* >= BP[*j*], and *e* < BP[0] is below the range whatever the other
+breakpoints hold.
 
 Branch
 ~~~~~~

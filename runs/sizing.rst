@@ -49,7 +49,9 @@ MAC_COUNT 3 was synthesized on the same RTL as ``synth-3`` less one solver
 revision: 119,241 cells against 115,371 for MAC_COUNT 2, and 138,280 against
 130,585 on the first RTL. MAC_COUNT 2 is nearer 52,000 in both, and it meets
 the 12,000-cycle update limit (10,235 cycles worst case by the Solver
-section's derivation, 9,504 in the testbench's workload), so MAC_COUNT is 2.
+section's derivation of the time, which left out the fractional lag's cycles,
+and 9,504 in the testbench's workload), so MAC_COUNT is 2. The Solver section
+now gives totals measured on the solver's unit test.
 
 The design stays at about 1.85 times the estimate of the requirements. The
 two gain copies that the second review's case 2 asks for (one per bank, 6,144
