@@ -16,6 +16,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/occ.mk
 include tools/crossing.mk
+include tools/lag.mk
 include tools/checks.mk
 include views.mk
 
