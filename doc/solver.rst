@@ -295,9 +295,17 @@ f = F - 16384 * B (0 to 16383).
 
 The reference samples have 10 bits, and their rounding limits how well any
 estimate from them can place a narrow carrier's envelope. For a carrier whose
-envelope changes slowly over the capture the fraction can be off by several
-hundredths of a sample, which at +150 MHz turns the carrier gains by a few
-degrees.
+envelope changes slowly over the capture, the best continuous lag that the
+stored entries allow can be off from the delay by about a tenth of a sample,
+which turns the carrier gains by 2 sin(pi f0 e) (about 8% for 0.1 sample at
++150 MHz, f0 = 0.1333). The vertex adds its own error when it lies far from
+l°. On the nearly flat metric of such a carrier the whole-lag search can
+choose l° one to three samples from the delay, and the rounding then moves a
+vertex taken that far beyond its three points by several hundredths of a
+sample more. In
+the testbench's carrier case (Verification, Listed misses) F stayed within
+0.03 sample of the best lag in 28 of 36 captures and missed it by up to 0.115
+in the others.
 
 The interpolator is a cubic Lagrange filter on the observation samples
 o[n + B - 1] to o[n + B + 2]. Its coefficients, Q2.14, are computed once per

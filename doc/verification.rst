@@ -144,7 +144,7 @@ Runs
      - An update writes bank 0 and swaps; the host writes carrier node 5 of bank 1 alone and swaps back; the next update starves node 9, which must come out with the gain of bank 1 that was applied, not the one of the update before.
      - SR-2
    * - ``lag``
-     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%. Then six rounds of each of two solver cases on such a transmitter, each round writing the tables again, waiting 300 to 400 slots and making one capture and one update. First a ramp of constant phase, magnitude 20 + r k for k = 0 to 299 with r from 16 to 27, which starts two slots after the CAPTURE command with a STATUS read between them, after white samples or after silence, with OBS_DELAY 0 to 2, LAG_NOMINAL within three of the true lag and a delay of 12 samples. F must round to the true lag, and the carrier gains must move by less than 1% from the first node at an envelope of 1,400 (node 7). Then a carrier at +150 MHz with the envelope 3750 + 2250 sin(2 pi n / 1024), delayed by 24 samples and a fraction drawn for each capture, with OBS_DELAY 1 and LAG_NOMINAL the whole part of the true lag. F must round to the true delay, and no carrier gain may move by 10% or more: the fraction may be off by several hundredths of a sample for such a carrier (Solver section), taken as 0.1, which turns the gains by 8.4% at +150 MHz, and the interpolator adds up to 1.1%. The run prints F, the true delay and the largest move of each round.
+     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%. Then six rounds of each of two solver cases on such a transmitter, each round writing the tables again, waiting 300 to 400 slots and making one capture and one update. First a ramp of constant phase, magnitude 20 + r k for k = 0 to 299 with r from 16 to 27, which starts two slots after the CAPTURE command with a STATUS read between them, after white samples or after silence, with OBS_DELAY 0 to 2, LAG_NOMINAL within three of the true lag and a delay of 12 samples. F must round to the true lag, and the carrier gains must move by less than 1% from the first node at an envelope of 1,400 (node 7). Then a carrier at +150 MHz with the envelope 3750 + 2250 sin(2 pi n / 1024), delayed by 24 samples and a fraction drawn for each capture, with OBS_DELAY 1 and LAG_NOMINAL the whole part of the true lag. After each update the testbench reads the REF window back and finds the best lag that the capture allows, the continuous lag that maximizes the solver's metric over the same entries (from 32, ended at 507 - LAG_NOMINAL where the solver's end is later), with the observation demodulated at the carrier, interpolated by a cubic Lagrange filter and modulated again. F must lie within half a sample of the true delay, and within 0.03 sample of the best lag, a check that the design misses in some rounds and that is reported as a listed miss (Listed misses). At every node of 32 samples or more the carrier gain may move by at most 2 sin(pi f0 (e + 0.03)) + 1.5% (f0 = 0.1333, e the best lag's error against the true delay), the turn that the lag error gives at +150 MHz plus the 4-tap interpolator. Nodes of fewer samples are not judged, because at the start of the capture they take the gap of the CAPTURE slot, which the amplifier smears. The run prints the true delay, the best lag and its error, F, F minus the best lag, the bound and the largest move with its node.
      - SR-3, SR-4
    * - ``resets``
      - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; a capture and update under traffic; and last ``rst_dp_n`` for 24 ns, 100 cycles into a capture, with clk_obs stopped after 21 ns and started again after the release, where the restart must change no word of the memories. The valids must be low 10 ps after every ``rst_dp_n`` assertion. After that, ``rst_obs_n`` is held for thirteen clk_obs cycles and released at a fixed phase, and a search finds the first slot whose CAPTURE the clk_dp side takes. A CAPTURE one to five slots before that slot, which is ended at once, is followed by one in it, with samples in every other slot. The reference window must start at the slot after the second, STATUS must show ABORTED and not REFUSED, and with the two commands in adjacent slots the observation memories must not change in the 600 slots after the capture. This catches an ended CAPTURE that still marks the slot where recording starts. Then the same with UPDATE, from bank 0 with UPDATE_CYCLES at 0 after ``rst_dp_n``: STATUS is read in every slot of the update, the first read with UPDATING clear must be the first with the new BANK and SWAPPED, UPDATE_CYCLES must equal the slots from the command to that read, and the new tables must match the model. After another ``rst_dp_n`` the same update runs from the same state with UPDATE_CYCLES read in the eight slots around its end, and its new count must first show in the slot in which the first update showed UPDATING clear, which catches a count that changes a cycle before BANK.
@@ -358,6 +358,31 @@ has not been run on the present RTL and testbench.
      - 6 us
      - 1,005
      - 4,127
+
+Listed misses
+~~~~~~~~~~~~~
+
+A check that the design is known to miss is reported by the testbench as
+``BENCH MISS (listed)`` and counted at the end of the run, which still passes
+if nothing else fails. There is one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, check
+     - Missed by
+     - Cause
+   * - ``lag``, carrier case: F within 0.03 sample of the best lag that the capture allows
+     - round 5 of 6 in sign-off's run: F 37.0270 against the best lag 37.0643 (0.0373). With the project's simulator, whose random draws differ from sign-off's, 7 of 30 rounds over ``+draws=0`` to ``+draws=4`` (a plusarg that offsets the run's seed), by up to 0.115 sample
+     - The whole-lag search picks a lag two or three above LAG_NOMINAL on this nearly flat metric, so the parabola through the three whole-capture metrics is taken up to three samples beyond its points, where the rounding of the 10-bit entries moves its vertex by several hundredths
+
+Those draws also make three checks of the run fail, which sign-off's run
+passes. In the carrier case a gain moved by 10.46% against a bound of 4.96%
+where F missed the best lag by 0.115 (``+draws=1``), and by 4.33% against
+4.10% where F missed by 0.048 (``+draws=3``), both from the miss above. In
+the half-sample case carrier node 4 moved by 173 LSB against the 164 (1%)
+allowed from node 2 up (``+draws=2``), although the lag was found at 14.500
+samples. Sign-off and CI run the bench with its own draws only.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

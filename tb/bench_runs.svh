@@ -53,6 +53,7 @@
     wait_slots(40);
     settle(edge_count - 20);
     note($sformatf("%0d drives and %0d status bytes checked", drives_checked, reads_checked));
+    if (listed_misses > 0) note($sformatf("%0d listed misses", listed_misses));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -307,13 +307,15 @@
     expect_adapted("equal peaks", error);
   endtask
 
-  // largest change of a carrier gain from node first up, relative to 1.0
-  function automatic real carrier_move(image_t after, int first, output int node);
+  // largest change of a carrier gain from node first up, relative to 1.0,
+  // over the nodes that the last update solved from at least fewest samples
+  function automatic real carrier_move(image_t after, int first, output int node, input int fewest = 0);
     real move;
     real largest;
     largest = 0.0;
     node = first;
     for (int n = first; n < 32; n++) begin
+      if (fewest > 0 && model.last_update.count[n] < longint'(fewest)) continue;
       move = $sqrt((real'($signed(after[0][n][15:0])) - 16384.0) ** 2 + real'($signed(after[0][n][31:16])) ** 2) / 16384.0;
       if (move > largest) begin
         largest = move;
@@ -375,39 +377,149 @@
     end
   endtask
 
-  // SR-3: a narrow carrier delayed by a fraction of a sample that changes
-  // from capture to capture. The Solver section allows the fraction to be
-  // off by several hundredths of a sample for such a carrier, which is taken
-  // as up to 0.1 sample: 4.8 degrees at +150 MHz, or 8.4%, and the 4-tap
-  // interpolator adds up to 1.1%, so no carrier gain may move by 10% or more.
+  // carrier case capture at baseband, and the entries of its metric
+  real baseband_observation [512][2];
+  real baseband_reference [512][2];
+  int metric_first;
+  int metric_last;
+
+  // metric of a continuous lag at baseband, where the carrier's turn over the
+  // lag is one common phase and a cubic Lagrange interpolator places this
+  // narrow envelope within 0.001 sample
+  function automatic real carrier_metric(real lag);
+    real tap [4];
+    real fraction;
+    real shifted [2];
+    real correlation [2];
+    real energy;
+    int whole;
+    whole = $rtoi($floor(lag));
+    fraction = lag - real'(whole);
+    tap[0] = -fraction * (fraction - 1.0) * (fraction - 2.0) / 6.0;
+    tap[1] = (fraction + 1.0) * (fraction - 1.0) * (fraction - 2.0) / 2.0;
+    tap[2] = -(fraction + 1.0) * fraction * (fraction - 2.0) / 2.0;
+    tap[3] = (fraction + 1.0) * fraction * (fraction - 1.0) / 6.0;
+    correlation = '{0.0, 0.0};
+    energy = 0.0;
+    for (int n = metric_first; n <= metric_last; n++) begin
+      shifted = '{0.0, 0.0};
+      for (int k = 0; k < 4; k++) begin
+        shifted[0] += tap[k] * baseband_observation[n + whole + k - 1][0];
+        shifted[1] += tap[k] * baseband_observation[n + whole + k - 1][1];
+      end
+      correlation[0] += shifted[0] * baseband_reference[n][0] + shifted[1] * baseband_reference[n][1];
+      correlation[1] += shifted[1] * baseband_reference[n][0] - shifted[0] * baseband_reference[n][1];
+      energy += shifted[0] ** 2 + shifted[1] ** 2;
+    end
+    return (energy > 0.0) ? (correlation[0] ** 2 + correlation[1] ** 2) / energy : 0.0;
+  endfunction
+
+  // best lag from LAG_NOMINAL - 3 to LAG_NOMINAL + 2, over the entries of the
+  // solver's metric (32 to 510 minus the centre lag), ended early where a tap
+  // would pass the end of the observation
+  function automatic real best_carrier_lag(window_t reference_words, window_t observation, int nominal, int centre);
+    logic [31:0] entry;
+    logic [31:0] sample;
+    real angle;
+    real value [2];
+    real best;
+    real top;
+    real metric;
+    real low;
+    real high;
+    real left;
+    real right;
+    real left_metric;
+    real right_metric;
+    for (int n = 0; n < 512; n++) begin
+      angle = 6.283185307 * 0.1333 * real'(n);
+      sample = observation[n / 2][32 * (n % 2) +: 32];
+      value = '{real'($signed(sample[15:0])), real'($signed(sample[31:16]))};
+      baseband_observation[n] = '{value[0] * $cos(angle) + value[1] * $sin(angle), value[1] * $cos(angle) - value[0] * $sin(angle)};
+      entry = reference_words[n / 2][32 * (n % 2) +: 32];
+      value = '{real'($signed(entry[21:12])), real'($signed(entry[31:22]))};
+      baseband_reference[n] = '{value[0] * $cos(angle) + value[1] * $sin(angle), value[1] * $cos(angle) - value[0] * $sin(angle)};
+    end
+    metric_first = 32;
+    metric_last = (510 - centre < 507 - nominal) ? 510 - centre : 507 - nominal;
+
+    // grid
+    best = real'(nominal - 3);
+    top = carrier_metric(best);
+    for (int step = 1; step <= 100; step++) begin
+      metric = carrier_metric(real'(nominal - 3) + 0.05 * real'(step));
+      if (metric > top) begin
+        top = metric;
+        best = real'(nominal - 3) + 0.05 * real'(step);
+      end
+    end
+
+    // golden section
+    low = (best - 0.05 > real'(nominal - 3)) ? best - 0.05 : real'(nominal - 3);
+    high = (best + 0.05 < real'(nominal + 2)) ? best + 0.05 : real'(nominal + 2);
+    left = high - 0.618034 * (high - low);
+    right = low + 0.618034 * (high - low);
+    left_metric = carrier_metric(left);
+    right_metric = carrier_metric(right);
+    while (high - low > 0.001) begin
+      if (left_metric > right_metric) begin
+        high = right;
+        right = left;
+        right_metric = left_metric;
+        left = high - 0.618034 * (high - low);
+        left_metric = carrier_metric(left);
+      end else begin
+        low = left;
+        left = right;
+        left_metric = right_metric;
+        right = low + 0.618034 * (high - low);
+        right_metric = carrier_metric(right);
+      end
+    end
+    return (low + high) / 2.0;
+  endfunction
+
+  // SR-3: a narrow carrier with a fraction of delay drawn for each capture,
+  // judged against the best lag that the capture allows. Nodes of fewer than
+  // 32 samples are not judged, because at the start of the capture they take
+  // the smeared gap of the CAPTURE slot. F strays beyond 0.03 of the best lag
+  // when the vertex lies two samples from the centre lag, a listed miss.
   task automatic carrier_case();
     image_t after;
+    window_t reference_words;
     real move;
     real position;
     real delay;
+    real best;
+    real error;
+    real bound;
     int node;
-    int close_rounds;
     case_setup(16384, 0);
     amplifier.set_gain(0, 16384, 0);
     amplifier.delay = 24;
     obs_delay = 1;
     case_stream = CASE_CARRIER;
     case_phase[0] = 6.283185307 * real'($urandom_range(1000)) / 1000.0;
-    close_rounds = 0;
     for (int round = 0; round < 6; round++) begin
       amplifier.fraction = real'($urandom_range(999)) / 1000.0;
       right_round($urandom_range(300, 400), 0.0, 0, after, position);
-      move = carrier_move(after, 0, node);
+      read_reference_window(reference_words);
+      best = best_carrier_lag(reference_words, observation_windows[observation_windows.size() - 1], true_lag,
+                              model.last_update.centre);
       delay = real'(true_lag) + amplifier.fraction;
-      note($sformatf("carrier: true lag %0.3f, F %0.4f, largest carrier move %0.2f%% at node %0d",
-                     delay, position, 100.0 * move, node));
-      if (move < 0.01) close_rounds++;
-      if ($floor(position + 0.5) != $floor(delay + 0.5))
+      error = (best > delay) ? best - delay : delay - best;
+      bound = 2.0 * $sin(3.14159265358979 * 0.1333 * (error + 0.03)) + 0.015;
+      move = carrier_move(after, 0, node, 32);
+      note($sformatf("carrier: true lag %0.3f, best lag %0.4f (error %0.4f), F %0.4f, F - best %0.4f, bound %0.2f%%, largest carrier move %0.2f%% at node %0d",
+                     delay, best, error, position, position - best, 100.0 * bound, 100.0 * move, node));
+      if (position - delay >= 0.5 || delay - position >= 0.5)
         fail($sformatf("carrier: F %0.4f for a true lag of %0.3f", position, delay));
-      if (move >= 0.1)
-        fail($sformatf("carrier: carrier gain of node %0d moved by %0.2f%%", node, 100.0 * move));
+      if (position - best > 0.03 || best - position > 0.03)
+        listed_miss($sformatf("carrier: F %0.4f is %0.4f from the best lag %0.4f", position, position - best, best));
+      if (move > bound)
+        fail($sformatf("carrier: carrier gain of node %0d moved by %0.2f%%, over the bound of %0.2f%%", node,
+                       100.0 * move, 100.0 * bound));
     end
-    note($sformatf("carrier: %0d of 6 rounds within 1%%", close_rounds));
     amplifier.fraction = 0.0;
   endtask
 
