@@ -90,7 +90,7 @@ the routed DEF). The static drop limit of 3% per rail is the block's whole
 share. An SoC that adds a drop of its own above the bumps must take it from a
 budget of its own, since the drops of the levels add.
 
-Power of the release layout at SS (run signoff-4, own power check), from the
+Power of release 1.1's layout at SS (release run signoff-9, own power check), from the
 testbench's idle run and its sustained workload, with the macros at the
 requirements' figures (1.2 mW each table, 1.5 mW each observation memory,
 2.5 mW the reference memory, 3.5 mW each accumulator):
@@ -102,33 +102,33 @@ requirements' figures (1.2 mW each table, 1.5 mW each observation memory,
      - Idle
      - Full load
    * - standard cells
-     - 3.46
-     - 27.87
+     - 3.33
+     - 28.87
    * - of which leakage
-     - 2.40
-     - 2.31
+     - 2.26
+     - 2.11
    * - macros
      - 16.10
      - 16.10
    * - total, drawn from VDD and returned on VSS
-     - 19.56
-     - 43.97
+     - 19.43
+     - 44.97
    * - clk_dp domain, cells and its macros
-     - 16.37
-     - 40.72
+     - 16.27
+     - 41.75
    * - clk_obs domain, cells
-     - 0.17
-     - 0.24
+     - 0.15
+     - 0.21
 
-Idle standard-cell power is 12.40% of full load (limit 15%). The sign-off's
+Idle standard-cell power is 11.54% of full load (limit 15%). The sign-off's
 power check, which estimates the macros from the workload's activity instead,
-gives 72.6 mW in all, and its drop analysis uses that figure.
+gives 74.4 mW in all, and its drop analysis uses that figure.
 
-Speed grade G1228 at its own clocks (run g1228-5, own power check at
+Speed grade G1228 at its own clocks (signoff-9, own power check at
 813.802 ps on the sign-off command's extraction, macros at the grade's
-figures of 1.32, 1.64, 2.74 and 3.83 mW): standard cells 3.91 mW idle and
-31.28 mW at full load, of which leakage 2.74 and 2.72 mW, macros 17.64 mW,
-in all 21.55 and 48.92 mW. Its idle ratio is 12.50%.
+figures of 1.32, 1.64, 2.74 and 3.83 mW): standard cells 3.73 mW idle and
+32.38 mW at full load, of which leakage 2.59 and 2.48 mW, macros 17.64 mW,
+in all 21.37 and 50.02 mW. Its idle ratio is 11.52%.
 
 Clocks and test
 ---------------
@@ -140,7 +140,7 @@ of the Clocking section (scan_clk low from the last shift edge until after
 scan_en rises again, at least eight fast cycles with scan_en low) are the
 SoC's test controller's to keep. The insertion delay from each clock pin to
 any sink, controller included, is at most 350 ps at SS, to match the row
-neighbours. The release layout (run signoff-4, own clock-tree check, the
+neighbours. Release 1.1's layout (signoff-9, own clock-tree check, the
 sign-off's parasitics) gives these insertion delays from each pin to its
 latest sink, and the spread between sinks:
 
@@ -152,19 +152,19 @@ latest sink, and the spread between sinks:
      - Insertion FF (ps)
      - Skew SS (ps)
    * - clk_dp (func, capture)
-     - 327.1
-     - 215.2
-     - 47.9
+     - 328.9
+     - 212.7
+     - 51.1
    * - clk_obs (func, capture)
-     - 194.3
-     - 119.0
-     - 21.1
+     - 165.4
+     - 104.7
+     - 11.1
    * - scan_clk (shift)
-     - 348.8
-     - 223.4
-     - 58.1
+     - 341.7
+     - 220.8
+     - 51.1
 
-Speed grade G1228's layout (run g1228-5, own clock-tree check on the
+Speed grade G1228's layout (signoff-9, own clock-tree check on the
 sign-off command's extraction) gives at its own clocks:
 
 .. list-table::
@@ -175,17 +175,17 @@ sign-off command's extraction) gives at its own clocks:
      - Insertion FF (ps)
      - Skew SS (ps)
    * - clk_dp (func, capture)
-     - 318.5
-     - 207.7
-     - 64.4
+     - 312.2
+     - 208.6
+     - 67.7
    * - clk_obs (func, capture)
-     - 197.0
-     - 120.4
-     - 20.7
+     - 149.9
+     - 97.5
+     - 5.4
    * - scan_clk (shift)
-     - 328.2
-     - 211.2
-     - 69.4
+     - 317.4
+     - 212.4
+     - 67.7
 
 Port registers are balanced to the mean clock arrival of their
 domain, and the specification's port budgets (400 ps west, 450 ps east,
@@ -225,9 +225,8 @@ sections above say of release 1.1 holds for it, except:
 * Views: its own set in ``views/compact``, built by ``make compact-views``
   from its layout and the release constraints.
 
-Its layout (run compact-4, the same DEF as the release run signoff-8; own
-clock-tree check on the sign-off command's extraction, the same figures in
-both runs) gives:
+Its layout (signoff-9, own clock-tree check on the sign-off command's
+extraction) gives:
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +236,15 @@ both runs) gives:
      - Insertion FF (ps)
      - Skew SS (ps)
    * - clk_dp (func, capture)
-     - 336.6
-     - 221.0
-     - 67.5
+     - 299.1
+     - 197.3
+     - 45.4
    * - clk_obs (func, capture)
-     - 189.4
-     - 121.3
-     - 11.2
+     - 183.2
+     - 115.5
+     - 17.7
    * - scan_clk (shift)
-     - 338.3
-     - 222.9
-     - 67.5
+     - 308.2
+     - 201.0
+     - 49.3
 
-The observation memories, which stand at the west edge in this outline, are
-the latest clk_dp sinks (336.6 ps); the registers end at 308 ps.

@@ -2,18 +2,226 @@ Releases
 ========
 
 Each release is one layout that ``make signoff`` builds from a clean
-checkout and signs off. Release 1.1 is release 1.0's routed layout with a
-functional ECO, release 1.2 is speed grade G1228, laid out afresh in
-release 1.1's footprint, and release 1.3 is the compact outline, laid out
-afresh in a smaller die, so one run builds and judges all four.
+checkout and signs off. Release 1.1 adds MUTE to release 1.0 in its
+footprint (first signed off as a functional ECO on release 1.0's routed
+layout, now laid out afresh), release 1.2 is speed grade G1228, laid out
+afresh in release 1.1's footprint, and release 1.3 is the compact outline,
+laid out afresh in a smaller die, so one run builds and judges all four.
 
-The RTL from commit 82b949f on repairs five cases in every release
-(Design review, Repair review). The releases below were built from the RTL
-before the repairs, and none of them has been signed off from the repaired
-RTL yet. The views now committed in views/, views/g1228 and views/compact
-are those of the development layouts of the repaired RTL (runs/repairs.rst),
-so they no longer match the released views whose checksums are given below;
-those stay in the history at each release's commit.
+Releases 1.0 to 1.3 from the repaired RTL
+-----------------------------------------
+
+The RTL from commit 82b949f on repairs five cases in every release (Design
+review, Repair review). All four configurations were built from it and
+signed off again by the release run signoff-9 (runs/release.rst), ``make
+signoff`` on a clean checkout of commit d87dfc8. Each keeps its release
+number, configuration file and locked limits. Release 1.1 is now laid out
+afresh from its patched synthesis in release 1.0's footprint, with release
+1.0's pins, rather than by the MUTE ECO on release 1.0's routed layout
+(runs/repairs.rst), and its [frozen] table keeps release 1.0's ports, pins,
+pin order and outline. The sections after this one describe the releases as
+first signed off from the RTL before the repairs.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own checks
+   * - signoff/charleston_compact.toml (release 1.3, compact outline)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 2 of 2, goals 4 of 4, rebuilt 16 of 16
+     - 0 failed (the floorplan and scan check and eight checks)
+   * - signoff/charleston_g1228.toml (release 1.2, G1228)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 4 of 4, goals 4 of 4, rebuilt 17 of 17
+     - 0 failed
+   * - signoff/charleston_mute.toml (release 1.1)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 4 of 4, goals 4 of 4, rebuilt 16 of 16
+     - 0 failed
+   * - signoff/charleston.toml (release 1.0)
+     - SIGNOFF PASS, 28 passed, none failed; goals 4 of 4
+     - 0 failed
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact outline
+     - G1228
+     - Release 1.1
+     - Release 1.0
+   * - clk_dp period
+     - 888.889 ps
+     - 813.802 ps
+     - 888.889 ps
+     - 888.889 ps
+   * - die
+     - 229.230 x 152.820 um (35,030.9 um2)
+     - 251.910 x 167.940 um (42,305.8 um2)
+     - the same
+     - the same
+   * - cells, synthesized and in the layout without fill
+     - 98,115 (release 1.1's netlist) and 109,495
+     - 99,104 and 110,936
+     - 98,115 and 110,771
+     - 97,948 and 111,322
+   * - worst setup slack (func SS)
+     - +23.5 ps
+     - +35.1 ps
+     - +22.0 ps
+     - +20.7 ps
+   * - worst hold slack (shift FF)
+     - +3.2 ps
+     - +11.1 ps
+     - +7.4 ps
+     - +8.0 ps
+   * - static drop, VDD and VSS
+     - 1.62%, 2.36%
+     - 1.65%, 2.56%
+     - 1.48%, 2.14%
+     - 1.52%, 2.29%
+   * - power in the sign-off (workload, SS; macros from typical-only views)
+     - 74.04 mW
+     - 82.04 mW
+     - 74.37 mW
+     - 74.95 mW
+   * - standard cells at full load and idle (own check)
+     - 28.55 and 3.28 mW (11.48%)
+     - 32.38 and 3.73 mW (11.52%)
+     - 28.87 and 3.33 mW (11.54%)
+     - 29.46 and 3.49 mW (11.84%)
+   * - insertion at SS, clk_dp, clk_obs, scan_clk
+     - 299.1, 183.2, 308.2 ps
+     - 312.2, 149.9, 317.4 ps
+     - 328.9, 165.4, 341.7 ps
+     - 323.5, 143.3, 336.0 ps
+   * - skew at SS
+     - 45.4, 17.7, 49.3 ps
+     - 67.7, 5.4, 67.7 ps
+     - 51.1, 11.1, 51.1 ps
+     - 53.2, 7.2, 53.2 ps
+   * - SLVT share
+     - 6.71%
+     - 10.18%
+     - 6.19%
+     - 7.29%
+   * - update cycles in the testbench's workload
+     - 9,878
+     - 9,878
+     - 9,878
+     - 9,878
+
+Views
+~~~~~
+
+The run built the hand-off sets of release 1.1, G1228 and the compact
+outline from their layouts, extractions and constraints, and each sign-off
+run found the committed views (views/, views/g1228, views/compact) equal to
+the built ones. Every LEF, Liberty model, SDC and scan description committed
+equals the built file byte for byte. Release 1.0 has no committed views. The
+sha256 sums of the sets as the run built them (the GDS and SPEF carry their
+write dates):
+
+Release 1.1 (views/)::
+
+    035a30c0631e219c7bf9f8b5ae0c9c52f351df95824975a988e32d59cd672449  charleston.gds
+    8c0ca2aae393e72e707d18379f5f8442f5028114e807b6e2ff00c156ff4a810a  charleston.v
+    f6175bc8d0db94e64c05c92b74eb68bd2fd759a978b2b5fcfc05c00996739f32  charleston_physical.v
+    944d9d377f464678d80f91762d2b6d1fe312f03cdf0200678d4fd100e1e8ca4c  charleston_SS.spef
+    944d9d377f464678d80f91762d2b6d1fe312f03cdf0200678d4fd100e1e8ca4c  charleston_FF.spef
+    e328c432f75ea402ffc512e0fc8b5bbe9b41a7823bd4f5cf80d4e13238dfcb93  charleston.lef
+    996f88fc4b2eaa6998d86d3149aeb792c42e463120c39e74ffd58ba8fc4c950b  charleston_func.sdc
+    ac05607bb2380fd9debad968b77def7236c27f4dd2d54581d7a2625536c426c4  charleston_shift.sdc
+    d44709cc6ea4040e7265a349c19a785c73c9d15be96bcc2e44b284dea4e0f9e2  charleston_capture.sdc
+    7942c66d539dcf7b6cd2c54842fd16ef8a3e2ade13f67c0c0ee2ebf1c5c456d6  charleston_func_SS.lib
+    b3f1bb70f6fcd823c0a846148965e3ea006e8466c2912782336ed8e43936de85  charleston_func_SS_early.lib
+    20133840251281dae7bbd959f01acfe1630d8936a07208cb3727a323aa69bbb6  charleston_func_FF.lib
+    2c30c651fe9f8ca57909b5e38d3851e700e80d4a4b41e9b0bf6b280ffe8ded22  charleston_func_FF_early.lib
+    6507fe17306e22bb3b7d5dfe629061c70e08d6d527c885ec31242793746f617a  charleston_shift_SS.lib
+    a9cfef4446ea8b5ae428eb5853f9911b0a5e3f010b18f8779a1cb4ea43bea936  charleston_shift_SS_early.lib
+    3a8d298b14ec478e1f0ec6e3691734569a9224f7617fce8dfe75ceec575bcdd4  charleston_shift_FF.lib
+    f95f5f3cc10fe34d1994a8d4494ddba6910c18faf5685bf8e07900ae70c4d35b  charleston_shift_FF_early.lib
+    e200f72de8bda6b34ddf5d8f58a2e0e30926b089e75a3fece339039224036231  charleston_capture_SS.lib
+    714b17edeb74affa09f5139c8e5d2f99f47dffdc9e98b5822792b99e5687ca7b  charleston_capture_SS_early.lib
+    8c91cd5ea59a0fad3e8906b4a6267f18606e0dacf9e35afefc6e8318c825e9dd  charleston_capture_FF.lib
+    d93f7a1e23ba103cc27e4b45495d2c1de71165718850db5fd80f082b685ca9a4  charleston_capture_FF_early.lib
+    45d929bcc1aca616d14d56aaa26bf7c96ddc6ed10a046709679c3dd4727d83b7  charleston.scan
+
+G1228 (views/g1228)::
+
+    36eb15ea73603c27f75ea765e2ceb8a9ce794a08e91d78ea212382286fdf753c  charleston.gds
+    a8d1d7ca5fe55132f0c7f7e81e368b3b833796f822ba99c455b690aa8d9f049b  charleston.v
+    27b4617bfd3f9c593278555563f2317ee5e54869c121ecc90acb61aefcf4c9f9  charleston_physical.v
+    92edd04738840fcf0154ad69765e90a601fe491988a2b9f902037d5ce07c784f  charleston_SS.spef
+    92edd04738840fcf0154ad69765e90a601fe491988a2b9f902037d5ce07c784f  charleston_FF.spef
+    e328c432f75ea402ffc512e0fc8b5bbe9b41a7823bd4f5cf80d4e13238dfcb93  charleston.lef
+    bffcf1b0fd879cfb61ea27098f5131e8ec4ca1d45b48ec6f8792b7f72f83f0dd  charleston_func.sdc
+    eae90d76f083610d8d2b18488228773df8c097f9d2f9aa897f2e2276e41777b9  charleston_shift.sdc
+    ae0fa2364ba62b826d2ae36c706f5951a2be565233fcf4df9198fd08e16bd213  charleston_capture.sdc
+    ae4c13f33337c8ae9621bba5f4b0f363b3d97446c817c56f371c9623199a7e8c  charleston_func_SS.lib
+    87df81d9e485851b134d410fb0a84f67f40a26fb5f956ac32a800e1d559d38f1  charleston_func_SS_early.lib
+    26827c4be64fc4f9dcfc8a359800c3a7163c95c5ad8a9ae32b75e9b8b62be27e  charleston_func_FF.lib
+    339aa33773c7348c856c89d87ddb9978ffeb4164a91541b83df1bf6f881e887b  charleston_func_FF_early.lib
+    3d2ace319c12657acdaeb9b92e7eb5be6fd2c3bb1d5faf3344fb06f821bc55a2  charleston_shift_SS.lib
+    07860e14674012056df6a19b9eae0fe1397e577510762ad430f7be429b418cbe  charleston_shift_SS_early.lib
+    969884facad08eda4ca380828f5eda63c296c2dcf1f771c589d9311f5072fff4  charleston_shift_FF.lib
+    159d292031c44bac4f869b79645b5690302f2703d52a939901bc6126c76a5510  charleston_shift_FF_early.lib
+    52d3dac690a0f979913e975675da881d46ca1ad210d40c540a9a14d76756f139  charleston_capture_SS.lib
+    8791b91c9d53c012b06a0e6d5509cd18e15ffe9bf086f5da8865e0671a861884  charleston_capture_SS_early.lib
+    75c185d8f4edf77eab7cdaa026c37c896a6cbe1fb2845fcb8efd062c1fcf0bc2  charleston_capture_FF.lib
+    729b7543265093e4c6dadc527c2a44182164002120fde1a7aca22face648e059  charleston_capture_FF_early.lib
+    59dc5124ec0c62bf10bc5daf975bcd227843927697ce93224915b007446f4bbd  charleston.scan
+
+Compact outline (views/compact)::
+
+    a85906ecdfeb0e85b77a69454db17f8483498b40d0d44ca0308de134a07a3314  charleston.gds
+    176f551f6ff29cdc11508d0f8621913b503a11f9b0b9e467804ec6f853b8192d  charleston.v
+    e636da55d2190fe659c3bb70ca417c23eb0cba0e0ba8aa9a57bb58211949d784  charleston_physical.v
+    86370559383fa3fca76df8137920b9b33d70f011415698fcaf20d2131eab380b  charleston_SS.spef
+    86370559383fa3fca76df8137920b9b33d70f011415698fcaf20d2131eab380b  charleston_FF.spef
+    e7c3f295f1f2ff10e34a7e3574c81f36c983e60f76ad44acd8fc47ed82cf357a  charleston.lef
+    80448803b662e16fd85276dc51649f3bc026c667e00c389cbdddbc6474426b28  charleston_func.sdc
+    93de57039b7fc82e4fb6c3d99c9a7e3e02a7cc6b6b3e12372fe36a1bba1eb490  charleston_shift.sdc
+    8852b419be5d55161d9036d46c9d62cef9a56093d98df8b8ce858b12418536e7  charleston_capture.sdc
+    07ce7e4f371593cd6e640cf64dd9371b9e2c2d45bef0a012b0976938114baa14  charleston_func_SS.lib
+    388bd82a375832d85bfe1974a7624518d5cfdfb67335693bec9191c5ea0c3235  charleston_func_SS_early.lib
+    5d5817bac855a4aec01098f42256c0b958908829585e022a06433979a436bcb3  charleston_func_FF.lib
+    fee6cb2c422c2de6655b87e96415d75966b84da1b3a06b5d82ed82c63cc44a02  charleston_func_FF_early.lib
+    8385e4351b0d65c91b44e62eea80c5add8db3f99b454a1639688a913f26b41d5  charleston_shift_SS.lib
+    53c6b5183fd5fc8c2774995dc06bef6b1950447b6d66600e27d2acaecfc49ee8  charleston_shift_SS_early.lib
+    8392d5f4a9f170d8ea8642fc4dce969ff74ea0b4a8f8320792ad4e005d734c78  charleston_shift_FF.lib
+    54fd9ca7c3c88b23ce4f7926af5633ff6316e23ca9fecd8d40b786a4e0ea057b  charleston_shift_FF_early.lib
+    1537c58abe6e79d5766ffe4808adae52261dcf612951292326827983a31492d4  charleston_capture_SS.lib
+    70ffd293aab3d282fa7485165230c0321374aaa2676ed02eadcb689f79b50bef  charleston_capture_SS_early.lib
+    4f67beb2cc076908ff4b439271f2582ddd9c4267b7c1db929134b08f95e776b4  charleston_capture_FF.lib
+    7f9b89a0dec2874527846cf07cf77f8035ccf64ca992beaf6687a4daa5c880a0  charleston_capture_FF_early.lib
+    f604ab367f7b2f699cdc0bf693855665461f86802c4efb78d1843ee863d648be  charleston.scan
+
+Open items
+~~~~~~~~~~
+
+- For a narrow carrier whose envelope changes slowly, the fractional lag
+  misses the best lag that the capture allows by more than 0.03 sample in
+  some captures (up to 0.115), because the whole-lag search can place the
+  centre of the three whole-capture metrics one to three samples from the
+  delay (Solver section, Verification section, Listed misses). A change of
+  the estimate needs a new layout of every configuration.
+- The global routes of the four layouts leave 4 to 10 edges over the
+  router's derated capacity by one to three tracks; detailed routing ends
+  with no violation (runs/repairs.rst).
+- The compact outline's views differ from flat timing by 5.3 ps on one
+  figure (scan_in hold, shift, SS), over the 5 ps tolerance of its views
+  check.
+- In the sign-off runs of releases 1.1, 1.2 and 1.3 the mutant check left
+  mutant 102 undecided at its proof's CPU limit (Verification section).
+- Macro timing and power rest on typical-only views and are estimates.
+- The cell count is 1.88 times the requirements' estimate of about 52,000
+  (the locked limits plan 104,000).
 
 Release 1.3: compact outline
 ----------------------------

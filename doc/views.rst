@@ -27,8 +27,8 @@ constraints (``constraints/g1228``, so the SDCs and models carry the grade's
 clocks), ``make g1228-views-update`` copies it to ``views/g1228`` and ``make
 g1228-views-check`` checks it. The grade's sign-off run compares it, and
 compares the grade's LEF with release 1.1's in ``views/`` as well. The models
-of the grade, checked against flat timing on run g1228-5's layout, lie within
-3.4 ps in all 164 figures.
+of the grade, checked against flat timing on its layout of signoff-9, lie
+within 2.0 ps in all 164 figures.
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +226,12 @@ The tolerance is 5 ps (``VIEWS_TOLERANCE``).
 Measured deviations
 ~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.0 (signoff-5: ``make views-check`` on its build)
-pass the check. Of 164 judged figures the largest deviation is 3.8 ps; the
-earliest clock-to-output of the early models lies within 1.4 ps of flat
-timing. The views of release 1.1 (signoff-6: ``make mute-views-check`` on
-its build) pass as well, with the largest of 164 deviations 3.8 ps. The table
-gives release 1.0's figures.
+The views were checked on the layouts of the release run signoff-9, each in
+a development build of the same DEF. Release 1.1's (``make
+mute-views-check``) pass, with the largest of 164 deviations 3.8 ps, and so
+do G1228's (2.0 ps). The compact outline's fail on one figure: the scan_in
+hold requirement at shift SS is 184.6 ps in the model against 189.9 ps flat
+(5.3 ps). The table gives release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -241,28 +241,28 @@ gives release 1.0's figures.
      - Largest deviation at FF
      - Of which out_min, SS and FF
    * - func
-     - 3.6
-     - 3.8
-     - 1.4, 0.6
+     - 2.0
+     - 0.8
+     - 1.3, 0.6
    * - shift
-     - 3.6
      - 3.8
+     - 0.8
      - 1.3, 0.6
    * - capture
-     - 3.6
-     - 3.8
-     - 1.4, 0.6
+     - 2.0
+     - 0.8
+     - 1.3, 0.6
 
-The model as OpenSTA writes it, before the flat figures are written in, fails
-the same check. Its pins hold ``VDD`` and ``VSS`` as signal inputs, its input
+On release 1.0's first layout, the model as OpenSTA writes it, before the
+flat figures are written in, failed the same check. Its pins hold ``VDD`` and ``VSS`` as signal inputs, its input
 requirements at func SS lie 14 to 28 ps below the flat ones, since the
 derates are missing, and its clock-to-output is 6 to 39 ps late on the data
 outputs and up to 300 ps late on the valid outputs, whose reset synchronizer
 path it keeps although the SDC declares it false. Read as both libraries, the
 late model fails out_min at func FF on every output group by 37 to 41 ps.
 
-The earliest clock-to-output in func mode, as the early models carry it
-(flat figures, ps):
+The earliest clock-to-output of release 1.1 in func mode, as the early
+models carry it (flat figures, ps):
 
 .. list-table::
    :header-rows: 1
@@ -271,17 +271,17 @@ The earliest clock-to-output in func mode, as the early models carry it
      - Earliest at FF
      - Earliest at SS
    * - ``drv_car_tdata``, ``drv_car_tvalid``
-     - 232.2, 234.0
-     - 389.5, 389.6
+     - 234.0, 236.1
+     - 381.3, 383.9
    * - ``drv_pk1_tdata``, ``drv_pk1_tvalid``
-     - 233.6, 238.4
-     - 390.4, 400.3
+     - 235.0, 238.3
+     - 387.8, 393.8
    * - ``drv_pk2_tdata``, ``drv_pk2_tvalid``
-     - 236.7, 240.1
-     - 393.7, 404.7
+     - 239.7, 239.8
+     - 391.1, 396.5
    * - ``sts_tdata``, ``sts_tvalid``
-     - 243.6, 263.2
-     - 405.7, 440.3
+     - 244.3, 272.7
+     - 388.1, 456.0
 
-In shift mode each of these is about 7 ps later at FF and 10 ps later at SS,
-and ``scan_out`` is earliest at 251.2 ps at FF and 408.1 ps at SS.
+In shift mode each of these is about 8 ps later at FF and 12 ps later at SS,
+and ``scan_out`` is earliest at 231.9 ps at FF and 382.3 ps at SS.

@@ -45,6 +45,187 @@ release run itself has the machine to itself.
 The release run signoff-8 (below) followed this order in 4 hours 47 minutes;
 its phase 4 came within 0.7 GB of the machine's memory, since the own checks
 held 7.5 GB each, not 6.7, and met the sign-off run's first peak.
+signoff-9 followed it in 3 hours 36 minutes with phase 4's second chain ten
+minutes late, which kept 8.4 GB free there; its phase 3 came within 1.2 GB
+instead.
+
+signoff-9: releases 1.0 to 1.3 from the repaired RTL
+----------------------------------------------------
+
+The release run of the repaired RTL is ``make signoff`` on a clean checkout
+of commit d87dfc8 (``build`` a link to an empty folder), with eight layout
+threads and eight sign-off jobs. It synthesized and laid out release 1.0
+(11:54 to 11:59) and then ran the four sign-off runs one after another with
+``--record``, each with its chains of companions (times and memory from
+build/signoff/memory.log, own peaks from each step's process tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Foreground (own peak)
+     - Companions (own peak)
+     - Span
+     - Peak in use
+   * - 1
+     - release 1.0, 43.6 min (29.9 GB)
+     - A: release 1.1's layout 6.3 min (2.7 GB), G1228 synthesis and layout 10.1 min (2.8 GB), release 1.1's views 42.5 min (13.0 GB); B: compact layout 8.0 min (2.6 GB)
+     - 11:59 to 12:58 (58.9 min)
+     - 39.7 GB (7.5 GB free)
+   * - 2
+     - release 1.1, 35.4 min (31.1 GB)
+     - G1228's views 35.4 min (13.0 GB)
+     - 12:58 to 13:33 (35.4 min)
+     - 43.6 GB (3.5 GB free)
+   * - 3
+     - G1228, 50.3 min (35.2 GB)
+     - the compact outline's views 44.3 min (11.2 GB)
+     - 13:33 to 14:24 (50.3 min)
+     - 46.0 GB (1.2 GB free)
+   * - 4
+     - compact outline, 36.0 min (31.1 GB)
+     - A: release 1.0's own checks 26.5 min (7.7 GB), G1228's own checks 27.8 min (7.7 GB); B, from ten minutes in: release 1.1's own checks 27.4 min (7.6 GB), the compact outline's own checks 28.9 min (6.7 GB)
+     - 14:24 to 15:30 (66.3 min)
+     - 38.8 GB (8.4 GB free)
+
+``make signoff`` exited 0 after 3 hours 36 minutes (11:54 to 15:30) and
+printed ``signoff: all four passed``. Its four final DEFs have the same md5
+sums as those of the development build that made runs repair-2,
+repair-mute, repair-g1228 and repair-compact (runs/repairs.rst).
+
+The machine did not hold the run alone. Beside phase 1 ran the sign-off
+command's lock, design, bench, mutant and coverage checks of the changed
+testbench (two jobs, 12:09 to 12:11 and 12:18 to 12:35), about a hundred
+``lag`` runs of the simulator (0.3 GB each, 11:58 to 12:30)
+and ``make lag-draws``; beside phase 2 the bench checks of release 1.1 and
+G1228 (two jobs, 13:28 to 13:30). Phase 1's peak (12:23) falls in the
+mutant check. Nothing else ran in phases 3 and 4.
+
+The ten-minute delay of phase 4's second chain worked: the two clock-tree
+checks no longer met the compact sign-off run's first peak, and phase 4 kept
+8.4 GB free (0.7 GB in signoff-8). Phase 3 came within 1.2 GB instead, at
+13:39 with nothing but the run on the machine: G1228's sign-off run held
+35.2 GB (32.3 GB in signoff-8) while the compact views' extraction held
+10.3 GB. Nothing was killed. It stays open (README, Status).
+
+Every configuration passed every check that applies to it, and ``--record``
+rewrote the rows of runs/signoff.csv that the repairs moved (update cycles
+9,878, power, slacks, cell counts and wire length)::
+
+    SIGNOFF PASS charleston: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS charleston_mute: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS charleston_g1228: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS charleston_compact: 30 passed; not applicable: antenna, levels, faults, record
+
+    setup/func/SS 20.7 (1.0), 22.0 (1.1), 35.1 (G1228), 23.5 ps (compact)
+    hold/shift/FF 8.0, 7.4, 11.1, 3.2 ps
+    drop VDD/VSS 1.517/2.292 (1.0), 1.478/2.145 (1.1), 1.645/2.557 (G1228), 1.619/2.363 % (compact)
+    power 74.95, 74.37, 82.04, 74.04 mW; routing 0 violations, 0 opens on all four
+    frozen 4 of 4 (1.1, G1228) and 2 of 2 (compact): 0 changes against the reference DEFs
+    rebuilt 16 of 16 (1.1, compact), 17 of 17 (G1228): the built views equal the committed ones
+    mutants 29 of 30 and 17 of 20 (1.0); 29 of 30 and 16 of 20 (1.1, G1228, compact: mutant 102 undecided)
+
+The compact outline's checks in the order the command ran them::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      16 of 16 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  placement    4 of 4 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 106 s
+    PASS  design       14 of 14 items passed, 114 s
+    PASS  grid         7 of 7 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 149 s
+    PASS  bench        17 of 17 items passed, 220 s
+    PASS  frozen       2 of 2 items passed, 331 s
+    PASS  equiv        6 of 6 items passed, 533 s
+    PASS  lvs          7 of 7 items passed, 685 s
+    PASS  crossings    9 of 9 items passed, 889 s
+    PASS  parasitics   3 of 3 items passed, 1071 s
+    PASS  electrical   19 of 19 items passed, 1071 s
+    PASS  slack        63 of 63 items passed, 1082 s
+    PASS  corners      14 of 14 items passed, 1088 s
+    PASS  power        4 of 4 items passed, 1148 s
+    PASS  macros       19 of 19 items passed, 1218 s
+    PASS  ir           2 of 2 items passed, 1714 s
+    PASS  gatesim      24 of 24 items passed, 1765 s
+    PASS  drc          3 of 3 items passed, 1799 s
+    PASS  rtl          7 of 7 items passed, 1954 s
+    PASS  exceptions   3 of 3 items passed, 2000 s
+    PASS  constrained  26 of 26 items passed, 2002 s
+    PASS  clocks       21 of 21 items passed, 2002 s
+    PASS  sdc          31 of 31 items passed, 2002 s
+    PASS  routing      5 of 5 items passed, 2076 s
+    PASS  mutants      2 of 2 items passed, 2116 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS charleston_compact: 30 passed; not applicable: antenna, levels, faults, record
+
+Own checks in the same run, 0 failed on each layout, each at its grade's
+periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compact outline
+     - G1228
+     - Release 1.1
+     - Release 1.0
+   * - floorplan and scan, the derivative's outline and 63% target
+     - 12 of 12 (utilization 64.2%, chains of 1,315 and 1,316 flops)
+     - not run (release 1.1's footprint)
+     - not run
+     - not run
+   * - insertion at SS, clk_dp, clk_obs, scan_clk (ps)
+     - 299.1, 183.2, 308.2
+     - 312.2, 149.9, 317.4
+     - 328.9, 165.4, 341.7
+     - 323.5, 143.3, 336.0
+   * - skew at SS (ps)
+     - 45.4, 17.7, 49.3
+     - 67.7, 5.4, 67.7
+     - 51.1, 11.1, 51.1
+     - 53.2, 7.2, 53.2
+   * - SLVT share
+     - 6.71%
+     - 10.18%
+     - 6.19%
+     - 7.29%
+   * - idle over full-load standard-cell power
+     - 11.48% (3.28 of 28.55 mW)
+     - 11.52% (3.73 of 32.38 mW)
+     - 11.54% (3.33 of 28.87 mW)
+     - 11.84% (3.49 of 29.46 mW)
+   * - four-state run
+     - 3,414 checks, no unknown
+     - 3,443 checks, no unknown
+     - 3,414 checks, no unknown
+     - 3,414 checks, no unknown
+   * - scan shift through 16 chains
+     - 673,888 values, 21,072 captures, no mismatch
+     - 673,888 values, 21,072 captures, no mismatch
+     - 673,888 values, 21,072 captures, no mismatch
+     - 672,256 values, 21,021 captures, no mismatch
+   * - scan_en margin, shift SS
+     - 310.1 ps
+     - 409.7 ps
+     - 293.9 ps
+     - 559.0 ps
+   * - routed controllers, shortest fast phase SS / FF
+     - 48.7% / 49.4%; faulty copy fails at both
+     - 48.4% / 49.0% of 813.8 ps; faulty copy fails at both
+     - 48.1% / 49.3%; faulty copy fails at both
+     - 48.5% / 49.1%; faulty copy fails at both
+
+The insertion delays, SLVT shares and idle ratios equal those of the
+development checks on the same layouts. The views checks against flat timing are not
+part of ``make signoff``; on the same layouts in development builds they
+gave 3.8 ps (release 1.1) and 2.0 ps (G1228) within their 5 ps tolerance,
+and 5.3 ps on one figure of the compact outline (scan_in hold, shift SS),
+over it.
 
 signoff-8: releases 1.0 to 1.3 (compact outline)
 ------------------------------------------------

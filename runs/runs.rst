@@ -271,6 +271,16 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 0
      -
      -
+   * - ``signoff-9``
+     - releases 1.0 to 1.3 from the repaired RTL, clean checkout of d87dfc8
+     - SIGNOFF PASS for all four; figures of release 1.0 (the other three in the release record)
+     - +20.7
+     - 0
+     - +8.0 (shift, FF)
+     - 8
+     - 0
+     - 111,322
+     - 17,855
 
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.
