@@ -227,6 +227,11 @@ gave 3.8 ps (release 1.1) and 2.0 ps (G1228) within their 5 ps tolerance,
 and 5.3 ps on one figure of the compact outline (scan_in hold, shift SS),
 over it.
 
+CI after the run, on the changed testbench: ``.ci/run`` from a fresh clone
+of commit 36f8dd2 with an empty HOME, beside three layout pictures drawn in
+its first minutes: 12 passed, 0 failed, open 0, 889 s (14 min 49 s). Later
+commits change documents and run records only.
+
 signoff-8: releases 1.0 to 1.3 (compact outline)
 ------------------------------------------------
 
