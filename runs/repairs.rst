@@ -174,9 +174,13 @@ moves its vertex by several hundredths of a sample. The miss of F is listed
 in the Verification section (Listed misses) and reported by the run as
 ``BENCH MISS (listed)`` without failing it, so that sign-off's bench and the
 mutant check still judge every other check. A change of the estimate that
-keeps the vertex within about a sample of its points (a second pass centred
-on the vertex, or five metrics in one pass) needs a new layout of every
-configuration and is not made here.
+keeps the vertex within about a sample of its points needs a new layout of
+every configuration and is not made here. A second pass centred on the
+vertex would add about 1,100 cycles and break the 12,000-cycle limit at
+SWEEPS 15 (11,575 now); forming the metrics of all seven lags over the whole
+capture in one pass, in place of the short search and the three-metric pass,
+keeps the largest metric at the centre, so the vertex stays within half a
+sample of it.
 
 The same draws also moved carrier node 4 of the half-sample case by 173 LSB
 against the 164 (1%) that the run allows from node 2 up (``+draws=2``), with
