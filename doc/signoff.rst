@@ -165,11 +165,11 @@ run two at a time:
      - ``make compact-layout``, once release 1.1's layout is built
    * - 2
      - the sign-off command on ``signoff/charleston_mute.toml`` (release 1.1)
-     - ``make g1228-views``
+     - ``make g1228-views``, from ten minutes after the phase starts
      -
    * - 3
      - the sign-off command on ``signoff/charleston_g1228.toml`` (G1228)
-     - ``make compact-views``
+     - ``make compact-views``, from ten minutes after the phase starts
      -
    * - 4
      - the sign-off command on ``signoff/charleston_compact.toml`` (compact outline)

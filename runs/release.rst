@@ -106,7 +106,15 @@ checks no longer met the compact sign-off run's first peak, and phase 4 kept
 8.4 GB free (0.7 GB in signoff-8). Phase 3 came within 1.2 GB instead, at
 13:39 with nothing but the run on the machine: G1228's sign-off run held
 35.2 GB (32.3 GB in signoff-8) while the compact views' extraction held
-10.3 GB. Nothing was killed. It stays open (README, Status).
+10.3 GB. Nothing was killed. A sign-off run peaks in its first ten minutes
+(G1228's at 32 to 35 GB from its fifth to its seventh minute, then 18 to
+26 GB), and so did phase 2 (43.6 GB in its fourth minute). The views builds
+of phases 2 and 3 now start ten minutes into their phase as well
+(``SIGNOFF_COMPANION_DELAY``, 600 s), which adds about 14 minutes. With this
+run's profile their extraction would have met the sign-off runs at about
+25 GB; no release run has tried it yet (README, Status). The change was run
+with a stub in place of make (order of the steps, a failing views build in
+phase 2 or 3 fails the run).
 
 Every configuration passed every check that applies to it, and ``--record``
 rewrote the rows of runs/signoff.csv that the repairs moved (update cycles

@@ -15,10 +15,11 @@
 #                             1.1's views
 #                          B: the compact outline's layout (after release
 #                             1.1's, whose pins and netlist it takes)
-#   phase 2, release 1.1:  A: G1228's views
-#   phase 3, G1228:        A: the compact views
+#   phase 2, release 1.1:  A: G1228's views, from ten minutes in
+#   phase 3, G1228:        A: the compact views, from ten minutes in
 #   phase 4, compact:      A: release 1.0's checks, G1228's checks
-#                          B: release 1.1's checks, the compact checks
+#                          B: release 1.1's checks, the compact checks,
+#                             from ten minutes in
 #
 # A configuration whose layout was not built is not judged, and the run
 # fails. Every other part runs even when an earlier one failed. The own
@@ -61,6 +62,11 @@ built() {
   test -f "$dir/$1.built"
 }
 
+# A sign-off run peaks in its first ten minutes (35.2 GB for G1228 in
+# signoff-9), so a companion that holds several GB starts that much later
+# (runs/release.rst, signoff-9).
+delay=${SIGNOFF_COMPANION_DELAY:-600}
+
 python3 scripts/memory_log.py sample "$memory" 10 &
 sampler=$!
 status=0
@@ -89,7 +95,7 @@ built compact || { echo "the compact layout was not built, so it was not judged"
 # phase 2
 chain=
 if built g1228; then
-  step g1228-views "$grade" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 g1228-views &
+  { sleep "$delay"; step g1228-views "$grade" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 g1228-views; } &
   chain=$!
 fi
 if built mute; then
@@ -100,7 +106,7 @@ test -z "$chain" || wait $chain || status=1
 # phase 3
 chain=
 if built compact; then
-  step compact-views "$compact" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 compact-views &
+  { sleep "$delay"; step compact-views "$compact" $make_ SIGNOFF_JOBS=3 VIEWS_SESSIONS=2 compact-views; } &
   chain=$!
 fi
 if built g1228; then
@@ -117,11 +123,10 @@ test -z "$chain" || wait $chain || status=1
   exit ${failed:-0}
 } &
 chain_a=$!
-# The second chain starts ten minutes late, so that its clock-tree check does
-# not meet the first one's and the compact sign-off run's first peak
-# (runs/release.rst, signoff-8).
+# The second chain starts late, so that its clock-tree check does not meet
+# the first one's and the compact sign-off run's first peak.
 {
-  sleep 600
+  sleep "$delay"
   if built mute; then
     step checks-1.1 "$mute.checks" $make_ MUTE_PARASITICS=build/mute/views/extraction/parasitics mute-checks || failed=1
   fi
