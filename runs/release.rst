@@ -237,8 +237,9 @@ over it.
 
 CI after the run, on the changed testbench: ``.ci/run`` from a fresh clone
 of commit 36f8dd2 with an empty HOME, beside three layout pictures drawn in
-its first minutes: 12 passed, 0 failed, open 0, 889 s (14 min 49 s). Later
-commits change documents and run records only.
+its first minutes: 12 passed, 0 failed, open 0, 889 s (14 min 49 s). Again
+from a fresh clone of 9a82b06, which adds the companion delay to make
+signoff and records: 12 passed, 0 failed, 993 s.
 
 signoff-8: releases 1.0 to 1.3 (compact outline)
 ------------------------------------------------
