@@ -20,9 +20,9 @@ lag-draws:
 	  $(SIM) $(addprefix $(SOURCE_PREFIX),$(RTL_FILES)) $(wildcard sim/macros/*.v) $(addprefix -v ,$(LAG_CELLS)) \
 	    -nospecify -Itb $(LAG_BENCH) --top charleston_tb --timescale 1ns/1ps --threads 2 --build-threads 4 \
 	    +test=lag $$period +draws=$$draws > $$log 2>&1; \
-	  grep -h "carrier: true lag\|BENCH MISS" $$log | sed "s/^/draws $$draws: /"; \
+	  grep -h "carrier: true lag\|^ERROR" $$log | sed "s/^/draws $$draws: /"; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
 	  [ -n "$$verdict" ] || { verdict="no verdict"; status=1; }; \
-	  echo "draws $$draws: $$verdict, $$(grep -c 'BENCH MISS' $$log) listed misses"; \
+	  echo "draws $$draws: $$verdict"; \
 	done; \
 	exit $$status

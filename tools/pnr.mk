@@ -59,8 +59,8 @@ LAYOUT_FINAL_SCRIPTS = $(addprefix $(LAYOUT_ROOT)/flow/,layer_rc.tcl final_repor
 define layout-stamp
 $(LAYOUT_RESULTS)/$(1).scripts: tools-always
 	@mkdir -p $(LAYOUT_RESULTS)
-	@{ sha256sum $(2); echo "$(LAYPNR) $(LAYOUT_THREADS)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else echo "$(1) scripts changed: removing $(3)*"; rm -f $(LAYOUT_RESULTS)/$(3)*; mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(LAYPNR) $(LAYOUT_THREADS)"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else echo "$(1) scripts changed: removing $(3)*"; rm -f $(LAYOUT_RESULTS)/$(3)*; mv $$$$new $$@; fi
 endef
 $(eval $(call layout-stamp,floorplan,$(LAYOUT_FLOORPLAN_SCRIPTS),2_))
 $(eval $(call layout-stamp,place,$(LAYOUT_PLACE_SCRIPTS),3_))

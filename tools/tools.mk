@@ -39,8 +39,8 @@ SLOW_LIBS += $(foreach memory,$(MEMORIES),$(LIB_DIR)/$(memory).lib)
 # change, so a stage reruns on new content and never on a new date alone.
 define content-stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo $(2); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 tools-always:
