@@ -345,8 +345,8 @@ the RTL before the fix.
    * - R-3
      - The fraction came from a parabola through the metric of the first 128 entries, which is nearly flat near its peak for a narrow carrier or a smooth ramp, so single updates turned the carrier gains by up to 11% and a closed loop chose wrong whole lags.
      - serious
-     - The fraction comes from three metrics over the whole capture, from entry 32 on, with a shared shift that keeps their resolution, and the vertex may move the whole lag by up to three samples (Solver, Fractional lag and interpolation). A narrow carrier remains limited by the 10-bit reference samples.
-     - ``lag`` (ramp after white samples and after silence: true lag, carrier gains within 1% from node 7 up; carrier at +150 MHz with a fractional delay: true whole lag, gains within 10%, and the count of rounds within 1% printed)
+     - The fraction comes from three metrics over the whole capture, from entry 32 on, with a shared shift that keeps their resolution, and the vertex may move the whole lag by up to three samples (Solver, Fractional lag and interpolation). The whole-lag search reads 128 entries spread over the capture with a metric 64 times finer, so that the vertex lies close to its three points (Solver, Lag search). A narrow carrier remains limited by the 10-bit reference samples.
+     - ``lag`` (ramp after white samples and after silence: true lag, carrier gains within 1% from node 7 up; carrier at +150 MHz with a fractional delay: F within half a sample of the delay and within 0.03 sample of the best lag that the capture allows, carrier gains within 2 sin(pi f0 (e + 0.03)) + 1.5%)
    * - R-4
      - UPDATE_CYCLES took its new value one cycle before UPDATING cleared and BANK changed, so a host that polled it issued its next request a slot early and was refused.
      - minor

@@ -196,7 +196,7 @@ Register map
      - REF_FLOOR
      - 15:0
      - 0x0010
-     - reference energy of the lag window below which an update ends without a swap
+     - reference energy of the lag search's entries below which an update ends without a swap
    * - 0x0092
      - TARGET_I
      - 15:0

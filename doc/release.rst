@@ -209,8 +209,10 @@ Open items
   misses the best lag that the capture allows by more than 0.03 sample in
   some captures (up to 0.115), because the whole-lag search can place the
   centre of the three whole-capture metrics one to three samples from the
-  delay (Solver section, Verification section, Listed misses). A change of
-  the estimate needs a new layout of every configuration.
+  delay. The RTL after these releases reads the search's entries spread over
+  the capture (Solver section, Lag search), which keeps F within 0.03 of the
+  best lag in every round of the ``lag`` run; it needs a new layout and
+  release run of every configuration.
 - The global routes of the four layouts leave 4 to 10 edges over the
   router's derated capacity by one to three tracks; detailed routing ends
   with no violation (runs/repairs.rst).

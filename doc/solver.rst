@@ -217,16 +217,30 @@ sample x[n] = xI10 + j xQ10.
 Lag search
 ----------
 
-The seven candidate lags are l_i = LAG_NOMINAL + i - 3, i = 0 to 6. Over the
-first 128 reference entries the solver forms, for every *i*,
+The seven candidate lags are l_i = LAG_NOMINAL + i - 3, i = 0 to 6. The
+search reads 128 reference entries spread evenly over the capture,
 
 ::
 
-    C_i = sum over n = 0..127 of o[n + l_i] * conj(x[n])
-    E_i = sum over n = 0..127 of |o[n + l_i]|^2
-    X   = sum over n = 0..127 of |x[n]|^2
+    n_k = 32 + floor(k * (476 - LAG_NOMINAL) / 127),   k = 0 to 127
+
+from entry 32 to entry 508 - LAG_NOMINAL, so that the highest lag's last
+observation sample is o[511]. With LAG_NOMINAL from 3 to 60 the step is
+three entries, or four where the remainder of k (95 - LAG_NOMINAL) / 127
+carries. For every *i* the solver forms
+
+::
+
+    C_i = sum over k = 0..127 of o[n_k + l_i] * conj(x[n_k])
+    E_i = sum over k = 0..127 of |o[n_k + l_i]|^2
+    X   = sum over k = 0..127 of |x[n_k]|^2
 
 where ``|v|^2 = v_I^2 + v_Q^2``. C_i fits in 34 bits, E_i in 39 and X in 27.
+
+Entries spread over the capture rank the lags of a signal whose envelope
+changes slowly, such as a narrow carrier, where 128 consecutive entries cover
+too little of the envelope to tell neighbouring lags apart. They start at
+entry 32 for the reason given under Fractional lag.
 
 If X = 0 or (X >> 10) < REF_FLOOR, the update ends without a swap (the
 reference energy test). Nothing is written to a table or a gain copy.
@@ -237,21 +251,26 @@ Otherwise each lag gets the ranking metric
 
     Cs_i = C_i >>> 4
     P_i  = Cs_i,I^2 + Cs_i,Q^2
-    M_i  = div(P_i * 64, E_i, 32)
+    M_i  = div(P_i * 64, E_i >> 6, 32)
 
 which is the squared correlation over the observation energy of the lag's
-window, so a window with more energy alone (a rising signal) does not win. The
-best index *i** is the lowest *i* with the largest M_i, and l* = l_(i*).
+window, so a window with more energy alone (a rising signal) does not win.
+The shift of E_i makes the metric 64 times finer than a division by E_i. M_i
+is close to 16 |C_i|^2 / E_i, which the Cauchy-Schwarz inequality bounds by
+16 X < 2^31; only a window of very little energy, where the shift drops much
+of E_i, can reach the quotient's limit of 2^32 - 1. A window with E_i < 64
+gets M_i = 0 (division by zero). The best index *i** is the
+lowest *i* with the largest M_i, and l* = l_(i*).
 
 Fractional lag and interpolation
 --------------------------------
 
-The whole-lag window is too short to place the peak to a fraction of a
+The search's 128 entries are too few to place the peak to a fraction of a
 sample where the metric is nearly flat around it, as for a narrow carrier or a
 smooth ramp, so the fraction is found from three metrics over the whole
 capture. The centre lag is l° = l_c with c = min(max(*i**, 1), 5), so it is
 *l** unless *l** is at either end of the search. Over n = 32 to n_e, with
-n_e = 510 - l°, the solver forms for j = -1, 0 and 1
+n_e = 507 - LAG_NOMINAL, the solver forms for j = -1, 0 and 1
 
 ::
 
@@ -262,7 +281,11 @@ The slot of the CAPTURE command itself never carries a sample, so the drives
 just before the capture have a gap, and the amplifier and the observation
 receiver smear it over the first observation samples. The sums start 32
 entries into the capture to leave that out, because a metric that is nearly
-flat would follow it rather than the delay.
+flat would follow it rather than the delay. They end at the search's last
+entry whatever the centre, so the three metrics of a capture come from the
+same reference entries whichever l° the search chose; on a flat metric one
+entry more or less moves the vertex by up to about 0.016 sample. The highest
+observation sample that they read is o[n_e + l° + 1], at most o[510].
 
 K_j fits in 36 bits per part and Q_j in 41. The three correlations share one
 shift *s*, the smallest s >= 0 that brings every part of K_(-1), K_0 and K_1
@@ -287,7 +310,8 @@ g = 2 * (2 * W0 - Wm - Wp):
 
 with L0 = l_0 * 16384 and L6 = l_6 * 16384. The vertex of the parabola through
 the three metrics may lie up to three samples from l°, so a whole lag that the
-short window chose wrongly on a flat metric is corrected here. A metric that
+search chose wrongly on a flat metric is corrected here, but a vertex taken
+beyond its three points is less accurate (below). A metric that
 is not concave at l° (g <= 0) leaves the whole lag of the search. F is the
 position of the observation behind the reference in units of 2^-14 sample.
 It splits into the whole part B = F >>> 14 (0 to 63) and the fraction
@@ -298,14 +322,14 @@ estimate from them can place a narrow carrier's envelope. For a carrier whose
 envelope changes slowly over the capture, the best continuous lag that the
 stored entries allow can be off from the delay by about a tenth of a sample,
 which turns the carrier gains by 2 sin(pi f0 e) (about 8% for 0.1 sample at
-+150 MHz, f0 = 0.1333). The vertex adds its own error when it lies far from
-l°. On the nearly flat metric of such a carrier the whole-lag search can
-choose l° one to three samples from the delay, and the rounding then moves a
-vertex taken that far beyond its three points by several hundredths of a
-sample more. In
-the testbench's carrier case (Verification, Listed misses) F stayed within
-0.03 sample of the best lag in 28 of 36 captures and missed it by up to 0.115
-in the others.
++150 MHz, f0 = 0.1333). The vertex adds an error of its own that grows with
+its distance from l°, because the rounding of the entries then moves a vertex
+taken beyond its three points. The spread search keeps l° within about three
+quarters of a sample of the peak for such a carrier, where a search over the
+first 128 entries chose l° one to three samples from the delay. In the lag
+run's carrier case F then missed the best lag by up to 0.115 sample, and in
+30 captures of five seeds it now stays within 0.015 (Repairs of the
+signed-off design, Lag search over the capture).
 
 The interpolator is a cubic Lagrange filter on the observation samples
 o[n + B - 1] to o[n + B + 2]. Its coefficients, Q2.14, are computed once per
@@ -676,15 +700,16 @@ Schedule and cycle count
 The update is limited to 12,000 clk_dp cycles. The figures below are the worst
 case: 509 accumulated samples, all 32 nodes solved (COUNT_MIN and
 ENERGY_FLOOR zero), SWEEPS = 8, the pass over the whole capture at its longest
-(l° = 1) and a fraction to compute. MAC_COUNT 2 is the design's setting.
+(LAG_NOMINAL 3) and a fraction to compute. MAC_COUNT 2 is the design's setting.
 MAC_COUNT 1 is derived for comparison and not built.
 
 Lag search
 ~~~~~~~~~~
 
 The lags are searched one after the other, in one pass each over the 128
-reference samples. Each cycle reads a reference entry and the observation
-sample at the lag, and two units form o conj(x) and ``|o|^2``. The first pass also
+search entries. A counter with a 7-bit remainder steps from one entry to the
+next. Each cycle reads a reference entry and the observation sample at the
+lag, and two units form o conj(x) and ``|o|^2``. The first pass also
 needs ``|x|^2``, which the third unit forms in the same cycle, while with two
 units the first pass takes two cycles a sample. After a pass, three products
 of the 15-bit high and 14-bit low parts of Cs_i give P_i, and the metric
@@ -696,16 +721,16 @@ Fractional lag
 ~~~~~~~~~~~~~~
 
 The pass over the whole capture reads one reference entry and one observation
-sample every two cycles, the observation in order from o[l° + 31] to o[511],
-and keeps the last two observation samples, so that each reference sample
-meets the three samples of its lags. In the first cycle of a sample units 0
+sample every two cycles, the observation in order from o[l° + 31] to
+o[n_e + l° + 1], and keeps the last two observation samples, so that each
+reference sample meets the three samples of its lags. In the first cycle of a sample units 0
 and 1 form the products of K_(-1) and K_0. In the second, unit 0 forms the
 product of K_1 and unit 1 forms ``|o|^2``, which goes into each of Q_(-1), Q_0
 and Q_1 whose range holds the sample. The products of unit 0 reach K_(-1) and
 K_1 through one pair of adders. Those of unit 1 alternate, so the two adders
 of K_0 also take Q_(-1) and Q_1, and Q_0 has an adder of its own, which also
-sums E_i in the lag search. The pass takes 2 x (481 - l°) cycles, and a third
-unit does not shorten it. Each W_j then takes the three part products of Ks_j
+sums E_i in the lag search. The pass takes 2 x (478 - LAG_NOMINAL) cycles, and
+a third unit does not shorten it. Each W_j then takes the three part products of Ks_j
 on unit 0 and one division of 34 cycles, and the products of the next metric
 overlap the division. The vertex division takes 18 cycles and the clamp one,
 and the coefficients take four products in three dependent steps.
@@ -783,10 +808,10 @@ rows add up to ``update_cycles``.
      - 2,070
      - 1,174
      - 1,046
-   * - fractional lag: pass of 960 cycles, metrics, vertex and coefficients
-     - 2,079
-     - 1,119
-     - 1,119
+   * - fractional lag: pass of 950 cycles, metrics, vertex and coefficients
+     - 2,059
+     - 1,109
+     - 1,109
    * - accumulation: 515 frames and 5 cycles
      - 9,275
      - 4,640
@@ -808,18 +833,18 @@ rows add up to ``update_cycles``.
      - 497
      - 497
    * - total, from ``update_start`` to ``swap_request``
-     - 18,068
-     - 10,231
-     - 10,103
+     - 18,048
+     - 10,221
+     - 10,093
    * - total with SWEEPS = 15
-     - 20,084
-     - 11,575
-     - 11,447
+     - 20,064
+     - 11,565
+     - 11,437
 
 MAC_COUNT 1 misses the 12,000-cycle limit. MAC_COUNT 2 meets it with 15%
-margin, and with 3.5% at SWEEPS = 15. A third unit shortens only the lag
+margin, and with 3.6% at SWEEPS = 15. A third unit shortens only the lag
 search. The pass over the whole capture keeps two cycles a sample for its four
 products, the accumulation is bound by the memory accesses and the sweeps by
 the four accesses of a step. Each sample that the range or the lag leaves out
-saves nine cycles, each step by which l° lies above 1 saves two, and each kept
-node saves 20.
+saves nine cycles, each step by which LAG_NOMINAL lies above 3 saves two, and
+each kept node saves 20.

@@ -9,8 +9,8 @@ the design. Each run is one ``+test=NAME`` argument, and a run passes when
 its last line is ``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the
 slot, the expected and the seen value, and raises an error. Every run has a
 watchdog at 60 us of simulated time, which the ``resets`` run extends to
-100 us, and which each round of a solver case moves on to 30 us after its
-start.
+100 us, and which each round of a solver case, and each capture of the
+``update`` run after its first, moves on to 30 us after its start.
 
 Set-up
 ------
@@ -120,7 +120,7 @@ Runs
      - Table set-up of both banks, an isolated sample for the latency, then a sustained full-rate stream with a capture (AUTO set) and the whole update under traffic. Every drive before and after the swap is checked, the new bank is read back, and the three figures are measured. This is also the power workload, between ``load_start_ns`` and ``load_end_ns``.
      - DR-10, DR-16, SR-5
    * - ``update``
-     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit. Then a capture whose observation is silent for its first 131 to 188 samples, after which LAG_NOMINAL is set from the window read back so that the four lowest candidate lags see no observation energy: their metrics divide by zero, which gives zero, and a lag with energy must win. Last, an update with SWEEPS 1 on a stream whose envelope steps through 512 levels spread evenly over the range, so that every node up to 30 is solved (node 30 of peak 2 must be). With a single Gauss-Seidel sweep, a step lost at either end of the sweep reaches the tables, where later sweeps would make it good. Then two solver cases with COUNT_MIN 20, the carrier tables at 16384 and both peaking tables at 5000, each with the error measured on its four captures and on 512 slots after the last update: the filters at their resets, the white stream with gaps and amplifier gains 12000 + 1500j, 10000 - 1500j and 9000 + 2500j (error 0.0196 at the start); and filters (-1024, 9216, 9216, -1024) and (3000, 13384, 0, 0) with two tones of 2900 at 0.008 and 0.012 cycles per sample and a carrier gain of 13000 + 1500j (0.0325). The error must end below a tenth of its start. A pair-dependence rule that holds both branches of a dependent pair leaves it where it was, because with aligned filters or a narrowband signal every pair of a node is dependent. The run ends with one more solver case, an update with LOADING 0, which makes every loaded diagonal the normalized diagonal plus 1. With LOADING at its reset every loaded diagonal has at least 9 bits. One branch is at 16384 in each third of the nodes (the carrier up to node 10, peak 1 up to node 20 and peak 2 above), and the other two step down from about 1450 by 2^-0.39 a node. The magnitude of the stream rises from 100 to 6900 over every 512 samples at a uniform phase, so a sample and its neighbours fall in the same segment, and the filters (8000, 16384, 8000, 0) and (-7000, 16384, -7000, 0) are symmetric, so every branch has the same delay. TARGET is 0, which asks each branch for a correction of about minus its amplifier gain. The corrections of the weak branches then stay clear of saturation and follow their reciprocals. Every branch must reach each width of the loaded diagonal from 3 to 8 bits at a node where it is solved and not tied, and the new tables must match the model.
+     - A capture with AUTO clear, in which every seventh observation word has ``obs_tvalid`` low, both windows read back, UPDATE, and every word of the new active bank compared bit for bit. Then three captures whose observation is silent, each followed by UPDATE and the same comparison. In the first it is silent for its first 131 to 188 samples, as for a burst that starts late, and with LAG_NOMINAL at the true lag the search must choose that lag. In the second the silence, timed from the first, ends at sample 506 to 511. At lag index *i* the search reads observation samples up to 505 + *i*, so the lower lags see no observation energy and their metrics divide by zero, which gives zero, and a lag with energy must win. In the third the observation is silent throughout while the reference is not. Every metric is then zero and the lowest lag wins, and the whole-capture metrics are zero as well, so F is that lag. The tables of the first of the three updates are then written back and made active. Last, an update with SWEEPS 1 on a stream whose envelope steps through 512 levels spread evenly over the range, so that every node up to 30 is solved (node 30 of peak 2 must be). With a single Gauss-Seidel sweep, a step lost at either end of the sweep reaches the tables, where later sweeps would make it good. Then two solver cases with COUNT_MIN 20, the carrier tables at 16384 and both peaking tables at 5000, each with the error measured on its four captures and on 512 slots after the last update: the filters at their resets, the white stream with gaps and amplifier gains 12000 + 1500j, 10000 - 1500j and 9000 + 2500j (error 0.0196 at the start); and filters (-1024, 9216, 9216, -1024) and (3000, 13384, 0, 0) with two tones of 2900 at 0.008 and 0.012 cycles per sample and a carrier gain of 13000 + 1500j (0.0325). The error must end below a tenth of its start. A pair-dependence rule that holds both branches of a dependent pair leaves it where it was, because with aligned filters or a narrowband signal every pair of a node is dependent. The run ends with one more solver case, an update with LOADING 0, which makes every loaded diagonal the normalized diagonal plus 1. With LOADING at its reset every loaded diagonal has at least 9 bits. One branch is at 16384 in each third of the nodes (the carrier up to node 10, peak 1 up to node 20 and peak 2 above), and the other two step down from about 1450 by 2^-0.39 a node. The magnitude of the stream rises from 100 to 6900 over every 512 samples at a uniform phase, so a sample and its neighbours fall in the same segment, and the filters (8000, 16384, 8000, 0) and (-7000, 16384, -7000, 0) are symmetric, so every branch has the same delay. TARGET is 0, which asks each branch for a correction of about minus its amplifier gain. The corrections of the weak branches then stay clear of saturation and follow their reciprocals. Every branch must reach each width of the loaded diagonal from 3 to 8 bits at a node where it is solved and not tied, and the new tables must match the model.
      - DR-10, DR-11
    * - ``idle``
      - Clocks running, no samples and a few STATUS reads between ``idle_start_ns`` and ``idle_end_ns``, for the idle power.
@@ -135,7 +135,7 @@ Runs
      - Two updates in a row, each with two samples near node 5 against COUNT_MIN 4. Node 5 keeps the gains applied before the first update in both new banks, and every word, the slopes of nodes 4 and 5 included, matches the model after each swap. Between the updates all 96 words of the shadow bank are written with gains that differ from the active ones, which must not reach the gain copy that the second update reads.
      - DR-1
    * - ``idlecap``
-     - An all-zero capture with AUTO set ends SKIPPED with no swap and both banks of every table unchanged; a capture whose first 128 slots are empty (the lag search window) ends SKIPPED as well.
+     - An all-zero capture with AUTO set ends SKIPPED with no swap and both banks of every table unchanged; a capture with a sample in every slot except the 128 entries that the lag search reads ends SKIPPED as well.
      - DR-7, SR-4
    * - ``peaks``
      - An impulse at node 28 among zero samples: the carrier drive is centred on its own slot and both half-sample peaking drives 0.5 slots after it (not 1.5). Then an update with equal filters and equal peaking gains from node 22 up, and peak 2 off below: peak 2 stays at zero gain below node 22, and both peaking branches stay equal at nodes 23 to 31. Last, a solver case with the filters (-1024, 9216, 9216, -1024) on both peaks, both peaking tables at 5000, the white stream with gaps and amplifier gains of 12000 + 1500j for the carrier and 10000 - 1500j for both peaks: after each of the four updates both peaking tables must be equal at every node, some peaking gain must have changed, and the error must end below a tenth of its start (0.048). Solving the two peaks as separate branches (DEP_SHIFT 0) parts them.
@@ -144,7 +144,7 @@ Runs
      - An update writes bank 0 and swaps; the host writes carrier node 5 of bank 1 alone and swaps back; the next update starves node 9, which must come out with the gain of bank 1 that was applied, not the one of the update before.
      - SR-2
    * - ``lag``
-     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a rising ramp over the lag window: the chosen lag is the true one and the gains again move by less than 1%. Then six rounds of each of two solver cases on such a transmitter, each round writing the tables again, waiting 300 to 400 slots and making one capture and one update. First a ramp of constant phase, magnitude 20 + r k for k = 0 to 299 with r from 16 to 27, which starts two slots after the CAPTURE command with a STATUS read between them, after white samples or after silence, with OBS_DELAY 0 to 2, LAG_NOMINAL within three of the true lag and a delay of 12 samples. F must round to the true lag, and the carrier gains must move by less than 1% from the first node at an envelope of 1,400 (node 7). Then a carrier at +150 MHz with the envelope 3750 + 2250 sin(2 pi n / 1024), delayed by 24 samples and a fraction drawn for each capture, with OBS_DELAY 1 and LAG_NOMINAL the whole part of the true lag. After each update the testbench reads the REF window back and finds the best lag that the capture allows, the continuous lag that maximizes the solver's metric over the same entries (from 32, ended at 507 - LAG_NOMINAL where the solver's end is later), with the observation demodulated at the carrier, interpolated by a cubic Lagrange filter and modulated again. F must lie within half a sample of the true delay, and within 0.03 sample of the best lag, a check that the design misses in some rounds and that is reported as a listed miss (Listed misses). At every node of 32 samples or more the carrier gain may move by at most 2 sin(pi f0 (e + 0.03)) + 1.5% (f0 = 0.1333, e the best lag's error against the true delay), the turn that the lag error gives at +150 MHz plus the 4-tap interpolator. Nodes of fewer samples are not judged, because at the start of the capture they take the gap of the CAPTURE slot, which the amplifier smears. The run prints the true delay, the best lag and its error, F, F minus the best lag, the bound and the largest move with its node.
+     - A transmitter that is already right (unit amplifier, unit carrier gain) seen with half a sample of extra delay: the fractional lag is within 0.3 samples of the truth, and the carrier gains of nodes 2 to 31 move by less than 1%. Then a ramp that rises over every 512 samples: the chosen lag is the true one and the gains again move by less than 1%. Then six rounds of each of two solver cases on such a transmitter, each round writing the tables again, waiting 300 to 400 slots and making one capture and one update. First a ramp of constant phase, magnitude 20 + r k for k = 0 to 299 with r from 16 to 27, which starts two slots after the CAPTURE command with a STATUS read between them, after white samples or after silence, with OBS_DELAY 0 to 2, LAG_NOMINAL within three of the true lag and a delay of 12 samples. F must round to the true lag, and the carrier gains must move by less than 1% from the first node at an envelope of 1,400 (node 7). Then a carrier at +150 MHz with the envelope 3750 + 2250 sin(2 pi n / 1024), delayed by 24 samples and a fraction drawn for each capture, with OBS_DELAY 1 and LAG_NOMINAL the whole part of the true lag. After each update the testbench reads the REF window back and finds the best lag that the capture allows, the continuous lag that maximizes the solver's metric over the same entries (32 to 507 - LAG_NOMINAL), with the observation demodulated at the carrier, interpolated by a cubic Lagrange filter and modulated again. F must lie within half a sample of the true delay, and within 0.03 sample of the best lag. At every node of 32 samples or more the carrier gain may move by at most 2 sin(pi f0 (e + 0.03)) + 1.5% (f0 = 0.1333, e the best lag's error against the true delay), the turn that the lag error gives at +150 MHz plus the 4-tap interpolator. Nodes of fewer samples are not judged, because at the start of the capture they take the gap of the CAPTURE slot, which the amplifier smears. The run prints the true delay, the best lag and its error, F, F minus the best lag, the bound and the largest move with its node.
      - SR-3, SR-4
    * - ``resets``
      - ``rst_dp_n`` alone for 20 ns in mid-traffic, with a write in the last ignored slot and reads in the first accepted ones; ``rst_obs_n`` alone for 20 ns in a capture (ABORTED, the stream unaffected); a capture after it; ``rst_obs_n`` in each of the first six cycles after a CAPTURE command; ``rst_dp_n`` in each of eight cycles around the end of a capture; ``rst_obs_n`` in every other cycle across the end of a capture, which either aborts it or clears CAPTURED after it completes; ``rst_obs_n`` in an update (ABORTED, no swap); both resets together in a capture under traffic; ``rst_dp_n`` with clk_dp stopped while a drive and a status byte are valid, which must fall at once; ``rst_dp_n`` alone after each of two complete captures, each followed by a capture that must start and complete; ``rst_obs_n`` released once in the high and once in the low phase of the clk_obs cycle before edge *e*, each followed by a CAPTURE in one slot after another until one is no longer aborted, which must be the same slot counted from edge *e* for both phases; a CAPTURE in that slot, which must not complete in less than 512 + 2 x OBS_DELAY cycles, and one a slot later, which must complete with OBS_DELAY 20 and hold 256 consecutive words; a capture and update under traffic; and last ``rst_dp_n`` for 24 ns, 100 cycles into a capture, with clk_obs stopped after 21 ns and started again after the release, where the restart must change no word of the memories. The valids must be low 10 ps after every ``rst_dp_n`` assertion. After that, ``rst_obs_n`` is held for thirteen clk_obs cycles and released at a fixed phase, and a search finds the first slot whose CAPTURE the clk_dp side takes. A CAPTURE one to five slots before that slot, which is ended at once, is followed by one in it, with samples in every other slot. The reference window must start at the slot after the second, STATUS must show ABORTED and not REFUSED, and with the two commands in adjacent slots the observation memories must not change in the 600 slots after the capture. This catches an ended CAPTURE that still marks the slot where recording starts. Then the same with UPDATE, from bank 0 with UPDATE_CYCLES at 0 after ``rst_dp_n``: STATUS is read in every slot of the update, the first read with UPDATING clear must be the first with the new BANK and SWAPPED, UPDATE_CYCLES must equal the slots from the command to that read, and the new tables must match the model. After another ``rst_dp_n`` the same update runs from the same state with UPDATE_CYCLES read in the eight slots around its end, and its new count must first show in the slot in which the first update showed UPDATING clear, which catches a count that changes a cycle before BANK.
@@ -294,8 +294,8 @@ simulation time. They also pass on the RTL as the mutant check reads it
 through Yosys. The mutant check catches 29 of 30 mutants in the draw over all
 modules and 17 of 20 in the draw over control logic, and it proves one more
 mutant of the first draw and two more of the second equivalent. All runs
-together reach 99.6% of the RTL's lines (2,013 of 2,022) and 99.1% of its
-branches (920 of 928), with no exclusion.
+together reach 99.6% of the RTL's lines (2,024 of 2,033) and 99.1% of its
+branches (925 of 933), with no exclusion.
 
 Sign-off's gate-level simulation, on the synthesized and the final netlist
 from three random starts and from all ones each, last passed every run on
@@ -315,9 +315,9 @@ has not been run on the present RTL and testbench.
      - 13,652
      - 2,842
    * - ``update``
-     - 154 us
-     - 9,527
-     - 156,788
+     - 176 us
+     - 11,157
+     - 180,177
    * - ``idle``
      - 4 us
      - 0
@@ -341,48 +341,36 @@ has not been run on the present RTL and testbench.
    * - ``peaks``
      - 63 us
      - 13,916
-     - 53,861
+     - 53,837
    * - ``copy``
      - 26 us
      - 21,945
      - 5,684
    * - ``lag``
-     - 177 us
+     - 188 us
      - 32,459
-     - 156,351
+     - 168,538
    * - ``resets``
      - 72 us
      - 16,068
-     - 45,400
+     - 45,396
    * - ``scan``
      - 6 us
      - 1,005
      - 4,127
 
-Listed misses
-~~~~~~~~~~~~~
+Other draws
+~~~~~~~~~~~
 
-A check that the design is known to miss is reported by the testbench as
-``BENCH MISS (listed)`` and counted at the end of the run, which still passes
-if nothing else fails. There is one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run, check
-     - Missed by
-     - Cause
-   * - ``lag``, carrier case: F within 0.03 sample of the best lag that the capture allows
-     - round 5 of 6 in sign-off's run: F 37.0270 against the best lag 37.0643 (0.0373). With the project's simulator, whose random draws differ from sign-off's, 7 of 30 rounds over ``+draws=0`` to ``+draws=4`` (a plusarg that offsets the run's seed), by up to 0.115 sample
-     - The whole-lag search picks a lag two or three above LAG_NOMINAL on this nearly flat metric, so the parabola through the three whole-capture metrics is taken up to three samples beyond its points, where the rounding of the 10-bit entries moves its vertex by several hundredths
-
-Those draws also make three checks of the run fail, which sign-off's run
-passes. In the carrier case a gain moved by 10.46% against a bound of 4.96%
-where F missed the best lag by 0.115 (``+draws=1``), and by 4.33% against
-4.10% where F missed by 0.048 (``+draws=3``), both from the miss above. In
-the half-sample case carrier node 4 moved by 173 LSB against the 164 (1%)
-allowed from node 2 up (``+draws=2``), although the lag was found at 14.500
-samples. Sign-off and CI run the bench with its own draws only.
+Sign-off and CI run the testbench with its own draws only. ``make
+lag-draws`` runs the ``lag`` run on the project's simulator with
+``+draws=N``, a plusarg that offsets the run's seed, and that simulator's
+random draws differ from sign-off's. With ``+draws=0`` to ``9`` every carrier
+round had F within 0.017 sample of the best lag, and every run passed but
+``+draws=2``. There carrier node 4 of the half-sample case moved by 172 LSB
+against the 164 (1%) allowed from node 2 up, although the lag was found at
+14.500 samples. The lag was right, so the move comes from the interpolator
+and the update itself. Its cause has not been traced, and it stays open.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -392,7 +380,11 @@ With each one in place, all twelve runs pass in the mutant check's own build.
 The numbers are those of the draw in the mutant report. For each one, a
 trace of all twelve runs on the RTL formed the values that the mutant would
 give next to the design's own and compared them wherever the design uses
-them. The trace covered 41 lag searches and 40 write phases.
+them. The trace covered 41 lag searches and 40 write phases. It was taken
+on the RTL and testbench of release run signoff-9, before the lag search
+read its entries spread over the capture. That change left the search's
+passes, drains, power steps and divisions, and the write step, as they were,
+and the trace was not repeated.
 
 .. list-table::
    :header-rows: 1

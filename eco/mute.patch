@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index c26d8de..2e20044 100644
 --- a/design.json
 +++ b/design.json
 @@ -77,14 +77,14 @@
@@ -20,11 +18,9 @@ index c26d8de..2e20044 100644
        "+test=scan"
      ]
    },
-diff --git a/model/README.rst b/model/README.rst
-index 0faf689..d2b984b 100644
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -71,8 +71,10 @@ accepts, empty slots included, and gets a ``slot_out_t``.
+@@ -71,8 +71,10 @@
       - that slot carried a sample, so every ``drv_*_tvalid`` must be high
     * - ``drive_known``
       - every table word used by that slot and its neighbours was written since power-up
@@ -36,7 +32,7 @@ index 0faf689..d2b984b 100644
     * - ``segment``, ``product_car``, ``product_pk1``, ``product_pk2``
       - the segment finder's result and the branch products of that slot
     * - ``sts_valid``, ``sts_data``
-@@ -80,6 +82,10 @@ accepts, empty slots included, and gets a ``slot_out_t``.
+@@ -80,6 +82,10 @@
     * - ``sts_known``
       - the byte is defined (not UPDATE_CYCLES after a swap, not a table word that is unwritten or half written by an update)
  
@@ -47,11 +43,9 @@ index 0faf689..d2b984b 100644
  A drive is returned one step late because a peaking drive needs the product
  of the next slot. The design's drives for slot *n* leave in cycle *n* + 18
  and the read response of slot *n* in cycle *n* + 8, so the testbench delays
-diff --git a/model/dse_stream_model_pkg.sv b/model/dse_stream_model_pkg.sv
-index 6486ed9..13d0e7d 100644
 --- a/model/dse_stream_model_pkg.sv
 +++ b/model/dse_stream_model_pkg.sv
-@@ -16,6 +16,7 @@ package dse_stream_model_pkg;
+@@ -16,6 +16,7 @@
    localparam logic [15:0] ADDR_TARGET_Q = 16'h0094;
    localparam logic [15:0] ADDR_DEP_SHIFT = 16'h0096;
    localparam logic [15:0] ADDR_UPDATE_CYCLES = 16'h0098;
@@ -59,7 +53,7 @@ index 6486ed9..13d0e7d 100644
    localparam logic [15:0] ADDR_TABLE_WRITE = 16'h00c8;
  
    localparam int CTRL_CAPTURE = 0;
-@@ -30,6 +31,7 @@ package dse_stream_model_pkg;
+@@ -30,6 +31,7 @@
      logic has_drive;
      logic drive_valid;
      logic drive_known;
@@ -67,7 +61,7 @@ index 6486ed9..13d0e7d 100644
      sample_t car;
      sample_t pk1;
      sample_t pk2;
-@@ -63,6 +65,7 @@ package dse_stream_model_pkg;
+@@ -63,6 +65,7 @@
      coefficients_t pk1_coef;
      coefficients_t pk2_coef;
      logic [63:0] stage;
@@ -75,7 +69,7 @@ index 6486ed9..13d0e7d 100644
  
      // status
      logic bank;
-@@ -98,6 +101,7 @@ package dse_stream_model_pkg;
+@@ -98,6 +101,7 @@
      bit history_known [3];
      bit previous_sample;
      segment_t previous_segment;
@@ -83,7 +77,7 @@ index 6486ed9..13d0e7d 100644
      bit started;
  
      function new();
-@@ -138,6 +142,7 @@ package dse_stream_model_pkg;
+@@ -138,6 +142,7 @@
        pk1_coef = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
        pk2_coef = {16'h0000, 16'h0000, 16'h4000, 16'h0000};
        stage = '0;
@@ -91,7 +85,7 @@ index 6486ed9..13d0e7d 100644
        bank = 0;
        capturing = 0;
        updating = 0;
-@@ -161,6 +166,7 @@ package dse_stream_model_pkg;
+@@ -161,6 +166,7 @@
        end
        previous_sample = 0;
        previous_segment = '0;
@@ -99,7 +93,7 @@ index 6486ed9..13d0e7d 100644
        started = 0;
      endfunction
  
-@@ -316,11 +322,13 @@ package dse_stream_model_pkg;
+@@ -316,11 +322,13 @@
        segment_t seg;
        sample_t product [3];
        bit product_known;
@@ -113,7 +107,7 @@ index 6486ed9..13d0e7d 100644
        seg = '0;
        product_known = 1;
        for (int b = 0; b < 3; b++)
-@@ -349,6 +357,12 @@ package dse_stream_model_pkg;
+@@ -349,6 +357,12 @@
            out.pk1 = peak_filter(product[1], history[0][1], history[1][1], history[2][1], pk1_coef);
            out.pk2 = peak_filter(product[2], history[0][2], history[1][2], history[2][2], pk2_coef);
            out.drive_known = product_known && history_known[0] && history_known[1] && history_known[2];
@@ -126,7 +120,7 @@ index 6486ed9..13d0e7d 100644
          end
        end
  
-@@ -386,6 +400,7 @@ package dse_stream_model_pkg;
+@@ -386,6 +400,7 @@
        history_known[0] = product_known;
        previous_sample = has_sample;
        previous_segment = seg;
@@ -134,7 +128,7 @@ index 6486ed9..13d0e7d 100644
        started = 1;
        return out;
      endfunction
-@@ -451,6 +466,7 @@ package dse_stream_model_pkg;
+@@ -451,6 +466,7 @@
                word = update_cycles;
                known = update_cycles_known;
              end
@@ -142,7 +136,7 @@ index 6486ed9..13d0e7d 100644
              default: word = '0;
            endcase
          end
-@@ -481,6 +497,7 @@ package dse_stream_model_pkg;
+@@ -481,6 +497,7 @@
            ADDR_TARGET_I: target_i = data;
            ADDR_TARGET_Q: target_q = data;
            ADDR_DEP_SHIFT: dep_shift = data[3:0];
@@ -150,11 +144,9 @@ index 6486ed9..13d0e7d 100644
            ADDR_TABLE_WRITE: write_table(data[6:5], data[4:0]);
            default: ;
          endcase
-diff --git a/rtl/charleston.sv b/rtl/charleston.sv
-index bfa013d..515d47a 100644
 --- a/rtl/charleston.sv
 +++ b/rtl/charleston.sv
-@@ -125,6 +125,7 @@ module charleston (
+@@ -125,6 +125,7 @@
      logic [63:0]  pk1_coef;
      logic [63:0]  pk2_coef;
      logic [63:0]  stage_word;
@@ -162,7 +154,7 @@ index bfa013d..515d47a 100644
      logic [63:0]  car_table_word;
      logic [63:0]  pk1_table_word;
      logic [63:0]  pk2_table_word;
-@@ -178,6 +179,7 @@ module charleston (
+@@ -178,6 +179,7 @@
          .pk1_coef                (pk1_coef),
          .pk2_coef                (pk2_coef),
          .stage_word              (stage_word),
@@ -170,7 +162,7 @@ index bfa013d..515d47a 100644
          .car_table_word          (car_table_word),
          .pk1_table_word          (pk1_table_word),
          .pk2_table_word          (pk2_table_word),
-@@ -252,6 +254,7 @@ module charleston (
+@@ -252,6 +254,7 @@
      logic [27:0] sample_apply;
      logic        valid_round;
      logic        valid_drive;
@@ -178,7 +170,7 @@ index bfa013d..515d47a 100644
      logic [1:0]  coef_write_enable;
      logic [1:0]  coef_write_index;
      logic [15:0] coef_write_data;
-@@ -272,12 +275,14 @@ module charleston (
+@@ -272,12 +275,14 @@
          .bank               (bank),
          .breakpoints        (breakpoints),
          .reciprocal_widths  (reciprocal_widths),
@@ -193,7 +185,7 @@ index bfa013d..515d47a 100644
          .coef_write_enable  (coef_write_enable),
          .coef_write_index   (coef_write_index),
          .coef_write_data    (coef_write_data),
-@@ -315,6 +320,7 @@ module charleston (
+@@ -315,6 +320,7 @@
          .sample               (sample_apply),
          .valid_round          (valid_round),
          .valid_drive          (valid_drive),
@@ -201,7 +193,7 @@ index bfa013d..515d47a 100644
          .coef_write_enable    (1'b0),
          .coef_write_index     (2'd0),
          .coef_write_data      (16'd0),
-@@ -342,6 +348,7 @@ module charleston (
+@@ -342,6 +348,7 @@
          .sample               (sample_apply),
          .valid_round          (valid_round),
          .valid_drive          (valid_drive),
@@ -209,7 +201,7 @@ index bfa013d..515d47a 100644
          .coef_write_enable    (coef_write_enable[0]),
          .coef_write_index     (coef_write_index),
          .coef_write_data      (coef_write_data),
-@@ -369,6 +376,7 @@ module charleston (
+@@ -369,6 +376,7 @@
          .sample               (sample_apply),
          .valid_round          (valid_round),
          .valid_drive          (valid_drive),
@@ -217,11 +209,9 @@ index bfa013d..515d47a 100644
          .coef_write_enable    (coef_write_enable[1]),
          .coef_write_index     (coef_write_index),
          .coef_write_data      (coef_write_data),
-diff --git a/rtl/dse_branch.sv b/rtl/dse_branch.sv
-index d18df0d..c5eb886 100644
 --- a/rtl/dse_branch.sv
 +++ b/rtl/dse_branch.sv
-@@ -19,6 +19,7 @@ module dse_branch #(
+@@ -19,6 +19,7 @@
      input  logic [27:0] sample,
      input  logic        valid_round,
      input  logic        valid_drive,
@@ -229,7 +219,7 @@ index d18df0d..c5eb886 100644
      // the carrier has no filter and leaves these open
      /* verilator lint_off UNUSEDSIGNAL */
      input  logic        coef_write_enable,
-@@ -180,11 +181,12 @@ module dse_branch #(
+@@ -180,11 +181,12 @@
          assign shaped_17 = delay[17];
      end
  
@@ -244,11 +234,9 @@ index d18df0d..c5eb886 100644
      end
  
      always_ff @(posedge clock_sample) begin
-diff --git a/rtl/dse_ingress.sv b/rtl/dse_ingress.sv
-index e23f718..c104177 100644
 --- a/rtl/dse_ingress.sv
 +++ b/rtl/dse_ingress.sv
-@@ -45,6 +45,7 @@ module dse_ingress (
+@@ -45,6 +45,7 @@
      output logic [63:0]  pk1_coef,
      output logic [63:0]  pk2_coef,
      output logic [63:0]  stage_word,
@@ -256,7 +244,7 @@ index e23f718..c104177 100644
  
      input  logic [63:0]  car_table_word,
      input  logic [63:0]  pk1_table_word,
-@@ -70,6 +71,7 @@ module dse_ingress (
+@@ -70,6 +71,7 @@
      localparam logic [6:0] INDEX_TARGET_Q      = 7'd74;
      localparam logic [6:0] INDEX_DEP_SHIFT     = 7'd75;
      localparam logic [6:0] INDEX_UPDATE_CYCLES = 7'd76;
@@ -264,7 +252,7 @@ index e23f718..c104177 100644
      localparam logic [6:0] INDEX_TABLE_WRITE   = 7'd100;
  
      // input register, which accepts nothing while the domain is in reset
-@@ -148,6 +150,7 @@ module dse_ingress (
+@@ -148,6 +150,7 @@
              target_i <= 16'h4000;
              target_q <= 16'h0000;
              dependence_shift <= 4'd6;
@@ -272,7 +260,7 @@ index e23f718..c104177 100644
              for (int j = 0; j < 4; j++) begin
                  pk1[j] <= (j == 1) ? 16'h4000 : 16'h0000;
                  pk2[j] <= (j == 1) ? 16'h4000 : 16'h0000;
-@@ -190,6 +193,9 @@ module dse_ingress (
+@@ -190,6 +193,9 @@
              if (index == INDEX_DEP_SHIFT) begin
                  dependence_shift <= data[3:0];
              end
@@ -282,7 +270,7 @@ index e23f718..c104177 100644
              if (index[6:2] == 5'b10100) begin
                  pk1[index[1:0]] <= data;
              end
-@@ -269,6 +275,7 @@ module dse_ingress (
+@@ -269,6 +275,7 @@
                      INDEX_TARGET_Q: register_value_2 = target_q;
                      INDEX_DEP_SHIFT: register_value_2 = {12'd0, dependence_shift};
                      INDEX_UPDATE_CYCLES: register_value_2 = update_cycles;
@@ -290,11 +278,9 @@ index e23f718..c104177 100644
                      7'd80, 7'd81, 7'd82, 7'd83: register_value_2 = pk1[read_address_2[2:1]];
                      7'd84, 7'd85, 7'd86, 7'd87: register_value_2 = pk2[read_address_2[2:1]];
                      7'd96, 7'd97, 7'd98, 7'd99: register_value_2 = stage[read_address_2[2:1]];
-diff --git a/rtl/dse_segment.sv b/rtl/dse_segment.sv
-index b5607b4..ca5c346 100644
 --- a/rtl/dse_segment.sv
 +++ b/rtl/dse_segment.sv
-@@ -13,6 +13,7 @@ module dse_segment (
+@@ -13,6 +13,7 @@
      input  logic         bank,
      input  logic [447:0] breakpoints,
      input  logic [511:0] reciprocal_widths,
@@ -302,7 +288,7 @@ index b5607b4..ca5c346 100644
  
      output logic         table_read_enable,
      output logic [5:0]   table_address,
-@@ -20,6 +21,7 @@ module dse_segment (
+@@ -20,6 +21,7 @@
      output logic [27:0]  sample_apply,
      output logic         valid_round,
      output logic         valid_drive,
@@ -310,7 +296,7 @@ index b5607b4..ca5c346 100644
      output logic [1:0]   coef_write_enable,
      output logic [1:0]   coef_write_index,
      output logic [15:0]  coef_write_data,
-@@ -249,6 +251,19 @@ module dse_segment (
+@@ -249,6 +251,19 @@
      assign valid_round = valid_late[11];
      assign valid_drive = valid_late[17];
  
@@ -330,8 +316,6 @@ index b5607b4..ca5c346 100644
      function automatic logic [9:0] reference_round(input logic [13:0] value);
          logic [10:0] rounded;
          rounded = 11'(({value[13], value} + 15'd8) >> 4);
-diff --git a/tb/bench_check.svh b/tb/bench_check.svh
-index 12248ab..9d037a7 100644
 --- a/tb/bench_check.svh
 +++ b/tb/bench_check.svh
 @@ -82,11 +82,11 @@
@@ -349,9 +333,6 @@ index 12248ab..9d037a7 100644
                     seen.pk2_valid, seen.pk2, judge_zero);
      if (live && out.drive_valid) drives_checked++;
      expect_drive_set[r] = 1'b0;
-diff --git a/tb/bench_mute.svh b/tb/bench_mute.svh
-new file mode 100644
-index 0000000..a893a2d
 --- /dev/null
 +++ b/tb/bench_mute.svh
 @@ -0,0 +1,373 @@
@@ -728,24 +709,22 @@ index 0000000..a893a2d
 +      default: fail($sformatf("no MUTE sequence in run %s", name));
 +    endcase
 +  endtask
-diff --git a/tb/bench_runs.svh b/tb/bench_runs.svh
-index 3302412..c115d6b 100644
 --- a/tb/bench_runs.svh
 +++ b/tb/bench_runs.svh
-@@ -59,8 +59,10 @@
+@@ -60,8 +60,10 @@
    endtask
  
-   // fill 0 keeps the capture empty, 1 fills it with samples, 2 leaves the
--  // lag search window (the first 128 slots) empty
+   // fill 0 keeps the capture empty, 1 fills it with samples, 2 fills every
+-  // slot but the 128 entries that the lag search reads at lag_nominal
 -  task automatic capture(logic [15:0] bits, int fill, output int trigger, output int done);
-+  // lag search window (the first 128 slots) empty. With fill 1 a MUTE
-+  // write can take the place of a sample.
++  // slot but the 128 entries that the lag search reads at lag_nominal. With
++  // fill 1 a MUTE write can take the place of a sample.
 +  task automatic capture(logic [15:0] bits, int fill, output int trigger, output int done,
 +                         input int mute_slot = -1, input logic [2:0] mute_bits = 3'b000);
      int mark;
-     logic [7:0] status;
-     stream_on = 1'b0;
-@@ -68,7 +70,11 @@
+     int entry;
+     int k;
+@@ -71,7 +73,11 @@
      check_hold = edge_count + 500;
      queue_write(ADDR_CTRL, CAPTURE | bits);
      mark = mark_last();
@@ -756,9 +735,9 @@ index 3302412..c115d6b 100644
 +      queue_tones(512 - mute_slot);
 +    end else if (fill == 1) queue_tones(512);
      else if (fill == 2) begin
-       queue_empty(128);
-       queue_tones(384);
-@@ -404,10 +410,14 @@
+       k = 0;
+       for (int n = 0; n < 512; n++) begin
+@@ -413,10 +419,14 @@
    task automatic adapt(image_t previous, output image_t after, output int cycles);
      int trigger;
      int done;
@@ -774,11 +753,9 @@ index 3302412..c115d6b 100644
      stream_on = 1'b1;
      wait_slots(9000);
      status = 16'h0004;
-diff --git a/tb/bench_state.svh b/tb/bench_state.svh
-index ce670c1..efda310 100644
 --- a/tb/bench_state.svh
 +++ b/tb/bench_state.svh
-@@ -205,6 +205,13 @@
+@@ -206,6 +206,13 @@
    // Keep the stream full while a run waits: top the queue up every slot.
    bit stream_on = 1'b0;
  
@@ -792,11 +769,9 @@ index ce670c1..efda310 100644
    // common steps
  
    int lag_nominal = 15;
-diff --git a/tb/charleston_tb.sv b/tb/charleston_tb.sv
-index db3173c..f36928e 100644
 --- a/tb/charleston_tb.sv
 +++ b/tb/charleston_tb.sv
-@@ -73,6 +73,7 @@ module charleston_tb;
+@@ -74,6 +74,7 @@
      `include "bench_host.svh"
      `include "bench_stimulus.svh"
      `include "bench_runs.svh"
@@ -804,7 +779,7 @@ index db3173c..f36928e 100644
      `include "bench_test_modes.svh"
      `include "bench_solver_cases.svh"
    endclass
-@@ -111,6 +112,7 @@ module charleston_tb;
+@@ -113,6 +114,7 @@
        "scan": steps.run_scan();
        default: steps.fail($sformatf("unknown run %s", test_name));
      endcase
@@ -812,11 +787,9 @@ index db3173c..f36928e 100644
      steps.finish_run();
    end
  
-diff --git a/tests/model/dse_model_test.sv b/tests/model/dse_model_test.sv
-index 26fca33..a7585f9 100644
 --- a/tests/model/dse_model_test.sv
 +++ b/tests/model/dse_model_test.sv
-@@ -224,6 +224,73 @@ module dse_model_test;
+@@ -224,6 +224,73 @@
      check("no swap after an abandoned update", stream.bank, 1);
    endtask
  
@@ -890,7 +863,7 @@ index 26fca33..a7585f9 100644
    // amplifier stand-in
  
    // 4000 exp(j 2 pi 0.1333 t) at a time t, real part 0 or imaginary part 1
-@@ -913,6 +980,7 @@ module dse_model_test;
+@@ -914,6 +981,7 @@
    initial begin
      test_live_path();
      test_stream();

@@ -3,7 +3,7 @@ package dse_solver_model_pkg;
   import dse_model_pkg::*;
 
   localparam int LAGS = 7;
-  localparam int LAG_WINDOW = 128;
+  localparam int LAG_ENTRIES = 128;
   localparam int BRANCHES = 3;
 
   typedef struct packed {
@@ -161,8 +161,8 @@ package dse_solver_model_pkg;
       return (n % 2 == 1) ? word[63:32] : word[31:0];
     endfunction
 
-    // reading: samples outside the capture read as zero. Only a LAG_NOMINAL
-    // below 3, which the host must not program, reaches them.
+    // reading: samples outside the capture read as zero. No lag that
+    // LAG_NOMINAL can give reaches them.
     function wide_t observation(int j);
       complex16_t sample;
       if (j < 0 || j >= CAPTURE_SLOTS) return '0;
@@ -207,6 +207,7 @@ package dse_solver_model_pkg;
       wide_t scaled;
       longint unsigned power;
       longint unsigned best;
+      int index;
 
       ref_energy = 0;
       for (int i = 0; i < LAGS; i++) begin
@@ -219,11 +220,13 @@ package dse_solver_model_pkg;
         weight[n] = entry_t7(entry(n));
       end
 
-      for (int n = 0; n < LAG_WINDOW; n++) begin
-        ref_energy += magnitude2(x[n]);
+      // entries spread evenly from 32 to 508 - LAG_NOMINAL
+      for (int k = 0; k < LAG_ENTRIES; k++) begin
+        index = 32 + k * (476 - int'(params.lag_nominal)) / (LAG_ENTRIES - 1);
+        ref_energy += magnitude2(x[index]);
         for (int i = 0; i < LAGS; i++) begin
-          o = observation(n + int'(params.lag_nominal) + i - 3);
-          correlation[i] = add(correlation[i], multiply(o, conjugate(x[n])));
+          o = observation(index + int'(params.lag_nominal) + i - 3);
+          correlation[i] = add(correlation[i], multiply(o, conjugate(x[index])));
           obs_energy[i] += magnitude2(o);
         end
       end
@@ -236,7 +239,7 @@ package dse_solver_model_pkg;
       for (int i = 0; i < LAGS; i++) begin
         scaled = shift_down(correlation[i], 4);
         power = longint'(magnitude2(scaled));
-        metric[i] = divide(power * 64, longint'(obs_energy[i]), 32);
+        metric[i] = divide(power * 64, longint'(obs_energy[i] >> 6), 32);
         if (i == 0 || metric[i] > best) begin
           best = metric[i];
           best_index = i;
@@ -264,7 +267,7 @@ package dse_solver_model_pkg;
         capture_correlation[j] = '0;
         capture_energy[j] = 0;
       end
-      for (int n = 32; n <= 510 - centre; n++)
+      for (int n = 32; n <= 507 - int'(params.lag_nominal); n++)
         for (int j = 0; j < 3; j++) begin
           o = observation(n + centre + j - 1);
           capture_correlation[j] = add(capture_correlation[j], multiply(o, conjugate(x[n])));

@@ -84,6 +84,12 @@ module dse_solver_lag #(
   logic [8:0]         sample;
   logic [8:0]         ref_index;
   logic [8:0]         obs_index;
+  logic [8:0]         entry;
+  logic [6:0]         remainder;
+  logic [6:0]         entry_step;
+  logic [7:0]         remainder_next;
+  logic [8:0]         window_end;
+  logic               power_done;
   logic               fetch;
   logic [3:0]         drain_count;
   logic               have_data;
@@ -103,14 +109,35 @@ module dse_solver_lag #(
 
   // two units take a second cycle in the first pass for |x|^2, and every
   // sample of the whole pass takes two cycles for its four products
-  assign slow      = MAC_COUNT < 3 && lag_index == 3'd0 && !whole;
-  assign paired    = slow || whole;
-  assign lag       = lag_nominal + {3'd0, lag_index} - 6'd3;
-  assign last_step = 9'(10'd512 - {4'd0, centre});
-  assign sample    = paired ? slot[9:1] : {2'd0, slot[6:0]};
-  assign ref_index = whole ? sample - 9'd2 : sample;
-  assign obs_index = whole ? sample + {3'd0, centre} - 9'd1 : sample + {3'd0, lag};
-  assign fetch     = state == PASS && (!paired || !slot[0]);
+  assign slow       = MAC_COUNT < 3 && lag_index == 3'd0 && !whole;
+  assign paired     = slow || whole;
+  assign lag        = lag_nominal + {3'd0, lag_index} - 6'd3;
+  assign last_step  = 9'(10'd509 - {4'd0, lag_nominal});
+  assign window_end = 9'(10'd507 - {4'd0, lag_nominal} + {4'd0, centre});
+  assign sample     = paired ? slot[9:1] : {2'd0, slot[6:0]};
+  assign ref_index  = whole ? sample - 9'd2 : entry;
+  assign obs_index  = whole ? sample + {3'd0, centre} - 9'd1 : entry + {3'd0, lag};
+  assign fetch      = state == PASS && (!paired || !slot[0]);
+
+  // search entries n_k = 32 + floor(k (476 - LAG_NOMINAL) / 127): three
+  // entries a step, and one more where the remainder carries
+  assign entry_step     = 7'd95 - {1'b0, lag_nominal};
+  assign remainder_next = {1'b0, remainder} + {1'b0, entry_step};
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE || power_done) begin
+      entry     <= 9'd32;
+      remainder <= '0;
+    end else if (fetch && !whole) begin
+      if (remainder_next >= 8'd127) begin
+        entry     <= entry + 9'd4;
+        remainder <= 7'(remainder_next - 8'd127);
+      end else begin
+        entry     <= entry + 9'd3;
+        remainder <= remainder_next[6:0];
+      end
+    end
+  end
 
   assign ref_rd_en   = fetch;
   assign ref_rd_addr = ref_index[8:1];
@@ -147,8 +174,8 @@ module dse_solver_lag #(
 
   // sums of the whole pass that take the sample: Q_-1, Q_0 and Q_1, and K_j with the last
   always_ff @(posedge clk) begin
-    window_sent[0] <= obs_index <= 9'd509;
-    window_sent[1] <= obs_index >= {3'd0, centre} + 9'd32 && obs_index <= 9'd510;
+    window_sent[0] <= obs_index < window_end;
+    window_sent[1] <= obs_index >= {3'd0, centre} + 9'd32 && obs_index <= window_end;
     window_sent[2] <= obs_index > {3'd0, centre} + 9'd32;
   end
 
@@ -339,7 +366,7 @@ module dse_solver_lag #(
   always_comb begin
     div_start       = 1'b0;
     div_numerator   = {power_sum[57:0], 6'd0};
-    div_denominator = 48'(energy[1]);
+    div_denominator = 48'(energy[1] >> 6);
     div_width       = 6'd32;
     if (whole) begin
       div_numerator = {power_sum[61:0], 2'd0};
@@ -362,8 +389,6 @@ module dse_solver_lag #(
   end
 
   // control
-  logic power_done;
-
   assign power_done = state == POWER_WAIT && power_count == 2'd3 && !divide_pending && !(whole && div_busy);
 
   always_ff @(posedge clk) begin

@@ -170,12 +170,10 @@ The misses have one cause. The whole-lag search picks l* on a nearly flat
 metric over the first 128 entries, one to three samples from the delay, and
 the parabola through the three whole-capture metrics around it is then taken
 up to three samples beyond its points, where the rounding of the entries
-moves its vertex by several hundredths of a sample. The miss of F is listed
-in the Verification section (Listed misses) and reported by the run as
-``BENCH MISS (listed)`` without failing it, so that sign-off's bench and the
-mutant check still judge every other check. A change of the estimate that
-keeps the vertex within about a sample of its points needs a new layout of
-every configuration and is not made here. A second pass centred on the
+moves its vertex by several hundredths of a sample. The miss of F was
+first reported by the run as a listed miss without failing it, so that
+sign-off's bench and the mutant check still judged every other check, and it
+was mended by the change of the next section. A second pass centred on the
 vertex would add about 1,100 cycles and break the 12,000-cycle limit at
 SWEEPS 15 (11,575 now); forming the metrics of all seven lags over the whole
 capture in one pass, in place of the short search and the three-metric pass,
@@ -187,6 +185,95 @@ against the 164 (1%) that the run allows from node 2 up (``+draws=2``), with
 the lag found at 14.500 samples. The check that F rounds to the true delay
 was replaced by F within half a sample of it, because a delay near a half
 sample (38.512 with ``+draws=4``) failed it with F 0.027 from the delay.
+
+Lag search over the capture
+---------------------------
+
+A model of the Solver section in integer arithmetic, which reproduced the
+solver's metrics and F bit for bit on 540 carrier captures dumped from 90
+runs of the ``lag`` run (``+draws=0`` to ``89``), found the whole-lag search
+on entries 0 to 127 choosing LAG_NOMINAL + 3 in 483 of them, with the best
+lag 0.4 to 2.0 samples below l°. Misses of 0.03 came only where the vertex
+lay more than a sample from l°. Candidates were judged in the same model
+against the best lag and against the ramps' true lag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change of the estimate (model)
+     - Carrier rounds within 0.03
+     - Largest miss
+     - Cycles at the worst case
+     - Hardware
+   * - none
+     - 438 of 540
+     - 0.149
+     - as now
+     - none
+   * - a second pass centred on the vertex
+     - 537
+     - 0.034
+     - +1,108, over the limit at SWEEPS 15
+     - re-centring control
+   * - five whole-capture metrics
+     - 539
+     - 0.032
+     - +551, over the limit at SWEEPS 15
+     - about 350 flops
+   * - seven whole-capture metrics in place of the search and the three-metric pass
+     - 540
+     - 0.025
+     - about -3
+     - about 710 flops and 450 adder bits
+   * - search entries spread over the capture, metric over E_i >> 6, every whole-capture sum ended at 507 - LAG_NOMINAL
+     - 540
+     - 0.020
+     - -10 (measured)
+     - an entry counter
+
+The seven-metric form keeps the vertex within half a sample of l° by
+construction, but its 710 flops and 450 adder bits, an estimate of 300 to
+400 um2 from cell counts (not synthesized), are about all that release 1.0
+had left below the floorplan check's 54% at placement (353 um2). The last row was built:
+the search reads n_k = 32 + floor(k (476 - LAG_NOMINAL) / 127), which the lag
+unit steps by three entries and a 7-bit remainder, so its 128 entries sample
+the envelope over the whole capture, and the finer metric tells neighbouring
+lags apart there. Its l° lay at most 0.74 sample from the best lag in the
+model, where the three-metric vertex stayed within 0.02. Ending every sum at
+507 - LAG_NOMINAL, whatever l°, makes the three metrics of a capture use the
+same entries; one entry more or less had moved F by up to 0.016.
+
+The solver unit test passes bit for bit against both models with two and
+three multiply units, and the testbench's ``update`` and ``idlecap`` runs
+were rewritten for the spread entries (Verification section). The worst
+update takes 10,221 cycles, 11,565 with SWEEPS 15 (10,231 and 11,575
+before), because the pass over the whole capture ends earlier. Synthesis
+gives 19,814 um2 against 19,788 um2, and release 1.0 places at 53.2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lag`` run, carrier case
+     - Before
+     - After
+   * - sign-off's bench check (six rounds)
+     - F minus best lag up to 0.0373, one round over 0.03
+     - up to 0.0089, largest carrier move 3.23% against its bound of 6.78%
+   * - ``make lag-draws``, ``+draws=0`` to ``4`` (30 rounds)
+     - up to 0.1151, 7 rounds over; two gain moves over their bound
+     - up to 0.0150, none over; no gain move over its bound
+   * - ``make lag-draws``, ``+draws=5`` to ``9`` (30 rounds)
+     - not run
+     - up to 0.0168, none over
+
+The check of F against the best lag is now an ordinary check of the run.
+The six ramp rounds of sign-off's run kept F within 0.0007 of the true lag
+and the carrier gains within 0.99% (node 1) and 0.18% from node 7 up, as
+before. The half-sample case of
+``+draws=2`` still moves carrier node 4 by 172 LSB against 164 with the lag
+found exactly (Verification section, Other draws). The mutant check catches
+29 of 30 and 17 of 20 as before, with the same four survivors, and coverage
+is 99.6% of lines and 99.1% of branches.
 
 Release 1.1 on the repaired layout
 ----------------------------------

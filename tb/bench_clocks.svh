@@ -90,13 +90,6 @@
     fail(message);
   endfunction
 
-  // A check that the design is known to miss is reported and counted, and the
-  // run goes on to pass. Each one is listed in the Verification section.
-  function automatic void listed_miss(string message);
-    listed_misses++;
-    $display("%0.3f ns: BENCH MISS (listed): %s", $realtime, message);
-  endfunction
-
   function automatic void note(string message);
     $display("%0.3f ns: %s", $realtime, message);
   endfunction

@@ -53,16 +53,17 @@
     wait_slots(40);
     settle(edge_count - 20);
     note($sformatf("%0d drives and %0d status bytes checked", drives_checked, reads_checked));
-    if (listed_misses > 0) note($sformatf("%0d listed misses", listed_misses));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
 
-  // fill 0 keeps the capture empty, 1 fills it with samples, 2 leaves the
-  // lag search window (the first 128 slots) empty
+  // fill 0 keeps the capture empty, 1 fills it with samples, 2 fills every
+  // slot but the 128 entries that the lag search reads at lag_nominal
   task automatic capture(logic [15:0] bits, int fill, output int trigger, output int done);
     int mark;
+    int entry;
+    int k;
     logic [7:0] status;
     stream_on = 1'b0;
     drain();
@@ -71,8 +72,14 @@
     mark = mark_last();
     if (fill == 1) queue_tones(512);
     else if (fill == 2) begin
-      queue_empty(128);
-      queue_tones(384);
+      k = 0;
+      for (int n = 0; n < 512; n++) begin
+        entry = (k < 128) ? 32 + k * (476 - lag_nominal) / 127 : 512;
+        if (n == entry) begin
+          queue_empty();
+          k++;
+        end else queue_tone_sample();
+      end
     end else queue_empty(512);
     slot_of(mark, trigger);
     trigger_time = $realtime;
@@ -502,47 +509,114 @@
     release_hold();
   endtask
 
-  // The observation of this capture starts silent. LAG_NOMINAL is then set
-  // from the window read back so that the four lowest candidate lags see no
-  // observation energy, and their metrics divide by zero, which gives zero.
-  task automatic update_silent_head();
-    int trigger;
-    int done;
+  // first observation sample of a window that is not zero, 512 for none
+  function automatic int silent_head(window_t window);
     int head;
-    int readback;
-    logic [15:0] status;
-    window_t window;
-    window_t reference_words;
-    image_t after;
-    obs_silent_words = 85;
-    capture(16'h0000, 1'b1, trigger, done);
-    load_capture(done, window);
-    obs_silent_words = 0;
-    read_reference_window(reference_words);
-    release_hold();
     head = 512;
     for (int j = 511; j >= 0; j--)
       if (window[j / 2][32 * (j % 2) +: 32] !== '0) head = j;
     note($sformatf("observation silent up to sample %0d", head));
-    if (head < 131 || head > 188) fail($sformatf("silent head of %0d samples, expected 131 to 188", head));
+    return head;
+  endfunction
+
+  // UPDATE on the capture just read back, with LAG_NOMINAL at nominal, and
+  // the new active bank read back
+  task automatic update_at_lag(int nominal, string what, output image_t after);
+    int done;
+    int readback;
+    logic [15:0] status;
     drain();
     check_hold = edge_count + 20;
-    queue_write(ADDR_LAG_NOMINAL, 16'(head - 128));
+    queue_write(ADDR_LAG_NOMINAL, 16'(nominal));
     queue_write(ADDR_CTRL, UPDATE);
     queue_empty(20);
     finish_update_by_status(done);
     wait_slots(10);
     read_status(status);
+    if (!status[ST_SWAPPED]) fail($sformatf("%s: STATUS %h, the update did not swap", what, status));
     readback = edge_count + queued_slots.size();
     check_hold = readback;
     read_table_image(status[ST_BANK], after);
     settle(readback);
     describe_update(-1);
-    if (model.last_update.best_index < 4)
-      fail($sformatf("lag index %0d chosen, whose window has no observation energy", model.last_update.best_index));
-    compare_image("update after a silent head", after, status[ST_BANK]);
+    compare_image(what, after, status[ST_BANK]);
     release_hold();
-    write_register(ADDR_LAG_NOMINAL, 16'(lag_nominal));
+  endtask
+
+  // Three captures whose observation is silent: over its head, as for a
+  // burst that starts late; up to one of its last six samples, which only
+  // the higher lags of the search reach (lag index i reads up to sample
+  // 505 + i), so the lower ones divide by zero; and throughout, with the
+  // reference still full.
+  task automatic update_silent();
+    int trigger;
+    int done;
+    int head;
+    int offset;
+    int empty_lags;
+    window_t window;
+    image_t late;
+    image_t after;
+
+    // late burst, searched around the true lag
+    extend_watchdog(30000.0);
+    obs_silent_words = 85;
+    capture(16'h0000, 1'b1, trigger, done);
+    load_capture(done, window);
+    obs_silent_words = 0;
+    release_hold();
+    head = silent_head(window);
+    if (head < 131 || head > 188) fail($sformatf("silent head of %0d samples, expected 131 to 188", head));
+    offset = 85 - head / 2;
+    update_at_lag(true_lag, "update after a silent head", late);
+    if (model.last_update.lag != true_lag)
+      fail($sformatf("silent head: lag %0d chosen, the observation lies %0d samples behind", model.last_update.lag,
+                     true_lag));
+
+    // burst in the last samples, silence aimed at 508 samples
+    extend_watchdog(30000.0);
+    stream_on = 1'b1;
+    wait_slots(300);
+    obs_silent_words = 254 + offset;
+    capture(16'h0000, 1'b1, trigger, done);
+    load_capture(done, window);
+    obs_silent_words = 0;
+    release_hold();
+    head = silent_head(window);
+    if (head < 506 || head > 511) fail($sformatf("silent head of %0d samples, expected 506 to 511", head));
+    empty_lags = head - 505;
+    update_at_lag(lag_nominal, "update on a burst in the last samples", after);
+    for (int i = 0; i < empty_lags && i < 7; i++)
+      if (model.last_update.metric[i] != 0)
+        fail($sformatf("burst in the last samples: metric %0d at lag index %0d, which sees no observation",
+                       model.last_update.metric[i], i));
+    if (model.last_update.best_index < empty_lags)
+      fail($sformatf("burst in the last samples: lag index %0d chosen, whose entries see no observation",
+                     model.last_update.best_index));
+
+    // no observation at all
+    extend_watchdog(30000.0);
+    stream_on = 1'b1;
+    wait_slots(300);
+    obs_silent_words = 400;
+    capture(16'h0000, 1'b1, trigger, done);
+    load_capture(done, window);
+    obs_silent_words = 0;
+    release_hold();
+    if (silent_head(window) != 512) fail("observation of a silent capture is not all zero");
+    update_at_lag(lag_nominal, "update on a silent observation", after);
+    foreach (model.last_update.metric[i])
+      if (model.last_update.metric[i] != 0)
+        fail($sformatf("silent observation: metric %0d at lag index %0d", model.last_update.metric[i], i));
+    if (model.last_update.best_index != 0 || model.last_update.position != longint'(lag_nominal - 3) * 16384)
+      fail($sformatf("silent observation: lag index %0d and F %0d, expected index 0 and F %0d",
+                     model.last_update.best_index, model.last_update.position, (lag_nominal - 3) * 16384));
+
+    // the tables of the late burst again, for the update that follows
+    queue_table_image(late);
+    queue_write(ADDR_CTRL, SWAP);
+    queue_write(ADDR_LAG_NOMINAL, 16'(lag_nominal));
+    drain();
   endtask
 
   task automatic run_update();
@@ -563,14 +637,15 @@
     if (first_gain_change(image_a, after, 0, 0, 31) < 0)
       fail("the update changed no carrier gain although the amplifier differs from the target");
 
-    // lag windows without observation energy
+    // captures with a silent observation
     stream_on = 1'b1;
     wait_slots(300);
-    update_silent_head();
+    update_silent();
 
     // With eight sweeps the corrections settle, so a step lost at the start
     // or end of a sweep is made good by the next sweep. One sweep shows it,
     // given samples in every node up to 30, which is stepped last.
+    extend_watchdog(30000.0);
     write_register(ADDR_SWEEPS, 16'd1);
     stream_shape = SHAPE_LEVELS;
     stream_on = 1'b1;
@@ -696,7 +771,7 @@
     end
     write_register(ADDR_CTRL, CLEAR);
 
-    // samples only after the lag window: reference energy test fails
+    // samples everywhere but in the lag search's entries: reference energy test fails
     queue_empty(60);
     capture(AUTO, 2, trigger, done);
     finish_update_by_status(update_end);
@@ -704,7 +779,7 @@
     release_hold();
     read_status(status);
     if (!status[ST_SKIPPED] || status[ST_SWAPPED] || !status[ST_BANK])
-      fail($sformatf("STATUS %h after a capture with an empty lag window", status));
+      fail($sformatf("STATUS %h after a capture with the lag search's entries empty", status));
     read_table_image(1'b0, after[0]);
   endtask
 
@@ -883,7 +958,7 @@
     expect_lag("half-sample observation", 2 * true_lag + 1);
     expect_nearly_unchanged("half-sample observation", image_a, first);
 
-    // second review case 4: a rising ramp over the lag window
+    // second review case 4: a ramp that rises over 512 samples
     amplifier.half_sample = 1'b0;
     stream_shape = SHAPE_RAMP;
     tone_time = 0;

@@ -415,9 +415,8 @@
   endfunction
 
   // best lag from LAG_NOMINAL - 3 to LAG_NOMINAL + 2, over the entries of the
-  // solver's metric (32 to 510 minus the centre lag), ended early where a tap
-  // would pass the end of the observation
-  function automatic real best_carrier_lag(window_t reference_words, window_t observation, int nominal, int centre);
+  // solver's whole-capture metrics (32 to 507 - LAG_NOMINAL)
+  function automatic real best_carrier_lag(window_t reference_words, window_t observation, int nominal);
     logic [31:0] entry;
     logic [31:0] sample;
     real angle;
@@ -441,7 +440,7 @@
       baseband_reference[n] = '{value[0] * $cos(angle) + value[1] * $sin(angle), value[1] * $cos(angle) - value[0] * $sin(angle)};
     end
     metric_first = 32;
-    metric_last = (510 - centre < 507 - nominal) ? 510 - centre : 507 - nominal;
+    metric_last = 507 - nominal;
 
     // grid
     best = real'(nominal - 3);
@@ -482,8 +481,7 @@
   // SR-3: a narrow carrier with a fraction of delay drawn for each capture,
   // judged against the best lag that the capture allows. Nodes of fewer than
   // 32 samples are not judged, because at the start of the capture they take
-  // the smeared gap of the CAPTURE slot. F strays beyond 0.03 of the best lag
-  // when the vertex lies two samples from the centre lag, a listed miss.
+  // the smeared gap of the CAPTURE slot.
   task automatic carrier_case();
     image_t after;
     window_t reference_words;
@@ -504,8 +502,7 @@
       amplifier.fraction = real'($urandom_range(999)) / 1000.0;
       right_round($urandom_range(300, 400), 0.0, 0, after, position);
       read_reference_window(reference_words);
-      best = best_carrier_lag(reference_words, observation_windows[observation_windows.size() - 1], true_lag,
-                              model.last_update.centre);
+      best = best_carrier_lag(reference_words, observation_windows[observation_windows.size() - 1], true_lag);
       delay = real'(true_lag) + amplifier.fraction;
       error = (best > delay) ? best - delay : delay - best;
       bound = 2.0 * $sin(3.14159265358979 * 0.1333 * (error + 0.03)) + 0.015;
@@ -515,7 +512,7 @@
       if (position - delay >= 0.5 || delay - position >= 0.5)
         fail($sformatf("carrier: F %0.4f for a true lag of %0.3f", position, delay));
       if (position - best > 0.03 || best - position > 0.03)
-        listed_miss($sformatf("carrier: F %0.4f is %0.4f from the best lag %0.4f", position, position - best, best));
+        fail($sformatf("carrier: F %0.4f is %0.4f from the best lag %0.4f", position, position - best, best));
       if (move > bound)
         fail($sformatf("carrier: carrier gain of node %0d moved by %0.2f%%, over the bound of %0.2f%%", node,
                        100.0 * move, 100.0 * bound));

@@ -47,7 +47,6 @@
 
   int error_count = 0;
   int mismatch_count = 0;
-  int listed_misses = 0;
   int failures_shown = 0;
   int mismatch_limit = 12;
 

@@ -396,10 +396,11 @@ module dse_model_test;
     solver.params.ref_floor = 16'd16;
     solver.search_lag();
     check("tie: metric 0 equals metric 6", solver.metric[0], solver.metric[6]);
+    check("tie: search metric", solver.metric[0], 20480000);
     check("tie: lowest index wins", solver.best_index, 0);
     solver.find_fraction();
     check("tie: centre one lag above the first", solver.centre, 6);
-    check("tie: capture metric", solver.capture_metric[1], 18920000);
+    check("tie: capture metric", solver.capture_metric[1], 18720000);
     check("tie: capture metrics equal", solver.capture_metric[0], solver.capture_metric[2]);
     check("tie: whole lag 5", solver.position, 5 * 16384);
 
@@ -413,7 +414,7 @@ module dse_model_test;
     solver.best_index = 3;
     solver.measure_capture();
     check("capture shift", solver.capture_shift, 3);
-    check("capture metric after the shift", solver.capture_metric[1], 7686749);
+    check("capture metric after the shift", solver.capture_metric[1], 7637789);
 
     solver.params.loading = 16'd256;
     solver.params.energy_floor = 16'd16;

@@ -37,19 +37,20 @@ def solve(ref, obs, copies, bank_a, p):
     x = [f[2] for f in ent]
     info = {}
 
-    # lag search
+    # lag search over 128 entries spread from 32 to 508 - LAG_NOMINAL
+    entries = [32 + k * (476 - lag) // 127 for k in range(128)]
     c_sum, e_sum = [], []
     for i in range(7):
         l = lag + i - 3
         cr = ci = en = 0
-        for n in range(128):
+        for n in entries:
             pr = cmul(obs[n + l], conj(x[n]))
             cr += pr[0]
             ci += pr[1]
             en += obs[n + l][0] ** 2 + obs[n + l][1] ** 2
         c_sum.append((cr, ci))
         e_sum.append(en)
-    xe = sum(v[0] ** 2 + v[1] ** 2 for v in x[:128])
+    xe = sum(x[n][0] ** 2 + x[n][1] ** 2 for n in entries)
     info['X'] = xe
     info['C'] = c_sum
     info['E'] = e_sum
@@ -59,7 +60,7 @@ def solve(ref, obs, copies, bank_a, p):
     for i in range(7):
         cs = (c_sum[i][0] >> 4, c_sum[i][1] >> 4)
         pp = cs[0] ** 2 + cs[1] ** 2
-        metric.append(div(pp * 64, e_sum[i], 32))
+        metric.append(div(pp * 64, e_sum[i] >> 6, 32))
     best = 0
     for i in range(1, 7):
         if metric[i] > metric[best]:
@@ -73,7 +74,7 @@ def solve(ref, obs, copies, bank_a, p):
     k_sum, q_sum = [], []
     for j in (-1, 0, 1):
         kr = ki = en = 0
-        for n in range(32, 511 - centre):
+        for n in range(32, 508 - lag):
             pr = cmul(obs[n + centre + j], conj(x[n]))
             kr += pr[0]
             ki += pr[1]
