@@ -35,18 +35,18 @@ set_load 10 [get_ports {sts_* scan_out*}]
 set_load 20 [get_ports drv_*]
 
 # west edge
-set_input_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports s_axis_*]
-set_input_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports s_axis_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports sts_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports sts_*]
+set_input_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 400 [get_ports s_axis_*]
+set_input_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports s_axis_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 400 [get_ports sts_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports sts_*]
 
 # east edge
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -max 450 [get_ports drv_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[22][10]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports drv_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 450 [get_ports drv_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports drv_*]
 
 # south edge
-set_input_delay -clock clk_obs -reference_pin [get_pins {u_occ_obs.u_select/CLK}] -max 800 [get_ports obs_t*]
-set_input_delay -clock clk_obs -reference_pin [get_pins {u_occ_obs.u_select/CLK}] -min 0 [get_ports obs_t*]
+set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.write_data[39]$_DFF_P_/CLK}] -max 800 [get_ports obs_t*]
+set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.write_data[39]$_DFF_P_/CLK}] -min 0 [get_ports obs_t*]
 
 # clk_dp and clk_obs are asynchronous. Each path between them ends at a
 # two-stage synchronizer or carries data that is held until a synchronized

@@ -40,16 +40,16 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # tester budgets
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 2000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 2000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports scan_out*]
 
 # data ports while the whole chip shifts
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {s_axis_* obs_t*}]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {s_axis_* obs_t*}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {sts_* drv_*}]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_ingress.reciprocal_width[26][6]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {sts_* drv_*}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 2000 [get_ports {s_axis_* obs_t*}]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {s_axis_* obs_t*}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -max 2000 [get_ports {sts_* drv_*}]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_solver.u_lag.lag_index[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {sts_* drv_*}]
 
 # clk_dp and clk_obs are asynchronous. Each path between them ends at a
 # two-stage synchronizer or carries data that is held until a synchronized

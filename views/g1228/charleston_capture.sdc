@@ -39,18 +39,18 @@ set_load 10 [get_ports {sts_* scan_out*}]
 set_load 20 [get_ports drv_*]
 
 # west edge
-set_input_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][31]$_DFFE_PP_/CLK}] -max 400 [get_ports s_axis_*]
-set_input_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][31]$_DFFE_PP_/CLK}] -min 0 [get_ports s_axis_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][31]$_DFFE_PP_/CLK}] -max 400 [get_ports sts_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][31]$_DFFE_PP_/CLK}] -min 0 [get_ports sts_*]
+set_input_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[10][12]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports s_axis_*]
+set_input_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[10][12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports s_axis_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[10][12]$_SDFFE_PP0P_/CLK}] -max 400 [get_ports sts_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[10][12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports sts_*]
 
 # east edge
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][31]$_DFFE_PP_/CLK}] -max 450 [get_ports drv_*]
-set_output_delay -clock clk_dp -reference_pin [get_pins {u_solver.u_copy.gains[0][2][29][31]$_DFFE_PP_/CLK}] -min 0 [get_ports drv_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[10][12]$_SDFFE_PP0P_/CLK}] -max 450 [get_ports drv_*]
+set_output_delay -clock clk_dp -reference_pin [get_pins {u_ingress.reciprocal_width[10][12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports drv_*]
 
 # south edge
-set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.write_data[24]$_DFF_P_/CLK}] -max 800 [get_ports obs_t*]
-set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.write_data[24]$_DFF_P_/CLK}] -min 0 [get_ports obs_t*]
+set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.write_data[4]$_DFF_P_/CLK}] -max 800 [get_ports obs_t*]
+set_input_delay -clock clk_obs -reference_pin [get_pins {u_obs_capture.write_data[4]$_DFF_P_/CLK}] -min 0 [get_ports obs_t*]
 
 # clk_dp and clk_obs are asynchronous. Each path between them ends at a
 # two-stage synchronizer or carries data that is held until a synchronized
