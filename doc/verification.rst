@@ -369,8 +369,13 @@ random draws differ from sign-off's. With ``+draws=0`` to ``9`` every carrier
 round had F within 0.017 sample of the best lag, and every run passed but
 ``+draws=2``. There carrier node 4 of the half-sample case moved by 172 LSB
 against the 164 (1%) allowed from node 2 up, although the lag was found at
-14.500 samples. The lag was right, so the move comes from the interpolator
-and the update itself. Its cause has not been traced, and it stays open.
+14.500 samples. The lag was right. The case's amplifier averages two
+neighbouring samples, which is not a pure delay of half a sample: tones of
+up to 0.03 cycles per sample lose up to 0.44% (cos(pi f)), which the update
+rightly restores, and the rest of the move is the noise of the fit at node 4
+(envelope about 2,560). That split is reasoned from the amplifier model and
+the tone band, not simulated. The check stays as it is, and the miss stays
+open.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
