@@ -90,7 +90,7 @@ the routed DEF). The static drop limit of 3% per rail is the block's whole
 share. An SoC that adds a drop of its own above the bumps must take it from a
 budget of its own, since the drops of the levels add.
 
-Power of release 1.1's layout at SS (release run signoff-9, own power check), from the
+Power of release 1.1's layout at SS (release run signoff-10, own power check), from the
 testbench's idle run and its sustained workload, with the macros at the
 requirements' figures (1.2 mW each table, 1.5 mW each observation memory,
 2.5 mW the reference memory, 3.5 mW each accumulator):
@@ -102,33 +102,33 @@ requirements' figures (1.2 mW each table, 1.5 mW each observation memory,
      - Idle
      - Full load
    * - standard cells
-     - 3.33
-     - 28.87
+     - 3.47
+     - 28.91
    * - of which leakage
-     - 2.26
-     - 2.11
+     - 2.36
+     - 2.23
    * - macros
      - 16.10
      - 16.10
    * - total, drawn from VDD and returned on VSS
-     - 19.43
-     - 44.97
+     - 19.57
+     - 45.01
    * - clk_dp domain, cells and its macros
-     - 16.27
-     - 41.75
+     - 16.40
+     - 41.79
    * - clk_obs domain, cells
-     - 0.15
+     - 0.16
      - 0.21
 
-Idle standard-cell power is 11.54% of full load (limit 15%). The sign-off's
+Idle standard-cell power is 11.99% of full load (limit 15%). The sign-off's
 power check, which estimates the macros from the workload's activity instead,
 gives 74.4 mW in all, and its drop analysis uses that figure.
 
-Speed grade G1228 at its own clocks (signoff-9, own power check at
+Speed grade G1228 at its own clocks (signoff-10, own power check at
 813.802 ps on the sign-off command's extraction, macros at the grade's
-figures of 1.32, 1.64, 2.74 and 3.83 mW): standard cells 3.73 mW idle and
-32.38 mW at full load, of which leakage 2.59 and 2.48 mW, macros 17.64 mW,
-in all 21.37 and 50.02 mW. Its idle ratio is 11.52%.
+figures of 1.32, 1.64, 2.74 and 3.83 mW): standard cells 3.80 mW idle and
+32.25 mW at full load, of which leakage 2.54 and 2.42 mW, macros 17.64 mW,
+in all 21.44 and 49.89 mW. Its idle ratio is 11.77%.
 
 Clocks and test
 ---------------
@@ -140,7 +140,7 @@ of the Clocking section (scan_clk low from the last shift edge until after
 scan_en rises again, at least eight fast cycles with scan_en low) are the
 SoC's test controller's to keep. The insertion delay from each clock pin to
 any sink, controller included, is at most 350 ps at SS, to match the row
-neighbours. Release 1.1's layout (signoff-9, own clock-tree check, the
+neighbours. Release 1.1's layout (signoff-10, own clock-tree check, the
 sign-off's parasitics) gives these insertion delays from each pin to its
 latest sink, and the spread between sinks:
 
@@ -152,19 +152,19 @@ latest sink, and the spread between sinks:
      - Insertion FF (ps)
      - Skew SS (ps)
    * - clk_dp (func, capture)
-     - 328.9
-     - 212.7
-     - 51.1
+     - 316.4
+     - 210.2
+     - 48.2
    * - clk_obs (func, capture)
-     - 165.4
-     - 104.7
-     - 11.1
+     - 160.0
+     - 100.9
+     - 7.8
    * - scan_clk (shift)
-     - 341.7
-     - 220.8
-     - 51.1
+     - 336.1
+     - 221.8
+     - 48.2
 
-Speed grade G1228's layout (signoff-9, own clock-tree check on the
+Speed grade G1228's layout (signoff-10, own clock-tree check on the
 sign-off command's extraction) gives at its own clocks:
 
 .. list-table::
@@ -175,17 +175,17 @@ sign-off command's extraction) gives at its own clocks:
      - Insertion FF (ps)
      - Skew SS (ps)
    * - clk_dp (func, capture)
-     - 312.2
-     - 208.6
-     - 67.7
+     - 328.1
+     - 214.5
+     - 53.3
    * - clk_obs (func, capture)
-     - 149.9
-     - 97.5
-     - 5.4
+     - 152.0
+     - 98.1
+     - 6.0
    * - scan_clk (shift)
-     - 317.4
-     - 212.4
-     - 67.7
+     - 331.8
+     - 217.5
+     - 70.6
 
 Port registers are balanced to the mean clock arrival of their
 domain, and the specification's port budgets (400 ps west, 450 ps east,
@@ -225,7 +225,7 @@ sections above say of release 1.1 holds for it, except:
 * Views: its own set in ``views/compact``, built by ``make compact-views``
   from its layout and the release constraints.
 
-Its layout (signoff-9, own clock-tree check on the sign-off command's
+Its layout (signoff-10, own clock-tree check on the sign-off command's
 extraction) gives:
 
 .. list-table::
@@ -236,15 +236,15 @@ extraction) gives:
      - Insertion FF (ps)
      - Skew SS (ps)
    * - clk_dp (func, capture)
-     - 299.1
-     - 197.3
-     - 45.4
+     - 336.4
+     - 211.7
+     - 63.1
    * - clk_obs (func, capture)
-     - 183.2
-     - 115.5
-     - 17.7
+     - 172.6
+     - 113.2
+     - 19.2
    * - scan_clk (shift)
-     - 308.2
-     - 201.0
-     - 49.3
+     - 338.9
+     - 213.9
+     - 77.6
 

@@ -8,6 +8,214 @@ layout, now laid out afresh), release 1.2 is speed grade G1228, laid out
 afresh in release 1.1's footprint, and release 1.3 is the compact outline,
 laid out afresh in a smaller die, so one run builds and judges all four.
 
+Releases 1.0 to 1.3 with the lag search over the capture
+--------------------------------------------------------
+
+The RTL from commit f348572 on reads the lag search's 128 entries spread
+over the capture, ranks the lags by a finer metric and ends the
+whole-capture sums at 507 - LAG_NOMINAL (Solver section, Lag search and
+Fractional lag), so that the fractional lag of a narrow carrier stays within
+0.03 sample of the best lag that the capture allows (Design review, R-3).
+All four configurations were laid out again from it and signed off by the
+release run signoff-10 (runs/release.rst), ``make signoff`` on a clean
+checkout of commit 8210d81. Each keeps its release number, configuration
+file, locked limits, footprint and pins. The four final DEFs are those of
+the development layouts whose views are committed. The section after this
+one describes the releases of signoff-9, before the change.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own checks
+   * - signoff/charleston_compact.toml (release 1.3, compact outline)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 2 of 2, goals 4 of 4, rebuilt 16 of 16
+     - 0 failed (the floorplan and scan check and eight checks)
+   * - signoff/charleston_g1228.toml (release 1.2, G1228)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 4 of 4, goals 4 of 4, rebuilt 17 of 17
+     - 0 failed
+   * - signoff/charleston_mute.toml (release 1.1)
+     - SIGNOFF PASS, 30 passed, none failed; frozen 4 of 4, goals 4 of 4, rebuilt 16 of 16
+     - 0 failed
+   * - signoff/charleston.toml (release 1.0)
+     - SIGNOFF PASS, 28 passed, none failed; goals 4 of 4
+     - 0 failed
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact outline
+     - G1228
+     - Release 1.1
+     - Release 1.0
+   * - cells, synthesized and placed
+     - 99,166 (release 1.1's netlist) and 110,065
+     - 100,229 and 111,404
+     - 99,166 and 111,876
+     - 98,546 and 110,345
+   * - worst setup slack
+     - +29.7 ps (func SS)
+     - +24.6 ps (func SS)
+     - +31.9 ps (func SS)
+     - +17.5 ps (func SS)
+   * - worst hold slack
+     - +5.7 ps (shift FF)
+     - +11.3 ps (func FF)
+     - +7.2 ps (shift FF)
+     - +9.9 ps (shift FF)
+   * - static drop, VDD and VSS
+     - 1.76%, 2.46%
+     - 1.58%, 2.18%
+     - 1.44%, 2.28%
+     - 1.52%, 1.67%
+   * - power in the sign-off (workload, SS; macros from typical-only views)
+     - 74.57 mW
+     - 81.90 mW
+     - 74.43 mW
+     - 74.05 mW
+   * - standard cells at full load and idle (own check)
+     - 11.66% (3.38 of 29.01 mW)
+     - 11.77% (3.80 of 32.25 mW)
+     - 11.99% (3.47 of 28.91 mW)
+     - 11.65% (3.33 of 28.55 mW)
+   * - insertion at SS, clk_dp, clk_obs, scan_clk
+     - 336.4, 172.6, 338.9 ps
+     - 328.1, 152.0, 331.8 ps
+     - 316.4, 160.0, 336.1 ps
+     - 320.8, 162.5, 343.8 ps
+   * - skew at SS
+     - 63.1, 19.2, 77.6 ps
+     - 53.3, 6.0, 70.6 ps
+     - 48.2, 7.8, 48.2 ps
+     - 28.5, 12.2, 38.2 ps
+   * - SLVT share
+     - 8.62%
+     - 9.02%
+     - 7.55%
+     - 7.74%
+   * - update cycles in the testbench's workload
+     - 9,872
+     - 9,872
+     - 9,872
+     - 9,872
+
+The mutant check caught 29 of 30 and 17 of 20 in all four runs: mutant 102,
+undecided at the proof's CPU limit in the three derived runs of signoff-9,
+was proved equivalent in each.
+
+Views
+~~~~~
+
+The run built the hand-off sets of release 1.1, G1228 and the compact
+outline, and each sign-off run found the committed views (views/,
+views/g1228, views/compact) equal to the built ones. The sha256 sums of the
+sets as the run built them (the GDS and SPEF carry their write dates):
+
+Release 1.1 (views/)::
+
+    f9b6d58761c52561e3971a6ca699bc635ddbf827146b4660564c209fbef5d849  charleston.gds
+    3a5a4ccee921c11c3572c8a4bfbdad90bfe1b283117aea301d8fe399af1f7189  charleston.v
+    e9f4201b764035755b1d77394b8d915551a858dd47f8bc219aa2bc01b2469b0a  charleston_physical.v
+    746971ee1dd80a0680350e7330115788144a213f611d6f6a739c42ad8114d8f6  charleston_SS.spef
+    746971ee1dd80a0680350e7330115788144a213f611d6f6a739c42ad8114d8f6  charleston_FF.spef
+    03cfe83fd56b48d187bb26e3cee46f1592068627a2a15f5a7ba4b4fa5dccf8b0  charleston.lef
+    9c77eb842750f9a1698f7f352c0ad722e8894c9a3b764ca5cf9c6b8cc1845514  charleston_func.sdc
+    d380182d46d0e5e10fff5e60fc8e774f214db09b9f9206da5dab94c58e82b04a  charleston_shift.sdc
+    9ad4c28f4bf881e2433dfdf847f6f18437e802f10f4ff405a7a907074a1137d8  charleston_capture.sdc
+    0ebee7b0b636ff8bedd9f30a3c82a193c55d18b3ceaf4adc58a416143d7d7ed4  charleston_func_SS.lib
+    572e0924131e81cb7518af3bbd14f8bb50e90c64c8357562eab44fe0d7783568  charleston_func_SS_early.lib
+    e88a6077fbb7847cc7df6d9f69f92bfd8f03a919158017090f557e2df52b6b9c  charleston_func_FF.lib
+    8554936e18141f4b8624772c43784a6e44c874f8aceabb8b895071e219609266  charleston_func_FF_early.lib
+    7ac1e43750e3e5db0d9265f8c29d8927e289c5c679b7fd5ffa5f450adf734c37  charleston_shift_SS.lib
+    919131646d083b66d6005bda1defb8626dbbce6f2047861ff32e27ad3e4cc173  charleston_shift_SS_early.lib
+    f47c261a933c4fd9cdc6d8e1efd02f2e56d2e747afa784f409d196079123c055  charleston_shift_FF.lib
+    c3436d81bd8353b28091cd6f6fde4c8f77fd01857c8549df5208b2166e673dba  charleston_shift_FF_early.lib
+    c2ac614ffd672f33e48b6f611645a8a1e253f7a2d83b6e1045ac84ac750b6dc8  charleston_capture_SS.lib
+    451a7f2ec77a79813939f3b0d73fe9940ede691f612e3361c8fe3ffd260a6fc0  charleston_capture_SS_early.lib
+    6edaa6bc38e3c6134880c3b5cbaaeafb16a2a7eedc2e5a3346ad499b152e9eb6  charleston_capture_FF.lib
+    d8a459474d74e4e26158c096c92733d5038bb19fe87db48938eb4ccaea33415a  charleston_capture_FF_early.lib
+    2b97f965b3b7d9fe5cf2315b9ec5fde15ee6512b0a579a1548637896a01e6e4e  charleston.scan
+
+G1228 (views/g1228)::
+
+    cab1e4ebef6eadffb99a4dcffda58f2e9415e89b1a380ee0bca7fd6cda3d6873  charleston.gds
+    cb96f9b955d6992a35117de5638cc407cc0a327db8801251e7520930a0325822  charleston.v
+    f2d977b869b6db9a2886dd6ae6fe0bd3a59a698a950f9a395624d09176314f8c  charleston_physical.v
+    dda2cf8adb12f21fb47a47364fc862547cd429cec4eb6c4e6f4841c5543da8d6  charleston_SS.spef
+    dda2cf8adb12f21fb47a47364fc862547cd429cec4eb6c4e6f4841c5543da8d6  charleston_FF.spef
+    03cfe83fd56b48d187bb26e3cee46f1592068627a2a15f5a7ba4b4fa5dccf8b0  charleston.lef
+    debb5afea4111d50128129f6150d219fbaf06ed5cdddd050602c289969166f82  charleston_func.sdc
+    b31036e6f2de4933264e773cafd34b10be9d642e37395a55a20c32f758a3f69e  charleston_shift.sdc
+    e34c41a4214ac8b5585a630309f8597c227fc427b369d74d4cfaa94c94cf90dd  charleston_capture.sdc
+    a422bf9309ccef787ae7a7a133f17aaec68a7d52cdf8a5ac4f1ab46e427ab44f  charleston_func_SS.lib
+    1ddf41fb7963d903d5c8991ae64c73b443cf6c2725eddbe1538d7d893af36748  charleston_func_SS_early.lib
+    90ae36f682e8dcd7f6ce04ca31c9818c1d877187bf1be9c74cd2d4c227abec6b  charleston_func_FF.lib
+    384a97938a49dce5a5a26c87597699f8f226116e7e59ebb66667d2f346260f35  charleston_func_FF_early.lib
+    bce053d16ceb8abdfe916fe35f5353d755ef7bee88c5ef40f4c9f747899d895e  charleston_shift_SS.lib
+    6a839f659a101cfeffaed056283104a62d2d277afa35b7169da9a9aec7d6ce4b  charleston_shift_SS_early.lib
+    eac227c9b6e9b4a757fac41841d85dec8aff70a64bd0e56a8c7ac344cdb2c7ab  charleston_shift_FF.lib
+    834023073d86dbf966930a6167a9f41815b8efa632592c02d796b4d47d2a5089  charleston_shift_FF_early.lib
+    4750a7d85e6b6f41c66aba4d5eea00ed61de20d064525de8bdca63f59964dd5e  charleston_capture_SS.lib
+    a020763fb38a8b312b2e5d87af47788bc71e3fc35a3ed9cc4a77a089e46e1d63  charleston_capture_SS_early.lib
+    1f45d5b4db47874b309ff6795c2905b652d7ad5c28fb78304ffdbd932548e4da  charleston_capture_FF.lib
+    6fb3f4d09180d4f998e08eb66c46c6752d35fd773b243ca34b15a6320731e393  charleston_capture_FF_early.lib
+    a6782cdf567cb2b8a31a7d3ea502ab6cb15d9f17478050e74d3fe03249db0792  charleston.scan
+
+Compact outline (views/compact)::
+
+    6e8da4067e2b5db98b68eae6d08484df8d662a35f5beecbbd454eb628f695917  charleston.gds
+    a7340c4c09e8c60ebb3999202794166009e5b82afceef4753cbccef5fc46ee20  charleston.v
+    252cc28e03fc4dfb53081af12fd5a078baed6687278e0ac7569e8b20cd61059b  charleston_physical.v
+    7366d77fa7db1fbee19c0589b7bf5f54bf466294bfa6f73236fcaf8d5b78dd39  charleston_SS.spef
+    7366d77fa7db1fbee19c0589b7bf5f54bf466294bfa6f73236fcaf8d5b78dd39  charleston_FF.spef
+    a01d79aa82059ff6d6345ce97c6e938b557cdf41202795681a07ca2e2dbce36f  charleston.lef
+    324d2b0439b42112dbd78c1952a82854733e73fae9ddb5cd363f66a3e7ee7b05  charleston_func.sdc
+    f5f6d4dabfbc1a0dc98bfa07feaccd802fcb227505c0c36639bf46d57ecd2c7b  charleston_shift.sdc
+    ff96a34f454dbf67ce55dbc5c89c814b92030513e9b0ac5fa3e38f88e65d3c0b  charleston_capture.sdc
+    ae3966ce444988d2d242dc147b4a60c088716ecc9fd99e490082236683c52f9c  charleston_func_SS.lib
+    7b448f6fc160a21c047e30a3731e5bef4fd2287f15ca3fa9c91be6d077e63a3b  charleston_func_SS_early.lib
+    7a1b932ea2b85e625d25b3254ec1b9e286945ea43d5166b8bc3b7789ffa9d7a4  charleston_func_FF.lib
+    a46ef8bd3d35fa69bcb2bd198cf390166738bbf56a375f9b6e27fa1e6a8cbf2a  charleston_func_FF_early.lib
+    030cb9eb6fc3144bb0748ba420fe713908ebe578cbde3671a36950d47aa09d8a  charleston_shift_SS.lib
+    ca6d7ac08c1442b155a299e210f8ed9b28b69e63e81c9c81b699a2004f468d52  charleston_shift_SS_early.lib
+    76cf674ed914291ff2a87d37585a9803d89ea609474fa3d8acb2c23fe1ca10f6  charleston_shift_FF.lib
+    b0fdc60772e8e435441b0d81e00f6eb908206f221c89f79c30a53ca831db638b  charleston_shift_FF_early.lib
+    a6137d11217b58bd3fc115b9d0d4a1c1c6d5e8313e3da22c618257d5a3ff4ed3  charleston_capture_SS.lib
+    d0cc7ad6787aa752932915ad2aafba88413f0d6c6c490b18b0be406b5c95b7dc  charleston_capture_SS_early.lib
+    7aeff3a70bc29c1ded905662069cd0e2661dbd931ed06cc03d4d7e40ecf42299  charleston_capture_FF.lib
+    11bfc47beefac9f1c1ca172185695dac55f769beed5276b29c5603a4a8db96aa  charleston_capture_FF_early.lib
+    b38b815de8c3994080f03dc2c6e02a5e10f4e5c3863eb4405bf12dd61db08cbd  charleston.scan
+
+The views against flat timing, checked on the same DEFs in development
+builds (``make mute-views-check``, ``g1228-views-check``,
+``compact-views-check``), lie within 3.6, 3.5 and 2.9 ps of the 164 flat
+figures, inside the 5 ps tolerance.
+
+Open items
+~~~~~~~~~~
+
+- The global route of the compact outline leaves 51 edges over the router's
+  derated capacity by one track each, in a patch above the even accumulator
+  memory, and those of releases 1.0, 1.1 and G1228 leave 1, 5 and 3;
+  detailed routing ends with no violation on all four.
+- Release 1.0's scan_clk insertion delay at SS is 343.8 ps, 6.2 ps inside
+  the 350 ps limit, and the compact outline's scan_clk skew at SS is
+  77.6 ps, 2.4 ps inside the 80 ps limit.
+- The ``lag`` run's half-sample case moves carrier node 4 by 172 LSB against
+  the 164 (1%) allowed with ``+draws=2``, a seed that sign-off and CI do not
+  run (Verification section, Other draws).
+- Macro timing and power rest on typical-only views and are estimates.
+- The cell count is 1.90 times the requirements' estimate of about 52,000
+  (the locked limits plan 104,000).
+
 Releases 1.0 to 1.3 from the repaired RTL
 -----------------------------------------
 

@@ -412,12 +412,13 @@ and the trace was not repeated.
      - Every start comes while the divider is idle. The lag unit starts a metric division only while the divider is not busy, and the vertex division only after the third metric division of the whole capture has ended. The reciprocal step starts it for the carrier of each solved node and moves on to the next node only when the peaks' own dividers end, a cycle after the shared one. An abort resets the divider with the rest of the solver. The trace counted 1,376 starts, none of them while the divider was busy.
 
 The sign-off runs of release 1.1, G1228 and the compact outline run the
-same draw on release 1.1's patched sources. There mutant 102 (the POWER
-state condition of the lag unit's power step stuck at 1,
-``u_solver.u_lag.power_count``) survives as well, so the control draw
-catches 16 of 20, because its proof stopped at the proof's CPU limit without
-a verdict (release run signoff-9). Release 1.0's run proves the same mutant
-equivalent in 0.25 s, and eco/mute.patch does not change the lag unit.
+same draw on release 1.1's patched sources. In release run signoff-9 mutant
+102 (the POWER state condition of the lag unit's power step stuck at 1,
+``u_solver.u_lag.power_count``) survived there as well, because its proof
+stopped at the proof's CPU limit without a verdict, and the control draw
+caught 16 of 20. In signoff-10 all four runs proved it equivalent and caught
+17 of 20. Whether the proof ends within the limit depends on the netlist
+that it is given, which the change of the lag search moved.
 
 Number 11 of the draw is caught only by the case with LOADING 0 at the end
 of the ``update`` run. It clears bit 2 of the first partial remainder in the

@@ -27,8 +27,8 @@ constraints (``constraints/g1228``, so the SDCs and models carry the grade's
 clocks), ``make g1228-views-update`` copies it to ``views/g1228`` and ``make
 g1228-views-check`` checks it. The grade's sign-off run compares it, and
 compares the grade's LEF with release 1.1's in ``views/`` as well. The models
-of the grade, checked against flat timing on its layout of signoff-9, lie
-within 2.0 ps in all 164 figures.
+of the grade, checked against flat timing on its layout of signoff-10, lie
+within 3.5 ps in all 164 figures.
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +226,11 @@ The tolerance is 5 ps (``VIEWS_TOLERANCE``).
 Measured deviations
 ~~~~~~~~~~~~~~~~~~~
 
-The views were checked on the layouts of the release run signoff-9, each in
+The views were checked on the layouts of the release run signoff-10, each in
 a development build of the same DEF. Release 1.1's (``make
-mute-views-check``) pass, with the largest of 164 deviations 3.8 ps, and so
-do G1228's (2.0 ps). The compact outline's fail on one figure: the scan_in
-hold requirement at shift SS is 184.6 ps in the model against 189.9 ps flat
-(5.3 ps). The table gives release 1.1's figures.
+mute-views-check``) pass, with the largest of 164 deviations 3.6 ps (scan_in
+hold at shift SS), and so do G1228's (3.5 ps) and the compact outline's
+(2.9 ps). The table gives release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -241,16 +240,16 @@ hold requirement at shift SS is 184.6 ps in the model against 189.9 ps flat
      - Largest deviation at FF
      - Of which out_min, SS and FF
    * - func
-     - 2.0
-     - 0.8
+     - 1.9
+     - 1.6
      - 1.3, 0.6
    * - shift
-     - 3.8
-     - 0.8
-     - 1.3, 0.6
+     - 3.6
+     - 2.5
+     - 1.6, 0.7
    * - capture
-     - 2.0
-     - 0.8
+     - 1.9
+     - 1.6
      - 1.3, 0.6
 
 On release 1.0's first layout, the model as OpenSTA writes it, before the
@@ -271,17 +270,17 @@ models carry it (flat figures, ps):
      - Earliest at FF
      - Earliest at SS
    * - ``drv_car_tdata``, ``drv_car_tvalid``
-     - 234.0, 236.1
-     - 381.3, 383.9
+     - 228.6, 234.1
+     - 380.8, 391.9
    * - ``drv_pk1_tdata``, ``drv_pk1_tvalid``
-     - 235.0, 238.3
-     - 387.8, 393.8
+     - 224.1, 241.0
+     - 369.6, 401.8
    * - ``drv_pk2_tdata``, ``drv_pk2_tvalid``
-     - 239.7, 239.8
-     - 391.1, 396.5
+     - 231.2, 232.6
+     - 377.3, 383.4
    * - ``sts_tdata``, ``sts_tvalid``
-     - 244.3, 272.7
-     - 388.1, 456.0
+     - 231.6, 264.7
+     - 378.4, 442.2
 
-In shift mode each of these is about 8 ps later at FF and 12 ps later at SS,
-and ``scan_out`` is earliest at 231.9 ps at FF and 382.3 ps at SS.
+In shift mode each of these is about 11 ps later at FF and 18 ps later at SS,
+and ``scan_out`` is earliest at 240.4 ps at FF and 386.3 ps at SS.

@@ -281,6 +281,16 @@ violations after detailed routing. Area is standard-cell area without fill.
      - 0
      - 111,322
      - 17,855
+   * - ``signoff-10``
+     - releases 1.0 to 1.3 with the lag search over the capture, clean checkout of 8210d81
+     - SIGNOFF PASS for all four; figures of release 1.0 (the other three in the release record)
+     - +17.5
+     - 0
+     - +9.9 (shift, FF)
+     - 1
+     - 0
+     - 110,345 placed
+     - 17,694
 
 The records below give the cause and fix of each decision. The layout runs
 between signoff-1 and route-9 are in the closure record.
